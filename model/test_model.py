@@ -1,0 +1,392 @@
+import math
+import random
+
+import pytest
+
+from model.case import main, read_case, simulate, write_case
+from model.engine import ADDRESS, ONE, Engine
+from model.tables import quarter_table, sincos_tables
+
+CLEAR_CYCLES = 520
+
+
+# HELPERS
+def started(settings, order=3):
+    engine = Engine(order)
+    engine.set_core_reset(False)
+    for _ in range(CLEAR_CYCLES):
+        engine.core_edge(0, 0, 0, 0, 1)
+    assert engine.read_register(ADDRESS["STATUS"]) & 1 == 0
+    engine.write_register(ADDRESS["SLIP_COUNT"], 0)
+    for name, value in settings:
+        engine.write_register(ADDRESS[name], value & 0xFFFFFFFF)
+    return engine
+
+
+def run(engine, cycles, tone_a=None, tone_b=None, samples=None, rd_ready=None, start=0):
+    for k in range(start, start + cycles):
+        x0, x1 = samples(k) if samples else (0, 0)
+        engine.core_edge(tone_a(k) if tone_a else 0, tone_b(k) if tone_b else 0, x0, x1,
+                         rd_ready(k) if rd_ready else 1)
+
+
+def first_change(base, other, column):
+    for row_base, row_other in zip(base, other):
+        if row_base[column] != row_other[column]:
+            return row_base[0]
+    return None
+
+
+def lock_settings(length, interferogram, proportional, integral):
+    return [("RECORD_LENGTH", length), ("GRID_STEP", round(2**32 / length)),
+            ("PERIOD_NOM", round(ONE * interferogram / length)),
+            ("RATE_INC", round(2**32 / interferogram)), ("RATE_NCO_GAIN", 20000),
+            ("GRID_GAIN", proportional | integral << 16), ("CONTROL", 2)]
+
+
+def tone(amplitude, period, phase=0.0):
+    return lambda k: round(amplitude * math.cos(2 * math.pi * k / period + phase))
+
+
+def noise(seed):
+    generator = random.Random(seed)
+    table = [(generator.randint(-8000, 8000), generator.randint(-8000, 8000))
+             for _ in range(4096)]
+    return lambda k: table[k % 4096]
+
+
+def blank_case(cycles, rd_ready=None, samples=None):
+    samples = samples or noise(7)
+    pairs = [samples(k) for k in range(cycles)]
+    return dict(tone_a=[0] * cycles, tone_b=[0] * cycles,
+                adc_sample0=[pair[0] for pair in pairs], adc_sample1=[pair[1] for pair in pairs],
+                rd_ready=[1] * cycles if rd_ready is None else rd_ready,
+                rst_n=[0] * 4 + [1] * (cycles - 4), ops=[], host_reset=[])
+
+
+def write(name, value, not_before=0):
+    return dict(kind="write", addr=ADDRESS[name], wdata=value & 0xFFFFFFFF, not_before=not_before)
+
+
+def read(name, not_before=0):
+    return dict(kind="read", addr=ADDRESS[name], not_before=not_before)
+
+
+def reference_pages(rows, runs):
+    """Sums per finished run, from the A1 stream, in the order the runs ended."""
+    starts = {}
+    pages = []
+    for event in runs:
+        if event["event"] == "start":
+            starts[event["page"]] = event
+        else:
+            start = starts.pop(event["page"])
+            sums = [[0, 0] for _ in range(event["length"])]
+            for cycle, valid, page, index, value_i, value_q in rows:
+                if valid and page == event["page"] and start["cycle"] <= cycle < event["cycle"]:
+                    sums[index][0] += value_i
+                    sums[index][1] += value_q
+            pages.append(sums)
+    return pages
+
+
+def beats_as_pages(beats):
+    pages = [[]]
+    for data, last, _ in beats:
+        value_i = (data & 0xFFFFFFFF) - ((data >> 31 & 1) << 32)
+        value_q = (data >> 32) - ((data >> 63 & 1) << 32)
+        pages[-1].append([value_i, value_q])
+        if last:
+            pages.append([])
+    return pages[:-1]
+
+
+ACCUMULATOR_TRACE = ["a1_valid", "a1_page", "a1_index", "a1_i", "a1_q"]
+
+
+# SINE TABLE
+def test_quarter_table_and_quadrants():
+    table = quarter_table()
+    assert len(table) == 256 and table[0] == 6 and table[255] == 2047
+    sine, cosine = sincos_tables()
+    for k in range(1024):
+        angle = 2 * math.pi * (k + 0.5) / 1024
+        assert abs(sine[k] - 2047 * math.sin(angle)) <= 0.5
+        assert abs(cosine[k] - 2047 * math.cos(angle)) <= 0.5
+
+
+# LOOP LATENCIES
+def test_carrier_loop_latency_is_eight_stages():
+    names = ["a_q", "ta_s", "c_err", "c_prop", "c_corr", "theta", "lo_c0", "lo_s0", "lo_c1",
+             "lo_s1", "m_i0", "m_q0", "m_i1", "m_q1"]
+    step_cycle = 300
+    traces = []
+    for stepped in (False, True):
+        engine = started([("CARRIER_INC", 0x0A000000), ("CARRIER_GAIN", 3 << 16 | 4000),
+                          ("CONTROL", 2)])
+        engine.trace(names)
+        base = tone(1500, 25.0)
+        shifted = tone(1500, 25.0, math.pi / 2)
+        run(engine, 400, tone_a=lambda k: shifted(k) if stepped and k >= step_cycle else base(k),
+            samples=lambda k: (3000, -3000))
+        traces.append(engine.trace_rows)
+    start = traces[0][0][0]
+    changes = {name: first_change(*traces, column) - start - step_cycle
+               for column, name in enumerate(names, 1)}
+    stages = {name: changes[name] for name in names[:6]}
+    assert stages == dict(a_q=0, ta_s=1, c_err=2, c_prop=3, c_corr=4, theta=5)
+    assert min(changes[name] for name in names[6:10]) == 6
+    assert min(changes[name] for name in names[10:]) == 7
+
+
+def test_rate_loop_latency():
+    names = ["b_q", "tb_s", "b_corr", "psi_err", "g_prop", "period", "r", "mu", "f1_i",
+             "pt_valid"]
+    settings = lock_settings(64, 96, 8, 0)
+    probe = started(settings)
+    probe.trace(["pt_valid"])
+    run(probe, 3000, tone_b=tone(32, 96), samples=noise(3))
+    valid = [row[1] for row in probe.trace_rows]
+    step_cycle = next(k for k in range(2000, 2900) if valid[k + 5] and valid[k + 6])
+    traces = []
+    for stepped in (False, True):
+        engine = started(settings)
+        engine.trace(names)
+        base = tone(32, 96)
+        shifted = tone(32, 96, math.pi / 2)
+        run(engine, 3000, tone_b=lambda k: shifted(k) if stepped and k >= step_cycle else base(k),
+            samples=noise(3))
+        traces.append(engine.trace_rows)
+    start = traces[0][0][0]
+    changes = {name: first_change(*traces, column) - start - step_cycle
+               for column, name in enumerate(names[:-1], 1)}
+    assert changes == dict(b_q=0, tb_s=1, b_corr=2, psi_err=3, g_prop=4, period=5, r=6, mu=6,
+                           f1_i=7)
+
+
+# POINTS PER INTERFEROGRAM
+@pytest.mark.parametrize("interferogram, integral", [(64, 0), (64.5, 1)])
+def test_exactly_l_points_per_interferogram_when_locked(interferogram, integral):
+    length = 64
+    engine = started(lock_settings(length, interferogram, 8, integral))
+    engine.trace(["pt_valid", "pt_wrap", "slip_ahead", "slip_back"])
+    run(engine, 9000, tone_b=tone(32, interferogram, 0.3))
+    rows = [row for row in engine.trace_rows if row[1]][-60 * length:]
+    wraps = [position for position, row in enumerate(rows) if row[2]]
+    assert len(wraps) >= 58
+    assert {b - a for a, b in zip(wraps, wraps[1:])} == {length}
+    assert rows[wraps[0]][3:] == rows[-1][3:]
+    cycles = [rows[position][0] for position in wraps]
+    spans = [b - a for a, b in zip(cycles, cycles[1:])]
+    if interferogram == length:
+        assert set(spans) == {length}
+    else:
+        assert set(spans) <= {length, length + 1}
+        assert abs((cycles[-1] - cycles[0]) - interferogram * (len(cycles) - 1)) <= 1
+
+
+# SLIPS
+@pytest.mark.parametrize("direction", ["ahead", "back"])
+def test_single_slip_skips_or_repeats_one_index(direction):
+    length = 64
+    step = 2**32 // length
+    settings = [("RECORD_LENGTH", length), ("GRID_STEP", step), ("PERIOD_NOM", 4 * ONE),
+                ("RATE_INC", step // 4), ("PHASE_OFFSET", -step), ("CONTROL", 2)]
+    engine = started(settings)
+    engine.trace(["pt_valid", "pt_index", "psi_err"])
+    run(engine, 1000)
+    engine.write_register(ADDRESS["SLIP_COUNT"], 0)
+    offset = -round(2.2 * step) if direction == "ahead" else 2 * step
+    engine.write_register(ADDRESS["PHASE_OFFSET"], offset & 0xFFFFFFFF)
+    run(engine, 1000, start=1000)
+    indices = [row[2] for row in engine.trace_rows if row[1]][200:]
+    moves = [(b - a) % length for a, b in zip(indices, indices[1:])]
+    expected_move = 2 if direction == "ahead" else 0
+    assert sorted(moves)[-1 if direction == "ahead" else 0] == expected_move
+    assert moves.count(expected_move) == 1 and moves.count(1) == len(moves) - 1
+    slips = engine.read_register(ADDRESS["SLIP_COUNT"])
+    assert slips == (1 if direction == "ahead" else 1 << 16)
+
+
+# ACCUMULATOR
+@pytest.mark.parametrize("spacing", [1, 2, 3])
+def test_forwarding_matches_unpipelined_sums(spacing):
+    length = 32
+    step = 2**32 // length
+    engine = started([("RECORD_LENGTH", length), ("GRID_STEP", step),
+                      ("PERIOD_NOM", spacing * ONE), ("RATE_INC", step // spacing),
+                      ("RUN_LENGTH", 3), ("CONTROL", 2)])
+    engine.trace(ACCUMULATOR_TRACE)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    samples = noise(11)
+    beats = []
+    for block in range(12):
+        engine.write_register(ADDRESS["PHASE_OFFSET"], (block + 1) * 2 * step & 0xFFFFFFFF)
+        for k in range(block * 300, block * 300 + 300):
+            engine.core_edge(0, 0, *samples(k), 1)
+            if engine.beat is not None:
+                beats.append(engine.beat + (k,))
+    rows = engine.trace_rows
+    points = {row[0]: (row[2], row[3]) for row in rows if row[1]}
+    repeats = {cycle - earlier for cycle, point in points.items() for earlier in
+               (cycle - 1, cycle - 2, cycle - 3) if points.get(earlier) == point}
+    assert repeats == {spacing}
+    expected = reference_pages(rows, engine.run_log)
+    drained = beats_as_pages(beats)
+    assert len(drained) >= 6
+    assert drained == expected[:len(drained)]
+
+
+def run_case(length, runs, extra_ops=(), cycles=3000, rd_ready=None):
+    step = 2**32 // length
+    case = blank_case(cycles, rd_ready)
+    case["ops"] = [read("STATUS", 10), write("RECORD_LENGTH", length, 400),
+                   write("GRID_STEP", step), write("RATE_INC", step),
+                   write("RUN_LENGTH", runs - 1), write("CONTROL", 2), write("CONTROL", 1)]
+    case["ops"] += list(extra_ops)
+    return case, simulate(case, trace=ACCUMULATOR_TRACE)
+
+
+def test_runs_drain_l_beats_per_page_with_last_on_final_point():
+    length = 40
+    case, result = run_case(length, 3)
+    pages = result["pages"]
+    assert len(pages) >= 5
+    assert all(page["beats"] == length and page["length"] == length for page in pages)
+    assert [page["page"] for page in pages[:4]] == [0, 1, 0, 1]
+    lasts = [last for _, last, _ in result["beats"]]
+    assert all(lasts[position] == (position % length == length - 1)
+               for position in range(len(lasts)))
+    for page in pages:
+        cycles = [beat[2] for beat in result["beats"][page["first_beat"]:
+                                                      page["first_beat"] + length]]
+        assert cycles == list(range(cycles[0], cycles[0] + length))
+    expected = reference_pages(result["trace"], result["runs"])
+    assert beats_as_pages(result["beats"]) == expected[:len(pages)]
+    assert result["ops"][0]["value"] == 1
+
+
+def test_overrun_with_rd_ready_low():
+    length = 40
+    cycles = 3000
+    ready = [1] * 900 + [0] * 1200 + [1] * 900
+    stall = [read("STATUS", 1000), read("DROPPED_COUNT"), write("STATUS", 0x100, 1100),
+             read("STATUS"), read("DROPPED_COUNT", 1300), read("STATUS", 1900)]
+    case, result = run_case(length, 1, stall, cycles, ready)
+    ops = result["ops"]
+    status_during, dropped, _, status_cleared, dropped_later, status_after = \
+        [op["value"] for op in ops[-6:]]
+    assert status_during & 0x108 == 0x108
+    assert dropped > 0 and dropped_later > dropped
+    assert status_cleared & 0x108 == 0x008
+    assert status_after & 0x100 == 0
+    stalled = [beat for beat in result["beats"] if 900 <= beat[2] < 2100]
+    assert not stalled
+    pages = result["pages"]
+    assert all(page["beats"] == length for page in pages)
+    starts = [event["cycle"] for event in result["runs"] if event["event"] == "start"]
+    assert any(b - a > 10 * length for a, b in zip(starts, starts[1:]))
+    expected = reference_pages(result["trace"], result["runs"])
+    assert beats_as_pages(result["beats"]) == expected[:len(pages)]
+
+
+# REGISTER PORT
+def test_record_length_and_period_nom_clamps():
+    case = blank_case(2500)
+    case["ops"] = [read("STATUS", 10), read("ID"),
+                   write("RECORD_LENGTH", 5, 400), read("RECORD_LENGTH"), read("STATUS"),
+                   write("STATUS", 0x800), read("STATUS"),
+                   write("RECORD_LENGTH", 0x10020), read("RECORD_LENGTH"), read("STATUS"),
+                   write("RECORD_LENGTH", 0xFFFF), read("RECORD_LENGTH"),
+                   write("STATUS", 0x800),
+                   write("PERIOD_NOM", 0x8000), read("PERIOD_NOM"), read("STATUS"),
+                   write("STATUS", 0x800),
+                   write("PERIOD_NOM", 0x10000), read("PERIOD_NOM"), read("STATUS")]
+    ops = simulate(case)["ops"]
+    values = [op["value"] for op in ops]
+    assert all(op["completed"] and not op["interrupted"] for op in ops)
+    assert values[0] == 1 and values[1] == 0x43504101
+    assert values[3:5] == [32, 0x800] and values[6] == 0
+    assert values[8:10] == [32, 0]
+    assert values[11] == 1024
+    assert values[14:16] == [0x10000, 0x800]
+    assert values[18:20] == [0x10000, 0]
+    assert values[2] == 0
+
+
+def test_host_reset_interrupts_a_transfer():
+    case = blank_case(1500)
+    case["ops"] = [write("CARRIER_INC", 0x1234, 400), read("CARRIER_INC"),
+                   write("CARRIER_INC", 0x5678), read("CARRIER_INC")]
+    probe = simulate(case)["ops"]
+    case["host_reset"] = [(probe[2]["start"] + 1, probe[2]["start"] + 6)]
+    ops = simulate(case)["ops"]
+    assert ops[1]["value"] == 0x1234
+    assert ops[2]["interrupted"] and not ops[3]["interrupted"]
+    assert ops[3]["start"] >= probe[2]["start"] + 6
+    assert ops[3]["value"] in (0x1234, 0x5678)
+
+
+# SCALED CARRIER PHASE
+@pytest.mark.parametrize("increment", [0x5A3D7000, 0xA5C29000, 0x5A3D70A4])
+def test_scaled_phase_accumulates_the_scaled_step(increment):
+    scale = round(1.37 * 4096)
+    engine = started([("CARRIER_INC", increment), ("SCALE", scale), ("CONTROL", 2)])
+    engine.trace(["s_acc", "theta"])
+    run(engine, 3000)
+    rows = engine.trace_rows[10:]
+    step = increment - (1 << 32) if increment >> 31 else increment
+    first_cycle, first_acc, _ = rows[0]
+    for cycle, s_acc, _ in rows:
+        unwrapped = (cycle - first_cycle) * step
+        direct = (first_acc + (scale * unwrapped >> 12)) % 2**32
+        error = (s_acc - direct + 2**31) % 2**32 - 2**31
+        if scale * step % 4096 == 0:
+            assert error == 0
+        else:
+            assert -(cycle - first_cycle) <= error <= 0
+    assert (rows[-1][0] - first_cycle) * abs(step) > 500 * 2**32
+    naive = [(scale * theta >> 12) % 2**32 for _, _, theta in rows]
+    assert len({(b - a) % 2**32 for a, b in zip(naive, naive[1:])}) > 1
+
+
+def test_core_reset_repeats_a_seen_write():
+    case = blank_case(1500)
+    case["ops"] = [write("CARRIER_INC", 0x1234, 400), read("CARRIER_INC")]
+    probe = simulate(case, trace=["ack_level"])
+    access = next(row[0] for row in probe["trace"] if row[1])
+    low = access + 2 if (access + 1) % 100 == 1 else access + 1
+    case["rst_n"] = case["rst_n"][:low] + [0] * 3 + case["rst_n"][low + 3:]
+    result = simulate(case, trace=["ack_level", "carrier_inc"])
+    rises = [row[0] for previous, row in zip(result["trace"], result["trace"][1:])
+             if row[1] and not previous[1]]
+    assert len(rises) == 3
+    assert [op["value"] for op in result["ops"]] == [0, 0x1234]
+    assert not any(op["interrupted"] for op in result["ops"])
+
+
+def test_reset_racing_a_host_edge_is_refused():
+    case = blank_case(300)
+    case["rst_n"][201] = 0
+    with pytest.raises(ValueError):
+        simulate(case)
+
+
+# CASE FILES
+def test_case_files_round_trip(tmp_path):
+    case, result = run_case(32, 2, [read("SLIP_COUNT", 1500)], cycles=2000)
+    case["host_reset"] = [(1200, 1210)]
+    case["figure"] = dict(points_per_run=64, first_page=1, pages=3)
+    result = simulate(case)
+    write_case(str(tmp_path), case, result)
+    for name in ("core.hex", "ops.hex", "host_reset.hex", "expect.hex", "meta.hex"):
+        lines = (tmp_path / name).read_text().splitlines()
+        assert lines[0] == "// generated by model/case.py"
+    again = read_case(str(tmp_path))
+    for name in ("tone_a", "adc_sample0", "adc_sample1", "rd_ready", "rst_n", "host_reset"):
+        assert list(again[name]) == list(case[name])
+    assert main(["check", str(tmp_path)]) == 0
+    lines = (tmp_path / "expect.hex").read_text().splitlines()
+    lines[5] = f"{int(lines[5], 16) ^ 1:017x}"
+    (tmp_path / "expect.hex").write_text("\n".join(lines) + "\n")
+    assert main(["check", str(tmp_path)]) == 1
