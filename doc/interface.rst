@@ -197,9 +197,10 @@ while the logic behind it is in reset.
   pending when it ends is performed at the first opportunity after it.
 - If the core had performed an access and ``reg_req`` is still high when the
   reset ends, the access is performed a second time. A write then lands in the
-  freshly reset register with the same value, and a read returns the value
-  after reset. The host sees one handshake in either case, because the host
-  side keeps ``reg_ack`` high until ``reg_req`` falls.
+  freshly reset register with the same value. A read returns the value after
+  the reset if the host side had not yet taken the first acknowledge, and the
+  value before it if it had. The host sees one handshake in either case,
+  because the host side keeps ``reg_ack`` high until ``reg_req`` falls.
 
 ``host_rst_n`` alone (host):
 
@@ -210,5 +211,8 @@ while the logic behind it is in reset.
   because the holds have no reset. Either way the core's state stays
   consistent, and the host must repeat an interrupted transfer.
 - A request raised right after the reset is taken once the core has dropped
-  the acknowledge of an interrupted transfer.
+  the acknowledge of an interrupted transfer. This relies on ``host_rst_n``
+  staying low for at least one host cycle, because the host side's acknowledge
+  synchronizer restarts from zero and needs two host edges to see a stale
+  acknowledge, which the core drops within three core cycles.
 - The datapath and the readout stream carry on undisturbed.
