@@ -58,6 +58,7 @@ reason = "The SRAM Liberty sets 40 ps on the address pins. At the slow corner no
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_model.sv"]
 
 # CROSSINGS
 [[crossing]]

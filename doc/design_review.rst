@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was fixed before the RTL was written. A second set of cases against
+the same plan (S1 to S6) followed. Each row names the test or run that covers
+it. The testbench runs are those of :doc:`verification`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - L = 1,000 and an interferogram period of 1,000.5 cycles. An index that
+       steps every cycle repeats one point every 2,001 cycles, which then holds
+       1.5 N points and overflows at N = 65,536.
+     - high
+     - The grid advances by the loop's period per point (at least one cycle),
+       a cycle without a grid point carries none, L must not exceed the period
+       and INTERVAL_SAT flags a saturated period. Slips are rare whole-point
+       corrections, counted in SLIP_COUNT.
+     - bench runs ``slips_half`` (L + 0.5) and ``workload`` (L = T), model
+       tests of exactly L points per interferogram, and ``registers`` (L > T
+       sets INTERVAL_SAT)
+   * - R2
+     - A slip ahead in a run's first interferogram skips point 500 of a page
+       that holds an earlier run, and the next interferogram adds to the stale
+       sum. A skipped point 0 delays a swap keyed to point 0.
+     - high
+     - Both pages are cleared after reset, the drain zeroes each point after
+       reading it, every interferogram reads and adds, the run ends on the
+       Nth fall of the index, and on overrun the finished page is kept.
+     - bench runs ``slips`` (slips in a first interferogram, at point 0, on a
+       page with old sums, and an overrun), and the four-state bench runs from
+       reset
+   * - R3
+     - Scale 1.5 and an NCO that wraps every 10 cycles. Scaling the wrapped
+       phase gives -0.35 turn where +0.15 is true.
+     - high
+     - A second accumulator adds the scaled step every cycle (s_acc).
+     - bench run ``scale`` (1.37, fast NCO) and the model test of the scaled
+       phase
+   * - R4
+     - The first core counted blocked channels as placeable: 27% overall but
+       61% to 66% in the band before scan, taps and repair.
+     - high
+     - Utilization counts only the placeable area. The core becomes about
+       2,320 x 1,940 um with a 450 um band and 130 um channels.
+     - floorplan check in CI (band density), and the placement of the final
+       netlist in the proposed outline before freeze
+   * - R5
+     - An overrun happens while the host only polls. With the bank's clock
+       gated between writes, the overrun bit is never captured, and the read
+       data is an undeclared crossing.
+     - medium
+     - Only configuration registers are gated. Status, counters, the read data
+       hold and the synchronizers run free, and the read data crosses
+       qualified by the synchronized acknowledge.
+     - bench run ``slips`` (status read after an overrun with no write before
+       it), ``registers`` (overrun under back-pressure), and the crossings
+       check of sign-off
+   * - R6
+     - L = 1,024, N = 1, ``rd_ready`` high. The last beat leaves after the next
+       swap, so every second run is lost.
+     - medium
+     - The page is free once its last read is issued, with a four-entry
+       output buffer.
+     - bench run ``pages`` (eight runs at N = 1 and at N = 2, no overrun)
+   * - R7
+     - L = 2. The last write of point 0 lands in the cycle in which the drain
+       reads it.
+     - medium
+     - L is clamped to at least 32 on write, which also keeps two wraps
+       further apart than the grid is ahead of the run control.
+     - bench run ``min_length`` (L = 32, N = 1 and 2, a write of 16)
+   * - R8
+     - L is written as 512 during a 1,024-point run. The drain then stops
+       after 512 beats.
+     - medium
+     - L is taken at a run boundary and stored with the run (run_l), and the
+       drain uses it.
+     - bench run ``length_change``
+   * - R9
+     - A centerburst at point 1,012 of 1,024 with a 32-point window runs over
+       the wrap, a zero peak gives the largest gain, and a rising amplitude
+       overflows the product.
+     - medium
+     - Rules in the specification's final revision section (window end before
+       the divide time, refused run, PHASE_OFFSET, gain for the next
+       interferogram, zero peak keeps the gain, saturation).
+     - final revision, not built yet
+   * - R10
+     - The normalizer enable acts at once and the unit is bypassed when off,
+       so points in flight are lost or repeated.
+     - medium
+     - The enable is taken at a run start, the unit stays in the path at
+       unity gain, and only the peak finder and divider are gated, by the
+       register bit.
+     - final revision, not built yet
+   * - R11
+     - An SRAM address bit shared by four macros is about 150 fF, and no cell
+       drives it within the macro's 0.04 ns limit. Repair stops with
+       RSZ-0090.
+     - medium
+     - A buffer for each macro pin within about 50 um, ``wmask0`` tied high,
+       and the remaining pins listed with a maximum transition in the
+       constraints.
+     - sign-off timing (electrical) at the slow corner and a placement repair
+       log free of RSZ-0090
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - L = 800 and a period of 1,000 cycles. The plan took the grid's
+       fraction in points, so point 1 at g = 1.6 was placed 0.6 samples back
+       where 0.75 is right, and the points were unevenly spaced.
+     - high
+     - The grid is kept in input samples: r falls by one each cycle and gains
+       the period at each point, and its fraction is the resampler's.
+     - bench run ``fraction`` (even phase advance of a pure tone at L < T)
+   * - S2
+     - The grid's position was not fed back into the rate loop, so a grid
+       10 points late was never corrected and a resting phase difference
+       ramped the interval to its limit.
+     - high
+     - psi_err subtracts the grid's own phase (the next index times STEP).
+       The tone B NCO is steered by its own phase detector.
+     - bench run ``rate_loop`` (grid put 10 points off, centerburst returns to
+       its index)
+   * - S3
+     - A host reset while a write's request is in the core's synchronizer
+       clears the held address and data, so the core writes zero or a mix.
+     - high
+     - The held address, write flag and data, and the core's read data hold,
+       have no reset, and the host side takes no new request while the core
+       still acknowledges an interrupted one.
+     - bench run ``host_reset``
+   * - S4
+     - L = 400, N = 1. The drain's zero writes to points 0 and 1 collide with
+       the last write-backs of the finished run in the same macros.
+     - medium
+     - The drain's first read of a page is issued no earlier than the edge
+       after the run ends, and each zero write is made three edges after its
+       read, as the accumulator's write-back is. The two write streams cannot
+       meet.
+     - bench run ``pages`` at L = 400
+   * - S5
+     - After L changes from 1,000 to 500, the grid filter still holds the old
+       period, so the first points of the new run cover half an
+       interferogram.
+     - medium
+     - The host sets PERIOD_NOM with L, and the grid filter is loaded with it
+       at the boundary at which L changes. Waiting for a lock report was not
+       adopted, because the nominal period makes the grid right from the
+       first point.
+     - bench run ``length_change``
+   * - S6
+     - Normalization is off in run B and on again in run C with N = 1. The
+       interferogram before run C was never measured.
+     - medium
+     - A run with normalization on starts only at a wrap that ends one
+       complete interferogram measured with the bit set.
+     - final revision, not built yet

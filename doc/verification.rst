@@ -1,0 +1,320 @@
+cpa_engine verification
+=======================
+
+The block is verified by one self-checking testbench, ``cpa_engine_tb``, which
+plays a case written by the bit-exact model against a single ``cpa_engine``
+instance and compares every readout beat and every checked register read with
+the model. Where a model written from the same text as the RTL could share a
+fault, the testbench also checks a property of its own, which does not depend
+on the model. The bench runs unchanged on the RTL and on both netlists, in
+Verilator and in the team's four-state simulator (see ``tools/``).
+
+Testbench
+---------
+
+Clocks and inputs
+~~~~~~~~~~~~~~~~~
+
+The bench follows the model's edge timing exactly, so that both see the same
+cycle for every input:
+
+- ``clk`` has the period given by ``+period_ns`` (13.333 ns by default). Edge
+  k rises at (k + 1) P. The core inputs of cycle k, one line of the case, are
+  applied at the falling edge before it and held for one cycle.
+- ``host_clk`` has a period of 19.9 ns, offset by 100 ps, so that its edges
+  never meet those of ``clk``. The host inputs change only at its falling
+  edges.
+- Both resets fall at time 0. ``rst_n`` follows the case, whose first four
+  cycles hold it low. ``host_rst_n`` is released before host edge 4 and then
+  follows the case's reset windows.
+- ``scan_mode`` and ``scan_en`` stay low.
+
+Outputs are sampled 1 ps before each rising edge of their clock, which works
+for zero-delay netlists as well as for the RTL.
+
+The host operations are played in order. An operation starts at the first
+falling edge after the previous one completed at which ``host_rst_n`` is high
+and its earliest edge has come. It raises ``reg_req`` with the address and
+data, drops it at the first falling edge that sees ``reg_ack``, and completes
+when ``reg_ack`` is seen low. A host reset window that begins during an
+operation drops ``reg_req`` at once and ends the operation unchecked.
+
+Case files
+~~~~~~~~~~
+
+Each run names one folder, ``tests/cases/<run>/``, with ``+case=<run>``.
+
+=============== ============================================================
+file            contents
+=============== ============================================================
+core.hex        one word per core cycle: ``rst_n``, ``rd_ready``, both
+                samples and both tones
+ops.hex         host operations: kind, earliest host edge, address, data and
+                the model's read value, closed by a line of kind 0
+host_reset.hex  host reset windows (assert and release edges), closed by zero
+expect.hex      every beat the model transfers, in order, closed by zero
+meta.hex        core cycles, points per run and pages for the throughput
+                figure
+check.hex       the property checks of the run and their values
+reference.hex   the model's page without the LO step, for the latency check
+=============== ============================================================
+
+Every array is filled with ones before it is read, and each list must end in
+its closing line. A missing file, a missing line or a malformed word fails the
+run.
+
+Checks
+~~~~~~
+
+================================ ===========================================
+check                            rule
+================================ ===========================================
+readout beats                    every transferred beat (``rd_valid`` and
+                                 ``rd_ready`` high at a rising edge) equals
+                                 the next line of expect.hex, data and
+                                 ``rd_last``. No beat is missing at the end
+                                 and none is extra.
+back-pressure                    a beat not taken keeps ``rd_valid`` high and
+                                 ``rd_data`` and ``rd_last`` unchanged until
+                                 it is taken, unless ``rst_n`` falls
+register reads                   every checked read returns the model's value,
+                                 and every write returns zero
+unknown values                   ``rd_valid``, ``rd_last`` and ``reg_ack`` are
+                                 never X at any edge of either clock once
+                                 their reset has been released
+page length                      every page has as many beats as a record
+                                 length that the host can have set (1,024
+                                 after reset, or a clamped write), with
+                                 ``rd_last`` on its last beat only
+throughput                       the figure below is at least 1,000
+watchdog                         the run fails if its operations are not done
+                                 2,000 core cycles after the case ends
+================================ ===========================================
+
+At most 20 errors are printed, and the run stops at the 20th. The last line
+is ``BENCH PASS``, or ``BENCH FAIL`` after the errors that caused it.
+
+Throughput
+~~~~~~~~~~
+
+The workload run prints ``FIGURE points_per_kcycle`` from the readout timing
+alone. With ``rd_ready`` high, each page of the figure starts draining when
+its run ends, so the cycles between the first beats of pages i and i + n are
+the length of n runs. The figure is n x L x N x 1000 over those cycles.
+meta.hex gives L x N, the first page and the number of pages (n + 1). One
+point per cycle gives exactly 1,000.
+
+Properties
+~~~~~~~~~~
+
+check.hex holds 16 words. Word 0 selects the properties, and words 12 to 15
+must be zero.
+
+================ ======= =====================================================
+property         words   rule
+================ ======= =====================================================
+even phase       1 to 3  on the pages of mask word 1, each point's phase
+                         (atan2 of Q and I) exceeds the previous point's by
+                         word 2 (turns x 2^32) within word 3
+centreburst      4, 5    on the pages of mask word 4, the largest \|I\| + \|Q\|
+                         lies at point word 5
+first change     6, 7    on page word 6, the first beat that differs from
+                         reference.hex is point word 7
+register field   8 to 11 every checked read of address word 9, from operation
+                         word 8 on, gives word 11 under mask word 10
+================ ======= =====================================================
+
+The values come from the scenario's construction and the specification, not
+from the model's sums:
+
+- Even phase. The fraction run feeds a pure tone 0.1 cycle\ :sup:`-1` above the
+  carrier at L = 200 and T = 250, so each point advances 0.1 x 250 / 200 =
+  0.125 turn. The cubic interpolator's own phase error on that tone spreads
+  over 0.0013 turn across all fractions, and 0.002 turn covers the rounding of
+  16-bit points of amplitude 4,000, so the tolerance is 0.0033 turn. A
+  fraction counted in points instead of input samples misplaces points by up
+  to 0.15 sample, an error of 0.015 turn. The model's points stay within
+  0.001 turn.
+- Centreburst. The rate loop run takes the index at which the locked grid
+  sees the burst before the jump. The burst is moved beforehand by the
+  fraction of a point at which the grid sees it, so that the grid's phase
+  ripple of about 0.6 step cannot move the peak to a neighbour.
+- First change. A one-cycle pulse of 2,047 on ``tone_a`` at cycle s, with
+  C_KP = 0x7FFF and no other tone, steps the LO by about an eighth of a turn.
+  Through the eight stages of the carrier loop it reaches the mixer at edge
+  s + 7, and the half-band output at s + 10 over the tap of the newest sample.
+  The first point that can change is the next one delivered at edge s + 11 or
+  later. Its index is read from the grid, which the pulse does not touch
+  (SCALE = 0). The pulse is placed where that point's fraction lies between
+  0.25 and 0.75, because the newest sample's weight vanishes at a fraction of
+  zero, and where the mixer and the half-band output both move at once.
+- Register field. SLIP_COUNT is cleared once the loops are locked and must
+  still read zero at the end of the workload and of the scale run. STATUS
+  must show no OVERRUN after eight runs at N = 1 and eight at N = 2.
+
+Runs
+----
+
+Every run starts from reset, waits for the clear, and configures the block
+in the order of the interface's run sequence. The twelve runs take about
+58,000 core cycles together, and under 3 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 14 14
+
+   * - run
+     - L, T, N
+     - coverage
+     - review items
+     - figures
+   * - ``+case=workload``
+     - 512, 512, 2
+     - Sustained accumulation with both loops locked, SCALE = 0.5625, an
+       interferogram with noise, ``rd_ready`` high. Throughput over pages 1
+       to 4, no slip after lock. Gives the activity for power.
+     - R1
+     - points_per_kcycle
+   * - ``+case=slips``
+     - 128, 128, 2 then 1
+     - Slips ahead and back placed on chosen points: point 0 of run 3's
+       first interferogram, on page 0 which held run 1's sums, and in the
+       first interferograms of runs 4 to 6. Then N = 1, where two slips ahead
+       in one run overrun, and STATUS and DROPPED_COUNT are read with no
+       write after the overrun. A constant input makes each sum a count of
+       its points.
+     - R1, R2, R5, R6
+     -
+   * - ``+case=slips_half``
+     - 128, 128.5, 2 then 1
+     - The same slips on a grid with one empty cycle in 257.
+     - R1, R2
+     -
+   * - ``+case=pages``
+     - 400, 400, 1 then 2
+     - Eight runs at N = 1, then N = 2 written during a run and eight runs at
+       N = 2, ``rd_ready`` high, no overrun. At L = 400 the last sums and the
+       drain's zero writes share the lower macros.
+     - R6, S4
+     -
+   * - ``+case=min_length``
+     - 32, 32, 1 then 2
+     - A write of L = 16 (read back as 32, CONFIG_CLAMPED set and cleared),
+       then twenty runs at N = 1 and fifteen at N = 2 at the minimum L.
+     - R7
+     -
+   * - ``+case=length_change``
+     - 256 to 128 to 64, 256, 2
+     - L and PERIOD_NOM written during a run (the run keeps 256), then RUN
+       cleared, L = 64 written between runs and RUN set again, with the grid
+       loop closed.
+     - R8, S5
+     -
+   * - ``+case=scale``
+     - 256, 256, 2
+     - SCALE = 1.37 on a carrier NCO that wraps every 2.2 cycles, both loops
+       locked with no slip, then a phase step of 0.05 turn on ``tone_a`` and
+       0.1 turn on ``tone_b``.
+     - R3
+     -
+   * - ``+case=registers``
+     - 128, 100, 1
+     - Every register written and read back during traffic: clamps of
+       RECORD_LENGTH and PERIOD_NOM, fields not listed, unlisted addresses,
+       the read-only ID, W1C of STATUS (writes of 0, one bit and all bits),
+       counter clears, STATUS polled across run boundaries. L > T sets
+       INTERVAL_SAT and slips ahead continuously. ``rd_ready`` is random
+       (60% high), then low for 700 cycles, which overruns with reads alone.
+     - R1, R5
+     -
+   * - ``+case=core_reset``
+     - 128, 128, 1
+     - ``rst_n`` alone for 3 cycles during a run and a drain, with a read in
+       the first cycle after it. Two more resets, 2 cycles each: one just
+       after a write's access, so that the write is performed again, and one
+       while the host side takes a read's data. Reconfiguration after each,
+       ``rd_ready`` random (80% high).
+     - S3
+     -
+   * - ``+case=host_reset``
+     - 128, 128, 1
+     - ``host_rst_n`` alone, three times, while the readout carries on: before
+       the core has seen a write (not performed), while the write's request
+       is in the core's synchronizer (GRID_STEP, performed once with the held
+       data), and after the access. Each is followed by a read at the release
+       edge.
+     - S3
+     -
+   * - ``+case=fraction``
+     - 200, 250, 1
+     - A pure tone at L < T with an open grid loop. Even phase advance on
+       pages 1 to 4 and 6, and the carrier loop's latency from the first
+       point that the LO step changes on page 5.
+     - S1, R3
+     -
+   * - ``+case=rate_loop``
+     - 200, 250, 1
+     - Closed grid loop at L < T on a centreburst train. At cycle 2,300 the
+       interferograms and ``tone_b`` move 10 points later, and the burst must
+       be back at its index on the last four pages, as on the pages before.
+     - S2
+     -
+
+R4 and R11 are covered by the floorplan and timing checks, and R9 and R10 by
+the final revision's runs, since the normalizer is not built yet.
+
+Loop settings
+-------------
+
+The loop gains were chosen with the model, by tracing psi_err, the slip
+counters and the period over a run and requiring a settled phase error well
+inside LIMIT (1.5 steps) with no slip once the loops are locked.
+
+- Carrier loop, C_KP = 200 and C_KI = 0 on a tone of 1,200 LSB. The detector
+  gives about 9,600 sin(error) per cycle, so the loop corrects 2.8e-3 of the
+  error per cycle (about 360 cycles). A higher gain moves the LO by the tone's
+  double-frequency term, and SCALE carries that ripple into the grid's phase
+  error.
+- Tone B NCO, B_K = 20,000 (30,000 in the rate loop run) on a tone of 8 LSB.
+  The detector gives about 64 sin(error), so the NCO corrects 1.9e-3 of the
+  error per cycle. In the workload and rate loop runs tone B sits near
+  0.25 cycle\ :sup:`-1`, which puts its double-frequency term near the
+  Nyquist rate, where the NCO averages it best.
+- Grid loop, G_KP = 16 and G_KI = 1, where it is closed. One step of phase
+  error (2^32 / L) moves the period by about 0.08 cycle per point at L = 200.
+  After the 10-point jump the model's burst comes back to its index within
+  five interferograms, with no overshoot.
+- The workload keeps GRID_GAIN at zero. At L = T the period cannot fall below
+  one cycle, so any gain would only hold the period above one, and every
+  cycle without a point lowers the throughput. The slips remain the grid's
+  correction there.
+
+The NCOs start from zero at the loop reset, and a pull-in at these gains takes
+thousands of cycles, during which the grid slips. The generator therefore
+shifts both tones so that they meet the NCOs in phase at the loop reset, and
+writes the settled phase error into PHASE_OFFSET, so that each run starts
+locked and centred.
+
+Running
+-------
+
+``python3 tests/gen_cases.py`` rebuilds every case from the model (about
+40 s), and ``python3 -m model.case check tests/cases/<run>`` compares a
+case with the current model. The make include in ``tools/`` builds and runs
+every run of the design file in Verilator (``bench``) and in the four-state
+simulator (``bench-four-state``), and one case with ``bench-case CASE=<run>``.
+The bench was shown to fail on bad inputs: a changed beat, read value, centre
+index, phase advance, first-change index, field value or throughput count, a
+shortened core.hex and a missing folder each end in ``BENCH FAIL``. A copy of
+the model with the Farrow fraction taken in points gives points that deviate
+by 0.015 turn in the fraction run, and one without the grid phase in psi_err
+loses the burst in the rate loop run, so both properties see the faults they
+are meant for even where RTL and model share them.
+
+Not covered
+-----------
+
+- SUM_SAT cannot be reached in a short run. A full-scale point of 19,638
+  needs about 109,000 additions to one sum before it saturates.
+- The scan chains and the reset synchronizer bypass (``scan_mode``) are
+  exercised by the scan shift simulation, not by this bench.

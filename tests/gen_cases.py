@@ -1,0 +1,847 @@
+import argparse
+import math
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+from model.case import simulate, write_case  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+PERIOD_PS = 13333
+HOST_PERIOD_PS = 19900
+HOST_OFFSET_PS = 100
+ONE = 1 << 16
+TURN = 1 << 32
+
+# REGISTER MAP
+ID = 0x00
+CONTROL = 0x04
+STATUS = 0x08
+RECORD_LENGTH = 0x0C
+RUN_LENGTH = 0x10
+GRID_STEP = 0x14
+PERIOD_NOM = 0x18
+CARRIER_INC = 0x1C
+CARRIER_GAIN = 0x20
+RATE_INC = 0x24
+RATE_NCO_GAIN = 0x28
+SCALE = 0x2C
+GRID_GAIN = 0x30
+PHASE_OFFSET = 0x34
+LOCK_LEVEL = 0x38
+SLIP_COUNT = 0x3C
+DROPPED_COUNT = 0x40
+
+RUN = 1
+LOOP_RESET = 2
+OVERRUN = 1 << 8
+CONFIG_CLAMPED = 1 << 11
+
+# PROPERTY FLAGS OF check.hex
+CHECK_EVEN_PHASE = 1 << 0
+CHECK_CENTRE = 1 << 1
+CHECK_FIRST_CHANGE = 1 << 2
+CHECK_READ_FIELD = 1 << 3
+
+# LOOP SETTINGS
+CARRIER_KP = 200              # about 360 cycles to settle on a 1200 LSB tone A
+RATE_KP = 20000               # about 530 cycles on an 8 LSB tone B
+GRID_GAIN_CLOSED = (1 << 16) | 16
+PULSE_GAIN = 0xFFFF           # tone B NCO gain of the slip runs, whose tone B is a pulse
+CARRIER_STAGES = 8
+POINT_STAGES = 4
+
+
+def host_edge(cycle):
+    """First host falling edge after the falling clk edge that applies core cycle `cycle`."""
+    time = (cycle + 1) * PERIOD_PS - PERIOD_PS // 2
+    return max(0, math.ceil((time - HOST_OFFSET_PS + HOST_PERIOD_PS / 2) / HOST_PERIOD_PS) - 1)
+
+
+def core_cycle(edge):
+    """Core cycle whose rising edge follows host falling edge `edge`."""
+    time = HOST_OFFSET_PS + (edge + 1) * HOST_PERIOD_PS - HOST_PERIOD_PS // 2
+    return time // PERIOD_PS
+
+
+def host_fall_time(edge):
+    return HOST_OFFSET_PS + (edge + 1) * HOST_PERIOD_PS - HOST_PERIOD_PS // 2
+
+
+class Scenario:
+    def __init__(self, name, cycles, seed=1):
+        self.name = name
+        self.cycles = cycles
+        self.time = np.arange(cycles, dtype=float)
+        self.tone_a = np.zeros(cycles)
+        self.tone_b = np.zeros(cycles)
+        self.sample0 = np.zeros(cycles)
+        self.sample1 = np.zeros(cycles)
+        self.rd_ready = np.ones(cycles, dtype=int)
+        self.rst_n = np.ones(cycles, dtype=int)
+        self.rst_n[:4] = 0
+        self.ops = []
+        self.host_reset = []
+        self.figure = {}
+        self.check = [0] * 16
+        self.reference = None
+        self.carrier_inc = 0
+        self.rate_inc = 0
+        self.random = np.random.default_rng(seed)
+
+    # HOST OPERATIONS
+    def write(self, addr, value, at=0):
+        self.ops.append(dict(kind="write", addr=addr, wdata=value & 0xFFFFFFFF,
+                             not_before=host_edge(at)))
+
+    def read(self, addr, at=0, check=True):
+        self.ops.append(dict(kind="read", addr=addr, not_before=host_edge(at), check=check))
+
+    def setup(self, length, runs, period, at=0, carrier_gain=0, rate_gain=0, scale=0x1000,
+              grid_gain=0, phase_offset=0, lock_level=32):
+        """Run sequence of the interface: loop settings, record, loop reset, then RUN."""
+        self.write(CARRIER_INC, self.carrier_inc, at)
+        self.write(CARRIER_GAIN, carrier_gain)
+        self.write(RATE_INC, self.rate_inc)
+        self.write(RATE_NCO_GAIN, rate_gain)
+        self.write(SCALE, scale)
+        self.write(GRID_GAIN, grid_gain)
+        self.write(PHASE_OFFSET, phase_offset)
+        self.write(LOCK_LEVEL, lock_level)
+        self.write(RECORD_LENGTH, length)
+        self.write(GRID_STEP, round(TURN / length))
+        self.write(PERIOD_NOM, period)
+        self.write(RUN_LENGTH, runs - 1)
+        self.write(CONTROL, LOOP_RESET)
+        self.write(CONTROL, RUN)
+
+    def field_check(self, addr, mask, value, reads=1):
+        """Every checked read of addr from the last `reads` ops on must give value in mask."""
+        self.check[0] |= CHECK_READ_FIELD
+        self.check[8:12] = [len(self.ops) - reads, addr, mask, value]
+
+    # CORE INPUTS
+    def samples(self, baseband, carrier, noise=0.0):
+        """ADC samples of a baseband signal (a function of time in cycles) on the carrier."""
+        columns = []
+        for offset in (0.0, 0.5):
+            t = self.time + offset
+            value = np.real(baseband(t) * np.exp(2j * np.pi * carrier * t))
+            if noise:
+                value = value + self.random.normal(0.0, noise, self.cycles)
+            columns.append(value)
+        self.sample0, self.sample1 = columns
+
+    # OUTPUT
+    def case(self):
+        def column(values, bits):
+            limit = (1 << (bits - 1)) - 1
+            return [int(v) for v in np.clip(np.round(values), -limit - 1, limit)]
+        return dict(tone_a=column(self.tone_a, 12), tone_b=column(self.tone_b, 12),
+                    adc_sample0=column(self.sample0, 14), adc_sample1=column(self.sample1, 14),
+                    rd_ready=[int(v) for v in self.rd_ready], rst_n=[int(v) for v in self.rst_n],
+                    ops=self.ops, host_reset=self.host_reset, period_ps=PERIOD_PS,
+                    figure=self.figure)
+
+
+def interferogram(period, centre, width, amplitude, chirp=0.0, jumps=()):
+    """Centreburst train, one Gaussian burst per period centred at `centre` cycles.
+
+    jumps holds (time, shift) pairs: from `time` on, every burst comes `shift` cycles later.
+    """
+    def baseband(t):
+        shifted = t.copy()
+        for time, shift in jumps:
+            shifted = np.where(t >= time, shifted - shift, shifted)
+        offset = np.mod(shifted - centre + period / 2, period) - period / 2
+        return (amplitude * np.exp(-0.5 * (offset / width) ** 2)
+                * np.exp(2j * np.pi * chirp * offset ** 2))
+    return baseband
+
+
+def increment(turns_per_cycle):
+    return round((turns_per_cycle % 1.0) * TURN) & 0xFFFFFFFF
+
+
+def signed32(value):
+    return ((value + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
+
+
+def beat_words(beats):
+    return [1 << 65 | (last & 1) << 64 | data for data, last, _ in beats]
+
+
+def page_beats(result, page):
+    info = result["pages"][page]
+    return result["beats"][info["first_beat"]:info["first_beat"] + info["beats"]]
+
+
+def page_mask(pages):
+    return sum(1 << page for page in pages)
+
+
+def traced(sc, names):
+    """Simulate and return the result with one list per register, indexed by core edge."""
+    result = simulate(sc.case(), trace=names)
+    result["columns"] = {name: [row[i + 1] for row in result["trace"]]
+                         for i, name in enumerate(names)}
+    return result
+
+
+def first_edge(columns, name, start, value=1):
+    return next(k for k in range(start, len(columns[name])) if columns[name][k] == value)
+
+
+def run_starts(result):
+    return [event["cycle"] for event in result["runs"] if event["event"] == "start"]
+
+
+def first_difference(reference, result):
+    """First drained page and point at which two runs of the model differ."""
+    for page in range(min(len(reference["pages"]), len(result["pages"]))):
+        old = beat_words(page_beats(reference, page))
+        new = beat_words(page_beats(result, page))
+        if old != new:
+            point = next(i for i, (a, b) in enumerate(zip(old, new)) if a != b)
+            return page, point, old
+    raise RuntimeError("the two runs drain the same sums")
+
+
+# CALIBRATION
+def circular_mean(values):
+    angles = np.asarray(values, dtype=float) * 2 * np.pi / TURN
+    return float(np.angle(np.mean(np.exp(1j * angles))) / (2 * np.pi))
+
+
+def loop_drift(phases, increment_value, first, last):
+    """Phase in turns that an NCO moved beyond its nominal steps since its loop reset."""
+    reset = max(k for k in range(first) if phases[k] == 0)
+    drift = [(phases[k] - increment_value * (k - reset)) & 0xFFFFFFFF for k in range(first, last)]
+    return circular_mean(drift)
+
+
+def calibrated(function):
+    """Build a case until the tones meet both NCOs in phase at the loop reset.
+
+    PHASE_OFFSET then takes the phase error that the grid would have without its slips, so that the
+    runs start with both loops locked, the grid centred and no slip pending. The tones start in
+    phase with the NCOs, because a pull-in of the carrier loop at a low gain takes thousands of
+    cycles and slips the grid all along.
+    """
+    shift = dict(carrier=0.0, rate=0.0, offset=0)
+    names = ["theta", "theta_b", "psi_err", "slip_ahead", "slip_back", "active_step"]
+    for attempt in range(8):
+        sc = function(shift)
+        first, last = sc.calibrate
+        columns = traced(sc, names)["columns"]
+        carrier = loop_drift(columns["theta"], sc.carrier_inc, first, last)
+        rate = loop_drift(columns["theta_b"], sc.rate_inc, first, last)
+        if abs(carrier) < 5e-4 and abs(rate) < 5e-4:
+            break
+        shift["carrier"] -= carrier
+        shift["rate"] -= rate
+    else:
+        raise RuntimeError(f"{sc.name}: the loops do not settle in the calibration window")
+    step = columns["active_step"][last]
+    reset = max(k for k in range(first) if columns["theta_b"][k] == 0)
+    slips = (columns["slip_ahead"][first] - columns["slip_ahead"][reset]
+             - columns["slip_back"][first] + columns["slip_back"][reset])
+    errors = [signed32(value) for value in columns["psi_err"][first:last]]
+    shift["offset"] = round(sum(errors) / len(errors)) + slips * step
+    sc = function(shift)
+    sc.shift = shift
+    return sc
+
+
+def quiet(sc, shift, length, period, runs, grid_gain=0, rate_gain=0, at=0):
+    """No tones: the carrier NCO stands still and the grid follows the open tone B NCO."""
+    sc.carrier_inc = 0
+    sc.rate_inc = increment(1 / period)
+    sc.setup(length, runs, round(period / length * ONE), at=at, rate_gain=rate_gain, scale=0,
+             grid_gain=grid_gain, phase_offset=shift["offset"])
+
+
+def carrier_tones(sc, shift, carrier, scale, period, rate_amplitude, rate_phase_change=None):
+    """Tone A on the carrier, tone B on the scaled carrier plus one turn per interferogram."""
+    rate = scale / 4096 * carrier + 1 / period
+    sc.carrier_inc = increment(carrier)
+    sc.rate_inc = increment(rate)
+    rate_phase = rate * sc.time + shift["rate"]
+    if rate_phase_change is not None:
+        rate_phase = rate_phase + rate_phase_change
+    sc.tone_a = 1200 * np.cos(2 * np.pi * (carrier * sc.time + shift["carrier"]))
+    sc.tone_b = rate_amplitude * np.cos(2 * np.pi * rate_phase)
+
+
+# CASES
+def workload(shift):
+    """Sustained run at L = T = 512, N = 2, readout always ready."""
+    length = period = 512
+    sc = Scenario("workload", 7000)
+    carrier = 0.45
+    scale = 0x0900
+    carrier_tones(sc, shift, carrier, scale, period, 8)
+    sc.samples(interferogram(period, 300.0, 6.0, 3000.0, chirp=0.002), carrier, noise=40.0)
+    sc.setup(length, 2, ONE, carrier_gain=CARRIER_KP, rate_gain=RATE_KP, scale=scale,
+             phase_offset=shift["offset"])
+    sc.calibrate = (1200, 1800)
+    sc.read(STATUS, at=1300)
+    sc.write(SLIP_COUNT, 0, at=2200)
+    sc.read(SLIP_COUNT, at=6600)
+    sc.field_check(SLIP_COUNT, 0xFFFFFFFF, 0)
+    sc.read(DROPPED_COUNT)
+    sc.read(STATUS)
+    sc.figure = dict(points_per_run=length * 2, first_page=1, pages=4)
+    return sc
+
+
+def slips(shift, half=False):
+    """Slips both ways at T = L or T = L + 0.5: first interferograms, point 0, reused pages."""
+    length = 128
+    period = length + (0.5 if half else 0.0)
+    sc = Scenario("slips_half" if half else "slips", 2900)
+    sc.sample0[:] = 1500.0
+    sc.sample1[:] = 1500.0
+    quiet(sc, shift, length, period, 2, rate_gain=PULSE_GAIN)
+    sc.calibrate = (700, 1000)
+    sc.read(STATUS, at=600)
+    sc.read(SLIP_COUNT, at=1800)
+    sc.write(RUN_LENGTH, 0, at=1900)
+    sc.read(STATUS, at=2700)
+    sc.read(DROPPED_COUNT)
+    sc.read(SLIP_COUNT)
+    sc.write(CONTROL, 0)
+
+    # run, interferogram of the run, point, direction
+    sc.slip_plan = [(3, 0, 0, "ahead"), (4, 0, 40, "back"), (5, 0, 90, "ahead"),
+                    (5, 1, 20, "back"), (6, 0, 100, "back"), (7, 0, 30, "ahead"),
+                    (7, 0, 70, "ahead"), (8, 0, 60, "back")]
+    return sc
+
+
+def slips_half(shift):
+    return slips(shift, half=True)
+
+
+def add_slips(sc):
+    """Place each planned slip with a one-cycle pulse on tone B.
+
+    With no other tone B input, a pulse at cycle s moves the tone B NCO once: tb_s at edge s + 1,
+    b_corr at s + 2, theta_b and psi_err at s + 3, so the slip test of the point delivered at edge
+    s + 4 sees a phase error of two steps. Each slip is placed on the trace of the case with the
+    slips before it, because a slip moves every later index and leaves its own residual error.
+    """
+    names = ["pt_valid", "pt_wrap", "pt_index", "lo_bs", "psi_err", "active_step",
+             "slip_ahead", "slip_back"]
+    placed = []
+    for run, interferogram_index, point, direction in sc.slip_plan:
+        result = traced(sc, names)
+        columns = result["columns"]
+        start = run_starts(result)[run - 1]
+        wraps = [k for k in range(start) if columns["pt_valid"][k] and columns["pt_wrap"][k]]
+        first = wraps[-1]
+        if interferogram_index:
+            later = [k for k in range(first + 1, sc.cycles)
+                     if columns["pt_valid"][k] and columns["pt_wrap"][k]]
+            first = later[interferogram_index - 1]
+
+        # a pulse needs the NCO's sine away from zero
+        for candidate in (point, point + 3, point + 6):
+            edge = first
+            while not (columns["pt_valid"][edge] and columns["pt_index"][edge] == candidate):
+                edge += 1
+            pulse = edge - 4
+            sine = columns["lo_bs"][pulse]
+            if abs(sine) >= 300:
+                break
+        else:
+            raise RuntimeError(f"{sc.name}: tone B NCO too near zero for the slip at edge {edge}")
+        if point == 0 and candidate != 0:
+            raise RuntimeError(f"{sc.name}: the slip at point 0 of run {run} cannot be placed")
+
+        step = columns["active_step"][pulse]
+        target = 2 * step if direction == "ahead" else -2 * step
+        move = target - signed32(columns["psi_err"][pulse + 2])
+        value = round(-move * 128 / (sine * PULSE_GAIN))
+        if abs(value) > 2047:
+            raise RuntimeError(f"{sc.name}: the slip at edge {edge} needs a pulse of {value}")
+        sc.tone_b[pulse] = value
+        placed.append((edge, direction))
+
+    columns = traced(sc, names)["columns"]
+    for edge, direction in placed:
+        counter = columns["slip_" + direction]
+        if counter[edge] != counter[edge - 1] + 1:
+            raise RuntimeError(f"{sc.name}: no slip {direction} at edge {edge}")
+    return sc
+
+
+def pages(shift):
+    """Eight runs at N = 1, then eight at N = 2, at L = T = 400 with the readout always ready."""
+    length = period = 400
+    sc = Scenario("pages", 11400, seed=2)
+    sc.samples(interferogram(period, 150.0, 4.0, 2500.0), 0.0, noise=300.0)
+    quiet(sc, shift, length, period, 1)
+    sc.calibrate = (700, 1000)
+    sc.read(STATUS, at=700)
+    sc.write(RUN_LENGTH, 1, at=3800)
+    sc.read(RUN_LENGTH)
+    sc.read(STATUS, at=11200)
+    sc.field_check(STATUS, OVERRUN, 0)
+    sc.read(DROPPED_COUNT)
+    return sc
+
+
+def min_length(shift):
+    """L = T = 32 with N = 1 and N = 2, after an attempt at L = 16."""
+    length = period = 32
+    sc = Scenario("min_length", 2100, seed=3)
+    sc.samples(interferogram(period, 10.0, 2.0, 2500.0), 0.0, noise=300.0)
+    sc.write(RECORD_LENGTH, 16)
+    sc.read(RECORD_LENGTH)
+    sc.read(STATUS)
+    sc.write(STATUS, CONFIG_CLAMPED)
+    quiet(sc, shift, length, period, 1)
+    sc.calibrate = (700, 900)
+    sc.read(STATUS, at=900)
+    sc.write(RUN_LENGTH, 1, at=1150)
+    sc.read(STATUS, at=1900)
+    sc.field_check(STATUS, OVERRUN, 0)
+    sc.read(DROPPED_COUNT)
+    return sc
+
+
+def length_change(shift):
+    """L changed during a run (256 to 128) and between runs (to 64), on a fixed T = 256."""
+    period = 256
+    sc = Scenario("length_change", 4600, seed=4)
+    sc.samples(interferogram(period, 100.0, 3.0, 2500.0), 0.0, noise=200.0)
+    quiet(sc, shift, 256, period, 2, grid_gain=GRID_GAIN_CLOSED)
+    sc.calibrate = (700, 900)
+    sc.write(RECORD_LENGTH, 128, at=1300)
+    sc.write(GRID_STEP, TURN // 128)
+    sc.write(PERIOD_NOM, 2 * ONE)
+    sc.read(RECORD_LENGTH)
+    sc.write(CONTROL, 0, at=2300)
+    sc.read(STATUS, at=2700)
+    sc.write(RECORD_LENGTH, 64)
+    sc.write(GRID_STEP, TURN // 64)
+    sc.write(PERIOD_NOM, 4 * ONE)
+    sc.write(CONTROL, RUN)
+    sc.read(STATUS, at=4400)
+    sc.read(STATUS)
+    return sc
+
+
+def scale(shift):
+    """SCALE = 1.37 on a carrier NCO that wraps every 2.2 cycles, then a phase step at each tone."""
+    length = period = 256
+    sc = Scenario("scale", 5200, seed=5)
+    carrier = 0.45
+    scale_value = round(1.37 * 4096)
+    rate_step = np.where(sc.time >= 3600, 0.1, 0.0)
+    carrier_tones(sc, shift, carrier, scale_value, period, 8, rate_step)
+    sc.tone_a = 1200 * np.cos(2 * np.pi * (carrier * sc.time + shift["carrier"]
+                                           + np.where(sc.time >= 2600, 0.05, 0.0)))
+    sc.samples(interferogram(period, 60.0, 4.0, 3000.0, chirp=0.003), carrier, noise=30.0)
+    sc.setup(length, 2, ONE, carrier_gain=CARRIER_KP, rate_gain=RATE_KP, scale=scale_value,
+             phase_offset=shift["offset"])
+    sc.calibrate = (1100, 1500)
+    sc.write(SLIP_COUNT, 0, at=1600)
+    sc.read(STATUS, at=2500)
+    sc.read(SLIP_COUNT)
+    sc.field_check(SLIP_COUNT, 0xFFFFFFFF, 0)
+    sc.read(STATUS, at=5000)
+    sc.read(DROPPED_COUNT)
+    return sc
+
+
+def registers(shift):
+    """Every register written and read back during traffic at L > T with back-pressure."""
+    length, period = 128, 100
+    sc = Scenario("registers", 5200, seed=6)
+    sc.samples(interferogram(period, 30.0, 3.0, 2500.0), 0.0, noise=500.0)
+    sc.rd_ready = (sc.random.random(sc.cycles) < 0.6).astype(int)
+    sc.rd_ready[3000:3700] = 0
+    sc.rate_inc = increment(1 / period)
+    sc.calibrate = (900, 1000)
+
+    # configuration with clamps
+    sc.read(ID)
+    sc.read(STATUS)
+    sc.write(RATE_INC, sc.rate_inc)
+    sc.write(SCALE, 0)
+    sc.write(GRID_GAIN, GRID_GAIN_CLOSED)
+    sc.write(PHASE_OFFSET, shift["offset"])
+    sc.write(RECORD_LENGTH, 2000)
+    sc.read(RECORD_LENGTH)
+    sc.write(RECORD_LENGTH, length)
+    sc.write(GRID_STEP, TURN // length)
+    sc.write(PERIOD_NOM, period * ONE // length)
+    sc.read(PERIOD_NOM)
+    sc.write(RUN_LENGTH, 0x12345)
+    sc.read(RUN_LENGTH)
+    sc.write(RUN_LENGTH, 0)
+    sc.write(CONTROL, LOOP_RESET | RUN)
+    sc.read(CONTROL)
+
+    # polling across a run boundary
+    sc.read(STATUS, at=1100)
+    sc.read(STATUS)
+    sc.read(STATUS)
+    sc.read(STATUS)
+
+    # patterns during traffic
+    patterns = [(CARRIER_INC, 0x00000013), (CARRIER_GAIN, 0xA5C3_0000), (RATE_NCO_GAIN, 0x5A5A_A5A5),
+                (SCALE, 0x1234_F00D), (LOCK_LEVEL, 0x8001_7FFF), (GRID_STEP, 0x8000_0001),
+                (PERIOD_NOM, 0x0001_8001), (RECORD_LENGTH, 0x0001_0010)]
+    for address, value in patterns:
+        sc.write(address, value)
+        sc.read(address)
+    for address, value in ((CARRIER_INC, 0), (CARRIER_GAIN, 0), (RATE_NCO_GAIN, 0), (SCALE, 0),
+                           (LOCK_LEVEL, 0x1000), (GRID_STEP, TURN // length),
+                           (PERIOD_NOM, period * ONE // length), (RECORD_LENGTH, length)):
+        sc.write(address, value)
+    sc.read(RATE_INC)
+    sc.read(GRID_GAIN)
+    sc.read(PHASE_OFFSET)
+
+    # unlisted and read-only addresses
+    sc.write(0x44, 0xFFFFFFFF)
+    sc.read(0x44)
+    sc.read(0xFC)
+    sc.write(ID, 0)
+    sc.read(ID)
+
+    # counters and sticky bits, the overrun seen by reads alone
+    sc.read(SLIP_COUNT)
+    sc.write(SLIP_COUNT, 0)
+    sc.read(SLIP_COUNT)
+    sc.read(STATUS, at=3900)
+    sc.read(DROPPED_COUNT)
+    sc.write(STATUS, 0)
+    sc.read(STATUS)
+    sc.write(STATUS, CONFIG_CLAMPED)
+    sc.read(STATUS)
+    sc.write(STATUS, 0xFFFFFFFF)
+    sc.read(STATUS)
+    sc.write(DROPPED_COUNT, 0x1234)
+    sc.read(DROPPED_COUNT)
+    sc.write(CONTROL, 0, at=4600)
+    sc.read(CONTROL)
+    sc.read(STATUS, at=5000)
+    return sc
+
+
+def core_reset(shift, resets=()):
+    """Core resets alone in mid-traffic: a run and a drain, a repeated write, a read being taken."""
+    length = period = 128
+    sc = Scenario("core_reset", 5600, seed=7)
+    sc.samples(interferogram(period, 40.0, 3.0, 2500.0), 0.0, noise=400.0)
+    sc.rd_ready = (sc.random.random(sc.cycles) < 0.8).astype(int)
+    for first, cycles in resets:
+        sc.rst_n[first:first + cycles] = 0
+    quiet(sc, shift, length, period, 1)
+    sc.calibrate = (700, 900)
+    sc.read(STATUS, at=1200)
+    sc.read(STATUS)
+    sc.read(ID, at=FIRST_CORE_RESET[0] + FIRST_CORE_RESET[1] + 1)
+    sc.read(STATUS)
+    quiet(sc, shift, length, period, 1, at=1500)
+    sc.write(LOCK_LEVEL, 0x0123, at=2800)
+    sc.read(LOCK_LEVEL)
+    quiet(sc, shift, length, period, 1, at=2830)
+    sc.read(PHASE_OFFSET, at=3900)
+    sc.read(STATUS)
+    quiet(sc, shift, length, period, 1, at=3950)
+    sc.read(STATUS, at=5400)
+    return sc
+
+
+FIRST_CORE_RESET = (1480, 3)
+
+
+def finish_core_reset(sc):
+    """Put the second reset just after the write's access and the third on the read's capture.
+
+    The write is then performed again after the reset, because its request is still held, and the
+    third reset falls while the host side takes the read data.
+    """
+    shift = sc.shift
+    names = ["ack_level"]
+    result = traced(sc, names)
+    write = next(o for o in result["ops"] if o["kind"] == "write" and o["addr"] == LOCK_LEVEL)
+    access = first_edge(result["columns"], "ack_level", core_cycle(write["start"]))
+    second = (access + 2, 2)
+    result = traced(core_reset(shift, [FIRST_CORE_RESET, second]), names)
+    read = next(o for o in result["ops"] if o["kind"] == "read" and o["addr"] == PHASE_OFFSET)
+    access = first_edge(result["columns"], "ack_level", core_cycle(read["start"]))
+    return core_reset(shift, [FIRST_CORE_RESET, second, (access + 3, 2)])
+
+
+def host_reset(shift, windows=()):
+    """Host resets alone while the core runs: a write unseen, one in the synchronizer, one done."""
+    length = period = 128
+    sc = Scenario("host_reset", 3600, seed=8)
+    sc.samples(interferogram(period, 40.0, 3.0, 2500.0), 0.0, noise=400.0)
+    quiet(sc, shift, length, period, 1)
+    sc.calibrate = (700, 900)
+    sc.host_reset = list(windows)
+    sc.write(LOCK_LEVEL, 0x0456, at=1200)
+    sc.read(LOCK_LEVEL)
+    sc.write(GRID_STEP, TURN // length + 1, at=1800)
+    sc.read(GRID_STEP)
+    sc.read(RECORD_LENGTH)
+    sc.write(LOCK_LEVEL, 0x0789, at=2400)
+    sc.read(LOCK_LEVEL)
+    sc.read(STATUS, at=3400)
+    return sc
+
+
+def finish_host_reset(sc):
+    """Put a host reset on each write: before the core sees it, in its synchronizer, after it.
+
+    The read that follows each write starts at the release edge, which is the first access after
+    the reset.
+    """
+    result = traced(sc, ["req_meta", "ack_level"])
+    columns = result["columns"]
+    writes = [o for o in result["ops"] if o["kind"] == "write"][-3:]
+    windows = []
+
+    # unseen: the held request is not yet set
+    windows.append((writes[0]["start"] + 1, writes[0]["start"] + 5))
+
+    # in the synchronizer: the last host falling edge between its first stage and the access
+    meta = first_edge(columns, "req_meta", core_cycle(writes[1]["start"]))
+    access = first_edge(columns, "ack_level", meta)
+    edges = [m for m in range(writes[1]["start"], writes[1]["start"] + 20)
+             if (meta + 1) * PERIOD_PS < host_fall_time(m) < (access + 1) * PERIOD_PS]
+    windows.append((edges[-1], edges[-1] + 4))
+
+    # performed: the access is done and the host has not yet taken the acknowledge
+    meta = first_edge(columns, "req_meta", core_cycle(writes[2]["start"]))
+    access = first_edge(columns, "ack_level", meta)
+    edge = next(m for m in range(writes[2]["start"], writes[2]["start"] + 20)
+                if host_fall_time(m) > (access + 1) * PERIOD_PS)
+    windows.append((edge, edge + 4))
+
+    sc = host_reset(sc.shift, windows)
+    reads = [o for o in sc.ops if o["kind"] == "read" and o["addr"] in (LOCK_LEVEL, GRID_STEP)]
+    for read, (start, stop) in zip(reads, windows):
+        read["not_before"] = stop
+    return sc
+
+
+KICK_PAGE = 5
+FRACTION_TONE = 25 / 250
+
+
+def fraction(shift, kick=None):
+    """A pure tone at L < T: drained points must advance in phase evenly.
+
+    A one-cycle pulse on tone A then steps the LO by about an eighth of a turn through the
+    carrier loop, which shows the loop's latency in the first point that it changes.
+    """
+    length, period = 200, 250
+    sc = Scenario("fraction", 3000, seed=9)
+    carrier = 0.45
+    sc.carrier_inc = increment(carrier)
+    sc.rate_inc = increment(1 / period)
+    sc.samples(lambda t: 4000.0 * np.exp(2j * np.pi * FRACTION_TONE * t), carrier)
+    if kick is not None:
+        sc.tone_a[kick] = 2047
+    sc.setup(length, 1, period * ONE // length, carrier_gain=0x7FFF, scale=0,
+             phase_offset=shift["offset"])
+    sc.calibrate = (700, 900)
+    sc.read(STATUS, at=2800)
+    sc.read(SLIP_COUNT)
+    sc.check[0] |= CHECK_EVEN_PHASE
+    sc.check[1] = page_mask([1, 2, 3, 4, KICK_PAGE + 1])
+    sc.check[2] = round(FRACTION_TONE * period / length * TURN) & 0xFFFFFFFF
+    sc.check[3] = round(phase_tolerance(FRACTION_TONE) * TURN)
+    return sc
+
+
+def catmull_rom_phase_error(frequency, fraction_value):
+    """Phase error in turns of the cubic interpolator on a tone, against the ideal delay."""
+    mu = fraction_value
+    weights = [(-mu ** 3 + 2 * mu ** 2 - mu) / 2, (3 * mu ** 3 - 5 * mu ** 2 + 2) / 2,
+               (-3 * mu ** 3 + 4 * mu ** 2 + mu) / 2, (mu ** 3 - mu ** 2) / 2]
+    response = sum(w * np.exp(2j * np.pi * frequency * (i - 1 - mu)) for i, w in enumerate(weights))
+    return np.angle(response) / (2 * np.pi)
+
+
+def phase_tolerance(frequency):
+    """Spread of the interpolator's phase error over all fractions, plus 0.002 turn of rounding."""
+    errors = [catmull_rom_phase_error(frequency, mu) for mu in np.linspace(0.0, 1.0, 257)]
+    return (max(errors) - min(errors)) + 2e-3
+
+
+def finish_fraction(sc):
+    """Place the tone A pulse so that it moves the half-band output, and derive the point.
+
+    A pulse at cycle s reaches the mixer at edge s + 7 (the eighth stage of the carrier loop) and
+    the half-band output at s + 10. The first point that can change is the next one delivered at
+    edge s + 11 or later, whose coefficients take that output. The pulse is placed where that
+    point's fraction is near one half, because the newest sample's weight vanishes at mu = 0.
+    """
+    names = ["m_i1", "m_q1", "y_i", "y_q", "pt_valid", "pt_index", "mu"]
+    base_result = traced(sc, names)
+    base = base_result["columns"]
+    info = base_result["pages"][KICK_PAGE]
+    page_start = base_result["beats"][info["first_beat"]][2]
+    start = max(cycle for cycle in run_starts(base_result) if cycle < page_start)
+    mixer = CARRIER_STAGES - 1
+    for kick in range(start - 150, start - 60):
+        probe = traced(fraction(sc.shift, kick), names)["columns"]
+        quiet_before = all(probe[n][kick + mixer - 1] == base[n][kick + mixer - 1] for n in names[:4])
+        mixer_moved = any(probe[n][kick + mixer] != base[n][kick + mixer] for n in names[:2])
+        output_moved = any(probe[n][kick + mixer + 3] != base[n][kick + mixer + 3] for n in names[2:4])
+        edge = kick + mixer + POINT_STAGES
+        while not base["pt_valid"][edge]:
+            edge += 1
+        weighted = ONE // 4 <= base["mu"][edge] <= 3 * ONE // 4
+        if quiet_before and mixer_moved and output_moved and weighted:
+            break
+    else:
+        raise RuntimeError("fraction: no pulse cycle moves the half-band output at once")
+    index = base["pt_index"][edge]
+
+    kicked = fraction(sc.shift, kick)
+    page, point, reference = first_difference(simulate(sc.case()), simulate(kicked.case()))
+    if (page, point) != (KICK_PAGE, index):
+        print(f"WARNING fraction: the model first changes page {page} point {point}, "
+              f"eight stages give page {KICK_PAGE} point {index}")
+    kicked.check[0] |= CHECK_FIRST_CHANGE
+    kicked.check[6:8] = [KICK_PAGE, index]
+    kicked.reference = reference
+    return kicked
+
+
+RATE_LOOP_JUMP = 2300
+
+
+def rate_loop(shift, centre=100.0):
+    """Closed rate loop at L < T: after the grid is put 10 points off, the centreburst comes back."""
+    length, period = 200, 250
+    sc = Scenario("rate_loop", 4900, seed=10)
+    carrier = 0.45
+    scale_value = 0x0900
+    delay = 10 * period / length
+    carrier_tones(sc, shift, carrier, scale_value, period, 8,
+                  np.where(sc.time >= RATE_LOOP_JUMP, -delay / period, 0.0))
+    sc.samples(interferogram(period, centre, 4.0, 3000.0, jumps=[(RATE_LOOP_JUMP, delay)]),
+               carrier, noise=30.0)
+    sc.setup(length, 1, period * ONE // length, carrier_gain=CARRIER_KP, rate_gain=30000,
+             scale=scale_value, grid_gain=GRID_GAIN_CLOSED, phase_offset=shift["offset"])
+    sc.calibrate = (1200, 1500)
+    sc.read(STATUS, at=2000)
+    sc.read(SLIP_COUNT)
+    sc.read(STATUS, at=4700)
+    sc.read(SLIP_COUNT)
+    return sc
+
+
+def burst_centres(result):
+    """Index of the largest |I| + |Q| of every drained page, and its parabolic position."""
+    centres = []
+    for page in range(len(result["pages"])):
+        magnitudes = [abs(signed32(data & 0xFFFFFFFF)) + abs(signed32(data >> 32))
+                      for data, _, _ in page_beats(result, page)]
+        peak = int(np.argmax(magnitudes))
+        left, middle, right = (magnitudes[peak - 1], magnitudes[peak],
+                               magnitudes[(peak + 1) % len(magnitudes)])
+        curvature = left - 2 * middle + right
+        centres.append((peak, peak + (0.5 * (left - right) / curvature if curvature else 0.0)))
+    return centres
+
+
+def finish_rate_loop(sc):
+    """Put the burst on a point, then check pages before the jump and after the loop settles.
+
+    The burst is moved by the fraction of a point at which the locked grid sees it, so that the
+    grid's phase ripple cannot move the largest point to a neighbour.
+    """
+    length, period = 200, 250
+    result = simulate(sc.case())
+    ends = [result["beats"][info["first_beat"] + info["beats"] - 1][2] for info in result["pages"]]
+    before = [page for page in range(1, len(ends)) if ends[page] < RATE_LOOP_JUMP - period]
+    peak, position = burst_centres(result)[before[0]]
+    sc = rate_loop(sc.shift, 100.0 - (position - peak) * period / length)
+    result = simulate(sc.case())
+    centres = [peak for peak, _ in burst_centres(result)]
+    settled = list(range(len(centres) - 4, len(centres)))
+    expected = centres[before[0]]
+    wrong = [page for page in before + settled if centres[page] != expected]
+    if wrong:
+        print(f"WARNING rate_loop: model centres {centres}, pages {wrong} differ from {expected}")
+    sc.check[0] |= CHECK_CENTRE
+    sc.check[4] = page_mask(before + settled)
+    sc.check[5] = expected
+    return sc
+
+
+# name: (scenario, step after calibration)
+CASES = dict(workload=(workload, None), slips=(slips, add_slips),
+             slips_half=(slips_half, add_slips), pages=(pages, None),
+             min_length=(min_length, None), length_change=(length_change, None),
+             scale=(scale, None), registers=(registers, None),
+             core_reset=(core_reset, finish_core_reset), host_reset=(host_reset, finish_host_reset),
+             fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop))
+
+
+def build(name, verbose=False):
+    function, finish = CASES[name]
+    sc = calibrated(function)
+    if finish:
+        shift = sc.shift
+        sc = finish(sc)
+        sc.shift = shift
+    case = sc.case()
+    result = simulate(case)
+    folder = os.path.join(CASES_DIR, name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    write_case(folder, case, result)
+    with open(os.path.join(folder, "check.hex"), "w") as handle:
+        for word in sc.check:
+            handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+    if sc.reference is not None:
+        with open(os.path.join(folder, "reference.hex"), "w") as handle:
+            for word in sc.reference + [0]:
+                handle.write(f"{word:017x}\n")
+
+    starts = [(event["cycle"], event["length"], event["interferograms"])
+              for event in result["runs"] if event["event"] == "start"]
+    print(f"{name}: {sc.cycles} cycles, {len(sc.ops)} ops, {len(result['beats'])} beats, "
+          f"{len(result['pages'])} pages, {len(starts)} runs")
+    if verbose:
+        for op, outcome in zip(sc.ops, result["ops"]):
+            if op["kind"] == "read":
+                value = outcome["value"]
+                text = "none" if value is None else f"0x{value:08x}"
+                print(f"  read 0x{op['addr']:02x} at edge {outcome['start']}: {text}"
+                      f"{' interrupted' if outcome['interrupted'] else ''}")
+        print(f"  runs (cycle, L, N): {starts}")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("-v", "--verbose", action="store_true")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(unknown)}")
+    for name in arguments.names or list(CASES):
+        build(name, arguments.verbose)
+
+
+if __name__ == "__main__":
+    main()
