@@ -1,0 +1,150 @@
+DESIGN_JSON ?= design.json
+SDC ?= constraints/func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD = build
+STAMPS = $(BUILD)/flow/stamps
+VIEWS = $(BUILD)/flow/views
+SRAM_LIB = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SLOW_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SYNTH_NETLIST = $(BUILD)/synth/cpa_engine.v
+RESULTS = $(BUILD)/orfs/results/sky130hd/cpa_engine/base
+LOGS = $(BUILD)/orfs/logs/sky130hd/cpa_engine/base
+
+include tools/tools.mk
+include tools/sim.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(BUILD)/orfs SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOLS)
+LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CONSTRAINTS_SDC=$(abspath $(SDC)) \
+             SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(abspath $(SRAM_LIB))"
+
+# Stamps hold the hash of a stage's inputs and change only with them, because a fresh checkout gives
+# every file a new time.
+define stamp
+$(shell mkdir -p $(STAMPS) && { echo '$(3)'; sha256sum $(2); } > $(STAMPS)/$(1).new 2>&1; \
+  cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1))$(STAMPS)/$(1)
+endef
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOORPLAN_FILES = flow/config.mk flow/pin_order.csv flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+                  flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(SDC)
+PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+              flow/padding.tcl
+ROUTE_FILES = flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
+
+.PHONY: synth floorplan place route gds signoff check-floorplan picture equivalence ci
+
+# SRAM VIEWS
+$(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
+	$(PYTHON) flow/sram_views.py $(VIEWS)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT),$(DESIGN_JSON) $(SDC)) $(SRAM_LIB)
+	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
+	$(call synthesize,$(DESIGN_JSON),$(SDC),$(SRAM_LIB),$(BUILD)/synth)
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan/cpa_engine.def
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stamp,floorplan,$(FLOORPLAN_FILES),$(SDC))
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
+	$(ORFS) do-yosys do-1_synth
+	$(ORFS) do-floorplan
+
+$(BUILD)/floorplan/cpa_engine.def: $(RESULTS)/2_floorplan.odb
+	mkdir -p $(@D)
+	DATABASE=$< DEF_FILE=$@ $(call layout_script,flow/write_def.tcl,$(@D)/write_def.log)
+
+# PLACEMENT
+place: $(BUILD)/place/cpa_engine.def $(BUILD)/place/checks.pass
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_FILES))
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+
+$(BUILD)/place/cpa_engine.def: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	DATABASE=$< DEF_FILE=$@ $(call layout_script,flow/write_def.tcl,$(@D)/write_def.log)
+
+# The placed design must have every endpoint constrained, every constraint matching, legal macros
+# and every supply pin connected.
+$(BUILD)/place/checks.pass: $(RESULTS)/3_place.odb $(call stamp,checks,flow/place_checks.tcl $(SDC))
+	mkdir -p $(@D)
+	rm -f $@
+	DATABASE=$< SETUP_REPORT=$(@D)/check_setup.txt $(LAYOUT_ENV) \
+	  $(call layout_script,flow/place_checks.tcl,$(@D)/checks.log)
+	! grep -h "not found\|matches nothing" $(@D)/checks.log $(LOGS)/2_1_floorplan.log
+	touch $@
+
+check-floorplan: $(BUILD)/place/cpa_engine.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def
+
+# EQUIVALENCE
+# The placed netlist, with scan stitched and scan_en held low, is proved equal to the RTL.
+EQUIVALENCE = $(realpath $(BUILD))/equivalence
+
+equivalence: $(BUILD)/equivalence/pass
+
+$(BUILD)/equivalence/pass: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) $(call stamp,equivalence,$(EQUIVALENCE_JOB) flow/write_netlist.tcl)
+	rm -rf $(EQUIVALENCE)
+	mkdir -p $(EQUIVALENCE)/work
+	$(call write_reference,$(DESIGN_JSON),$(EQUIVALENCE)/work/reference.v)
+	DATABASE=$(abspath $<) NETLIST=$(EQUIVALENCE)/work/placed.v \
+	  $(call layout_script,flow/write_netlist.tcl,$(EQUIVALENCE)/write_netlist.log)
+	cp $(SLOW_CELL_LIB) $(EQUIVALENCE)/work/cells.lib
+	cp $(SRAM_LIB) $(EQUIVALENCE)/work/sram.lib
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/work/stages
+	$(call prove_equal,$(EQUIVALENCE),$(EQUIVALENCE)/equivalence.log)
+	touch $@
+
+# CLOCK TREE AND ROUTING
+route: $(BUILD)/route/cpa_engine.def
+
+$(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb $(call stamp,route,$(ROUTE_FILES))
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_*
+	$(ORFS) do-cts do-route
+
+$(BUILD)/route/cpa_engine.def: $(RESULTS)/5_route.odb
+	mkdir -p $(@D)
+	DATABASE=$< DEF_FILE=$@ $(call layout_script,flow/write_def.tcl,$(@D)/write_def.log)
+
+# FINAL LAYOUT
+gds: $(BUILD)/final/cpa_engine.def $(BUILD)/final/cpa_engine.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish do-gds
+
+$(BUILD)/final/cpa_engine.def: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	DATABASE=$< DEF_FILE=$@ $(call layout_script,flow/write_def.tcl,$(@D)/write_def.log)
+
+$(BUILD)/final/cpa_engine.gds: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+
+# SIGN-OFF
+signoff: gds
+	signoff run signoff/cpa_engine.toml
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/cpa_engine.toml --only lock,design,bench
+	$(MAKE) place check-floorplan equivalence
+	signoff run signoff/cpa_engine.toml --early $(BUILD)/place/cpa_engine.def
+
+# PICTURE
+picture: $(BUILD)/flow/placed.png
+
+$(BUILD)/flow/placed.png: $(BUILD)/place/cpa_engine.def $(call stamp,picture,flow/picture.tcl)
+	DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) SRAM_LEF=$(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1

@@ -1,0 +1,52 @@
+export DESIGN_NAME = cpa_engine
+export DESIGN_NICKNAME = cpa_engine
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+VIEWS_DIR = $(PROJECT_DIR)/build/flow/views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# VIEWS
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM).lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM).lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM).lib
+
+# FLOORPLAN
+# Die and core are the first estimate; the outline is frozen with the RTL.
+export DIE_AREA = 0 0 2340.48 1961.12
+export CORE_AREA = 10.12 10.88 2330.36 1950.24
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export SRAM_HALO = 10
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl

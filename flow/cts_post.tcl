@@ -1,0 +1,6 @@
+# Port budgets count from the built tree, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,53 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^(VGND|VNB)$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# met4 runs up the channels and over the band; met5 is shared with the chip grid, which feeds the
+# block through it, so its straps are the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -spacing 1.8 -pitch 55.2 -offset 13.8
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# MET5 OVER THE BAND
+set macro_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macro_bottoms [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    }
+}
+set macro_bottoms [lsort -real -unique $macro_bottoms]
+set band_top [lindex $macro_bottoms 0]
+set band_pitch 55.2
+set band_straps [expr {int(($band_top - $core_y0 - 20.0) / $band_pitch)}]
+add_pdn_stripe -grid core -layer met5 -width 1.6 -spacing 1.8 -pitch $band_pitch -offset 13.8 \
+    -number_of_straps $band_straps
+
+# MET5 OVER THE SRAM RAILS
+# Rotated by 90 degrees the SRAM has its met4 rails along the short edges: VSS 2.23 um and VDD 5.63 um
+# from the lower edge, VDD 677.47 um and VSS 680.87 um from it at the top. One met5 strap lies on
+# each rail, across the whole core, so the macro rows join the channel straps.
+set rails {VSS 2.23 VDD 5.63 VDD 677.47 VSS 680.87}
+foreach bottom $macro_bottoms {
+    foreach {net center} $rails {
+        set offset [expr {$bottom + $center - $core_y0}]
+        add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 100 -offset $offset \
+            -number_of_straps 1 -nets $net
+    }
+}
+
+# SRAM CONNECTIONS
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 \
+    -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
