@@ -27,7 +27,8 @@ cycle for every input:
 - Both resets fall at time 0. ``rst_n`` follows the case, whose first four
   cycles hold it low. ``host_rst_n`` is released before host edge 4 and then
   follows the case's reset windows.
-- ``scan_mode`` and ``scan_en`` stay low.
+- ``scan_en`` stays low, and so does ``scan_mode`` until the scan mode reset
+  at the end of the core reset run (see `Properties`_).
 
 Outputs are sampled 1 ps before each rising edge of their clock, which works
 for zero-delay netlists as well as for the RTL.
@@ -82,6 +83,10 @@ register reads                   every checked read returns the model's value,
 unknown values                   ``rd_valid``, ``rd_last`` and ``reg_ack`` are
                                  never X at any edge of either clock once
                                  their reset has been released
+held read data                   at every host edge, ``reg_rdata`` equals its
+                                 value at the edge before, unless ``reg_ack``
+                                 has just risen or ``host_rst_n`` was low in
+                                 between
 page length                      every page has as many beats as a record
                                  length that the host can have set (1,024
                                  after reset, or a clamped write), with
@@ -107,8 +112,8 @@ point per cycle gives exactly 1,000.
 Properties
 ~~~~~~~~~~
 
-check.hex holds 16 words. Word 0 selects the properties, and words 12 to 15
-must be zero.
+check.hex holds 16 words. Word 0 selects the properties, and the words that
+no selected property uses must be zero.
 
 ================ ======= =====================================================
 property         words   rule
@@ -122,6 +127,10 @@ first change     6, 7    on page word 6, the first beat that differs from
                          reference.hex is point word 7
 register field   8 to 11 every checked read of address word 9, from operation
                          word 8 on, gives word 11 under mask word 10
+scan mode reset  12 to   after the case, word 13 is written to address word
+                 14      12 and read back, ``rst_n`` is pulsed low with
+                         ``scan_mode`` high, and the register then reads its
+                         reset value, word 14
 ================ ======= =====================================================
 
 The values come from the scenario's construction and the specification, not
@@ -151,13 +160,21 @@ from the model's sums:
 - Register field. SLIP_COUNT is cleared once the loops are locked and must
   still read zero at the end of the workload and of the scale run. STATUS
   must show no OVERRUN after eight runs at N = 1 and eight at N = 2.
+- Scan mode reset. The model has no ``scan_mode``, so this check runs after
+  every operation and beat of the case has finished, and its values come
+  from the interface's register map (GRID_STEP, reset value 0x00400000).
+  ``scan_mode`` rises two core cycles before ``rst_n`` falls, ``rst_n`` is
+  low for two cycles, and ``scan_mode`` falls four cycles after ``rst_n``
+  rises. By then the synchronizer has released as well, so its output
+  cannot reset the core a second time, and only the bypass can have reset
+  the register.
 
 Runs
 ----
 
 Every run starts from reset, waits for the clear, and configures the block
 in the order of the interface's run sequence. The twelve runs take about
-58,000 core cycles together, and under 3 s in Verilator.
+62,000 core cycles together, and under 3 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +186,26 @@ in the order of the interface's run sequence. The twelve runs take about
      - review items
      - figures
    * - ``+case=workload``
-     - 512, 512, 2
+     - 640, 640, 2
      - Sustained accumulation with both loops locked, SCALE = 0.5625, an
        interferogram with noise, ``rd_ready`` high. Throughput over pages 1
-       to 4, no slip after lock. Gives the activity for power.
+       to 4, no slip after lock. Points 512 to 639 use the hi macros of both
+       pages. Gives the activity for power.
      - R1
      - points_per_kcycle
    * - ``+case=slips``
-     - 128, 128, 2 then 1
+     - 128, 128, 2 then 1; 128, 256 and 384, 1
      - Slips ahead and back placed on chosen points: point 0 of run 3's
        first interferogram, on page 0 which held run 1's sums, and in the
        first interferograms of runs 4 to 6. Then N = 1, where two slips ahead
        in one run overrun, and STATUS and DROPPED_COUNT are read with no
        write after the overrun. A constant input makes each sum a count of
-       its points.
+       its points. Then two runs at 2 and two at 3 cycles per point, each
+       with a slip back at point 40, so that the repeated index takes its
+       base from A5 and from A6 on both pages. In the second run at 2 cycles
+       per point, where psi_err is the same at every point, two writes of
+       PHASE_OFFSET put it at exactly LIMIT, which must not slip, and then at
+       LIMIT + 1, which must slip ahead.
      - R1, R2, R5, R6
      -
    * - ``+case=slips_half``
@@ -225,6 +248,8 @@ in the order of the interface's run sequence. The twelve runs take about
        counter clears, STATUS polled across run boundaries. L > T sets
        INTERVAL_SAT and slips ahead continuously. ``rd_ready`` is random
        (60% high), then low for 700 cycles, which overruns with reads alone.
+       A run ends while the other page still has reads to issue, so its page
+       waits in the drain's queue and drains after it.
      - R1, R5
      -
    * - ``+case=core_reset``
@@ -233,7 +258,11 @@ in the order of the interface's run sequence. The twelve runs take about
        the first cycle after it. Two more resets, 2 cycles each: one just
        after a write's access, so that the write is performed again, and one
        while the host side takes a read's data. Reconfiguration after each,
-       ``rd_ready`` random (80% high).
+       ``rd_ready`` random (80% high). RUN is then cleared and the last
+       page drains. A fourth reset falls just after the access of a read of
+       RATE_INC, which the host side has taken, so the core performs it again
+       and its second acknowledge, with the reset value, arrives after the
+       handshake. The scan mode reset follows.
      - S3
      -
    * - ``+case=host_reset``
@@ -314,7 +343,24 @@ are meant for even where RTL and model share them.
 Not covered
 -----------
 
-- SUM_SAT cannot be reached in a short run. A full-scale point of 19,638
-  needs about 109,000 additions to one sum before it saturates.
-- The scan chains and the reset synchronizer bypass (``scan_mode``) are
-  exercised by the scan shift simulation, not by this bench.
+- SUM_SAT cannot be reached in a bench run. A0 holds 16 bits, and 65,536 x
+  32,767 is below 2^31 - 1 while -32,768 x 65,536 is exactly -2^31, so N
+  interferograms alone never saturate a sum. Only slips back add points to
+  an index. At three or more cycles per point the hold has expired at the
+  next point, so a psi_err that stays below -LIMIT repeats one index at
+  every point, one addition every three cycles, and no wrap ends the run.
+  The cubic's weights add up to at most 1.25 in magnitude, so a point is
+  below 1.25 x 19,638 = 24,548 and a sum needs more than 87,400 additions,
+  about 262,000 core cycles. That is four times all twelve runs together,
+  which the gate-level simulations repeat. A full-scale constant input,
+  about 16,380 per point, would need 393,000 cycles.
+- The scan chains are exercised by the scan shift simulation, not by this
+  bench. Of the two reset bypasses, the bench checks the core domain's only.
+- Two changes drawn by the mutation check show at no port. A pt_index bit
+  forced high between points changes only index tags whose valid flag is
+  low, and such a tag reaches nothing but the address pins of macros that
+  are not enabled. A drain queue whose page select takes the run end's
+  page instead of the queued one differs only when the two pages differ,
+  which cannot happen. The queue is read in the one cycle after the other
+  page's last read, and since its entry a run could have started only on
+  that other page, which was busy until that read.

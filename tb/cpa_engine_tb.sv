@@ -16,12 +16,16 @@ module cpa_engine_tb;
   localparam longint HOST_OFFSET_PS = 100;
   localparam longint HOST_RESET_EDGES = 4;
   localparam int CORE_MARGIN = 2000;             // core cycles after the case for late ops
+  localparam int BYPASS_RESET_START = 2;          // core cycles after scan_mode rises
+  localparam int BYPASS_RESET_END = 4;
+  localparam int BYPASS_MODE_END = 8;
 
   // PROPERTY FLAGS
   localparam int CHECK_EVEN_PHASE = 0;
   localparam int CHECK_CENTRE = 1;
   localparam int CHECK_FIRST_CHANGE = 2;
   localparam int CHECK_READ_FIELD = 3;
+  localparam int CHECK_SCAN_BYPASS = 4;
 
   // REGISTERS
   localparam logic [7:0] ADDR_RECORD_LENGTH = 8'h0C;
@@ -129,6 +133,18 @@ module cpa_engine_tb;
   int field_reads = 0;
   bit change_seen_page = 1'b0;
 
+  // HELD READ DATA
+  logic [31:0] rdata_previous = '0;
+  logic ack_previous = 1'b0;
+  bit host_reset_since_sample = 1'b1;
+
+  // SCAN MODE RESET
+  typedef enum int {BYPASS_IDLE, BYPASS_WRITE, BYPASS_SCAN, BYPASS_READ, BYPASS_DONE} bypass_state_t;
+  bypass_state_t bypass_state = BYPASS_IDLE;
+  int bypass_cycle = 0;
+  int bypass_first_op = -1;
+  bit bypass_reset = 1'b0;
+
   function automatic void report_error(string message);
     if (error_count < MAX_ERRORS)
       $display("ERROR %s", message);
@@ -191,9 +207,11 @@ module cpa_engine_tb;
     for (int i = 4; i < 8; i++)
       if (meta_words[i] !== '0)
         report_error($sformatf("meta.hex line %0d is not zero", i));
-    for (int i = 12; i < 16; i++)
+    for (int i = check_flag(CHECK_SCAN_BYPASS) ? 15 : 12; i < 16; i++)
       if (check_words[i] !== '0)
         report_error($sformatf("check.hex line %0d is not zero", i));
+    if (check_flag(CHECK_SCAN_BYPASS) && check_words[12] > 32'hFF)
+      report_error($sformatf("check.hex gives address 0x%08h for the scan mode reset", check_words[12]));
     cycle_count = int'(meta_words[0]);
     if (cycle_count <= 4 || cycle_count > MAX_CYCLES)
       report_error($sformatf("meta.hex gives %0d core cycles", cycle_count));
@@ -305,7 +323,10 @@ module cpa_engine_tb;
     if (!interrupted) begin
       if (kind == 4'd2) begin
         reads_checked++;
-        if (op_result !== expected)
+        if (op_result !== expected && bypass_first_op >= 0 && op_index >= bypass_first_op)
+          report_error($sformatf("read %0d at 0x%02h around the reset in scan mode gave 0x%08h, expected 0x%08h",
+                                 op_index, address, op_result, expected));
+        else if (op_result !== expected)
           report_error($sformatf("read %0d at 0x%02h gave 0x%08h, expected 0x%08h",
                                  op_index, address, op_result, expected));
         if (check_flag(CHECK_READ_FIELD) && op_index >= int'(check_words[8]) &&
@@ -339,6 +360,8 @@ module cpa_engine_tb;
     host_rst_n = !reset_low;
     if (!reset_low)
       host_armed = 1'b1;
+    else
+      host_reset_since_sample = 1'b1;
 
     // interrupted op
     if (reset_fell && op_state != OP_IDLE) begin
@@ -379,6 +402,17 @@ module cpa_engine_tb;
       report_error($sformatf("reg_ack unknown at the %s edge, t = %0t", where, $time));
   endtask
 
+  // reg_rdata may change only at the edge at which reg_ack rises, or in a host reset.
+  task automatic check_read_data();
+    if (host_armed && !host_reset_since_sample && reg_rdata !== rdata_previous &&
+        !(ack_previous === 1'b0 && reg_ack === 1'b1))
+      report_error($sformatf("reg_rdata changed from 0x%08h to 0x%08h with reg_ack %b, t = %0t",
+                             rdata_previous, reg_rdata, reg_ack, $time));
+    rdata_previous = reg_rdata;
+    ack_previous = reg_ack;
+    host_reset_since_sample = 1'b0;
+  endtask
+
   task automatic host_loop();
     longint now_ps;
     longint edge_time;
@@ -393,6 +427,7 @@ module cpa_engine_tb;
       #((edge_time - now_ps) / 1000.0);
       now_ps = edge_time;
       check_unknown("host");
+      check_read_data();
 
       edge_time = edge_time + 1;
       #((edge_time - now_ps) / 1000.0);
@@ -538,7 +573,7 @@ module cpa_engine_tb;
       if (core_word[55:54] !== 2'b00)
         report_error($sformatf("core.hex has no line %0d", cycle));
     end
-    rst_n = core_word[53];
+    rst_n = core_word[53] && !bypass_reset;
     rd_ready = core_word[52];
     adc_sample1 = core_word[51:38];
     adc_sample0 = core_word[37:24];
@@ -546,6 +581,57 @@ module cpa_engine_tb;
     tone_a = core_word[11:0];
     if (rst_n === 1'b1)
       core_armed = 1'b1;
+  endtask
+
+  // SCAN MODE RESET
+  function automatic bit ops_done();
+    return op_index >= op_count && op_state == OP_IDLE;
+  endfunction
+
+  task automatic queue_op(logic [3:0] kind, logic [7:0] address, logic [31:0] data, logic [31:0] expected);
+    if (op_count + 1 >= MAX_OPS) begin
+      report_error("no room for the ops of the scan mode reset");
+      return;
+    end
+    op_words[op_count] = {kind, 32'd0, address, data, expected};
+    op_count++;
+    op_words[op_count] = '0;
+  endtask
+
+  // After the case, a register is written and read back, then rst_n is pulsed with scan_mode high,
+  // which must reset the core without its synchronizer. scan_mode stays high until the synchronizer
+  // has released, so that lowering it cannot reset the core a second time.
+  task automatic scan_bypass_step(int cycle);
+    case (bypass_state)
+      BYPASS_IDLE:
+        if (ops_done() && beat_count >= expect_count && rd_valid === 1'b0) begin
+          bypass_first_op = op_count;
+          queue_op(4'd1, check_words[12][7:0], check_words[13], '0);
+          queue_op(4'd2, check_words[12][7:0], '0, check_words[13]);
+          bypass_state = BYPASS_WRITE;
+        end
+      BYPASS_WRITE:
+        if (ops_done()) begin
+          $display("scan mode reset at cycle %0d", cycle);
+          scan_mode = 1'b1;
+          bypass_cycle = 0;
+          bypass_state = BYPASS_SCAN;
+        end
+      BYPASS_SCAN: begin
+        bypass_cycle++;
+        bypass_reset = bypass_cycle >= BYPASS_RESET_START && bypass_cycle < BYPASS_RESET_END;
+        rst_n = core_word[53] && !bypass_reset;
+        if (bypass_cycle == BYPASS_MODE_END) begin
+          scan_mode = 1'b0;
+          queue_op(4'd2, check_words[12][7:0], '0, check_words[14]);
+          bypass_state = BYPASS_READ;
+        end
+      end
+      BYPASS_READ:
+        if (ops_done())
+          bypass_state = BYPASS_DONE;
+      default: ;
+    endcase
   endtask
 
   task automatic core_loop();
@@ -558,6 +644,8 @@ module cpa_engine_tb;
       now_ps = edge_time;
       clk = 1'b0;
       apply_core(cycle);
+      if (check_flag(CHECK_SCAN_BYPASS) && cycle >= cycle_count)
+        scan_bypass_step(cycle);
 
       edge_time = longint'(cycle) * period_ps + period_ps - 1;
       #((edge_time - now_ps) / 1000.0);
@@ -571,7 +659,8 @@ module cpa_engine_tb;
 
       if (error_count >= MAX_ERRORS)
         break;
-      if (cycle + 1 >= cycle_count && op_index >= op_count && op_state == OP_IDLE)
+      if (cycle + 1 >= cycle_count && ops_done() &&
+          (!check_flag(CHECK_SCAN_BYPASS) || bypass_state == BYPASS_DONE))
         break;
       if (cycle + 1 >= cycle_count + CORE_MARGIN) begin
         report_error($sformatf("watchdog: op %0d of %0d not finished %0d cycles after the case",
@@ -603,6 +692,8 @@ module cpa_engine_tb;
       report_error("the page of the phase step was not drained");
     if (check_flag(CHECK_READ_FIELD) && field_reads == 0)
       report_error("no read for the register field check");
+    if (check_flag(CHECK_SCAN_BYPASS) && bypass_state != BYPASS_DONE)
+      report_error("the reset in scan mode was not checked");
 
     // throughput
     if (meta_words[1] != 0) begin

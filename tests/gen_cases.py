@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model.case import simulate, write_case  # noqa: E402
+from model.engine import IDLE as HOST_IDLE  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 PERIOD_PS = 13333
@@ -46,6 +47,7 @@ CHECK_EVEN_PHASE = 1 << 0
 CHECK_CENTRE = 1 << 1
 CHECK_FIRST_CHANGE = 1 << 2
 CHECK_READ_FIELD = 1 << 3
+CHECK_SCAN_BYPASS = 1 << 4
 
 # LOOP SETTINGS
 CARRIER_KP = 200              # about 360 cycles to settle on a 1200 LSB tone A
@@ -279,9 +281,9 @@ def carrier_tones(sc, shift, carrier, scale, period, rate_amplitude, rate_phase_
 
 # CASES
 def workload(shift):
-    """Sustained run at L = T = 512, N = 2, readout always ready."""
-    length = period = 512
-    sc = Scenario("workload", 7000)
+    """Sustained run at L = T = 640, N = 2, readout always ready, on the hi macros as well."""
+    length = period = 640
+    sc = Scenario("workload", 8000)
     carrier = 0.45
     scale = 0x0900
     carrier_tones(sc, shift, carrier, scale, period, 8)
@@ -291,7 +293,7 @@ def workload(shift):
     sc.calibrate = (1200, 1800)
     sc.read(STATUS, at=1300)
     sc.write(SLIP_COUNT, 0, at=2200)
-    sc.read(SLIP_COUNT, at=6600)
+    sc.read(SLIP_COUNT, at=7350)
     sc.field_check(SLIP_COUNT, 0xFFFFFFFF, 0)
     sc.read(DROPPED_COUNT)
     sc.read(STATUS)
@@ -299,11 +301,24 @@ def workload(shift):
     return sc
 
 
+# cycles per point, first core cycle of the writes, core cycle of RUN = 0
+SLOW_SEGMENTS = ((2, 2960, 3740), (3, 3960, 4900))
+
+# core cycle of each write of PHASE_OFFSET and the psi_err that it gives, over LIMIT
+LIMIT_WRITES = ((3640, 0), (3700, 1))
+
+
 def slips(shift, half=False):
-    """Slips both ways at T = L or T = L + 0.5: first interferograms, point 0, reused pages."""
+    """Slips both ways at T = L or T = L + 0.5: first interferograms, point 0, reused pages.
+
+    The slips run then slows the grid to two and three cycles per point, where a slip back takes
+    the base of its repeated index from A5 and A6. PHASE_OFFSET is written during the second run at
+    two cycles per point so that psi_err lands on LIMIT exactly, which must not slip, and then on
+    LIMIT + 1, which must.
+    """
     length = 128
     period = length + (0.5 if half else 0.0)
-    sc = Scenario("slips_half" if half else "slips", 2900)
+    sc = Scenario("slips_half" if half else "slips", 2900 if half else 5500)
     sc.sample0[:] = 1500.0
     sc.sample1[:] = 1500.0
     quiet(sc, shift, length, period, 2, rate_gain=PULSE_GAIN)
@@ -320,6 +335,28 @@ def slips(shift, half=False):
     sc.slip_plan = [(3, 0, 0, "ahead"), (4, 0, 40, "back"), (5, 0, 90, "ahead"),
                     (5, 1, 20, "back"), (6, 0, 100, "back"), (7, 0, 30, "ahead"),
                     (7, 0, 70, "ahead"), (8, 0, 60, "back")]
+    if half:
+        return sc
+
+    # slow grid, offsets set by finish_slips
+    sc.offset_ops = []
+    for points, start, stop in SLOW_SEGMENTS:
+        sc.write(RATE_INC, increment(1 / (length * points)), at=start)
+        sc.write(PERIOD_NOM, points * ONE)
+        sc.offset_ops.append(len(sc.ops))
+        sc.write(PHASE_OFFSET, 0)
+        sc.write(CONTROL, LOOP_RESET)
+        sc.write(CONTROL, RUN)
+        if points == 2:
+            sc.limit_ops = []
+            for at, _ in LIMIT_WRITES:
+                sc.limit_ops.append(len(sc.ops))
+                sc.write(PHASE_OFFSET, 0, at=at)
+        sc.write(CONTROL, 0, at=stop)
+    sc.read(SLIP_COUNT, at=5350)
+    sc.read(STATUS)
+    sc.slip_plan += [(12, 0, 40, "back"), (13, 0, 40, "back"), (14, 0, 40, "back"),
+                     (15, 0, 40, "back")]
     return sc
 
 
@@ -332,8 +369,10 @@ def add_slips(sc):
 
     With no other tone B input, a pulse at cycle s moves the tone B NCO once: tb_s at edge s + 1,
     b_corr at s + 2, theta_b and psi_err at s + 3, so the slip test of the point delivered at edge
-    s + 4 sees a phase error of two steps. Each slip is placed on the trace of the case with the
-    slips before it, because a slip moves every later index and leaves its own residual error.
+    s + 4 sees a phase error of two steps. The move is taken against the error that this test
+    would see without the pulse, because on a slow grid psi_err falls by a step at each point.
+    Each slip is placed on the trace of the case with the slips before it, because a slip moves
+    every later index and leaves its own residual error.
     """
     names = ["pt_valid", "pt_wrap", "pt_index", "lo_bs", "psi_err", "active_step",
              "slip_ahead", "slip_back"]
@@ -350,7 +389,7 @@ def add_slips(sc):
             first = later[interferogram_index - 1]
 
         # a pulse needs the NCO's sine away from zero
-        for candidate in (point, point + 3, point + 6):
+        for candidate in (point, point + 3, point + 6, point + 9):
             edge = first
             while not (columns["pt_valid"][edge] and columns["pt_index"][edge] == candidate):
                 edge += 1
@@ -365,7 +404,7 @@ def add_slips(sc):
 
         step = columns["active_step"][pulse]
         target = 2 * step if direction == "ahead" else -2 * step
-        move = target - signed32(columns["psi_err"][pulse + 2])
+        move = target - signed32(columns["psi_err"][edge - 1])
         value = round(-move * 128 / (sine * PULSE_GAIN))
         if abs(value) > 2047:
             raise RuntimeError(f"{sc.name}: the slip at edge {edge} needs a pulse of {value}")
@@ -377,6 +416,96 @@ def add_slips(sc):
         counter = columns["slip_" + direction]
         if counter[edge] != counter[edge - 1] + 1:
             raise RuntimeError(f"{sc.name}: no slip {direction} at edge {edge}")
+    return sc
+
+
+def segment_offsets(sc):
+    """PHASE_OFFSET of each slow segment that puts psi_err at zero on its points.
+
+    The error is read at the points from 40 to 200 cycles after the segment's loop reset, with
+    each slip since the reset undone by a step, so that the probe may slip freely.
+    """
+    columns = traced(sc, ["lr", "pt_valid", "psi_err", "active_step", "slip_ahead",
+                          "slip_back"])["columns"]
+    offsets = []
+    for _, start, _ in SLOW_SEGMENTS:
+        reset = first_edge(columns, "lr", start) + 1
+        step = columns["active_step"][reset]
+        errors = []
+        for edge in range(reset + 40, reset + 200):
+            if columns["pt_valid"][edge]:
+                slips = (columns["slip_ahead"][edge - 1] - columns["slip_ahead"][reset]
+                         - columns["slip_back"][edge - 1] + columns["slip_back"][reset])
+                errors.append(signed32(columns["psi_err"][edge - 1] + slips * step))
+        offsets.append(round(sum(errors) / len(errors)) & 0xFFFFFFFF)
+    return offsets
+
+
+def place_limit(sc):
+    """Move PHASE_OFFSET so that the first point after each write sees psi_err = LIMIT + excess.
+
+    At two cycles per point and T = 2 L, psi_err is the same at every point, so the move is exact.
+    A probe write of one more than the offset before shows the edge at which PHASE_OFFSET
+    changes. s_ofs follows one edge later and psi_err two. Only an excess above zero slips ahead.
+    """
+    names = ["phase_offset", "pt_valid", "psi_err", "active_step", "slip_hold", "slip_ahead"]
+    before = sc.ops[sc.offset_ops[0]]["wdata"]
+    for index, (at, excess) in zip(sc.limit_ops, LIMIT_WRITES):
+        op = sc.ops[index]
+        op["wdata"] = (before + 1) & 0xFFFFFFFF
+        columns = traced(sc, names)["columns"]
+        change = first_edge(columns, "phase_offset", at, op["wdata"])
+        edge = first_edge(columns, "pt_valid", change + 3)
+        step = columns["active_step"][edge - 1]
+        limit = step + (step >> 1)
+        if columns["slip_hold"][edge - 1]:
+            raise RuntimeError(f"slips: the point at edge {edge} is held")
+        op["wdata"] = (op["wdata"] + signed32(columns["psi_err"][edge - 1]) - limit
+                       - excess) & 0xFFFFFFFF
+
+        columns = traced(sc, names)["columns"]
+        error = signed32(columns["psi_err"][edge - 1])
+        slipped = columns["slip_ahead"][edge] - columns["slip_ahead"][edge - 1]
+        if error != limit + excess or slipped != (excess > 0):
+            raise RuntimeError(f"slips: psi_err is LIMIT + {error - limit} at edge {edge}, "
+                               f"and {slipped} slips ahead")
+        before = op["wdata"]
+    return sc
+
+
+def forwarding_sources(sc):
+    """Stages that forward a base to A3, with the page, as counts over the case."""
+    stages = ("a4", "a5", "a6")
+    names = ["a3_valid", "a3_page", "a3_index"] + [f"{stage}_{name}" for stage in stages
+                                                    for name in ("valid", "page", "index")]
+    columns = traced(sc, names)["columns"]
+    sources = {}
+    for edge in range(sc.cycles):
+        if not columns["a3_valid"][edge]:
+            continue
+        for stage in stages:
+            if (columns[stage + "_valid"][edge]
+                    and columns[stage + "_page"][edge] == columns["a3_page"][edge]
+                    and columns[stage + "_index"][edge] == columns["a3_index"][edge]):
+                key = (stage, columns["a3_page"][edge])
+                sources[key] = sources.get(key, 0) + 1
+                break
+    return sources
+
+
+def finish_slips(sc):
+    """Centre the slow segments, place every slip, then the write that reaches LIMIT + 1."""
+    for index, offset in zip(sc.offset_ops, segment_offsets(sc)):
+        sc.ops[index]["wdata"] = offset
+    for index in sc.limit_ops:
+        sc.ops[index]["wdata"] = sc.ops[sc.offset_ops[0]]["wdata"]
+    sc = add_slips(sc)
+    sc = place_limit(sc)
+    sources = forwarding_sources(sc)
+    missing = [(stage, page) for stage in ("a5", "a6") for page in (0, 1)
+               if (stage, page) not in sources]
+    if missing:
+        raise RuntimeError(f"slips: no base forwarded from {missing}, only {sources}")
     return sc
 
 
@@ -540,9 +669,10 @@ def registers(shift):
 def core_reset(shift, resets=()):
     """Core resets alone in mid-traffic: a run and a drain, a repeated write, a read being taken."""
     length = period = 128
-    sc = Scenario("core_reset", 5600, seed=7)
+    sc = Scenario("core_reset", 5700, seed=7)
     sc.samples(interferogram(period, 40.0, 3.0, 2500.0), 0.0, noise=400.0)
     sc.rd_ready = (sc.random.random(sc.cycles) < 0.8).astype(int)
+    sc.rd_ready[STOP_CORE_RESET:] = 1
     for first, cycles in resets:
         sc.rst_n[first:first + cycles] = 0
     quiet(sc, shift, length, period, 1)
@@ -558,18 +688,28 @@ def core_reset(shift, resets=()):
     sc.read(PHASE_OFFSET, at=3900)
     sc.read(STATUS)
     quiet(sc, shift, length, period, 1, at=3950)
-    sc.read(STATUS, at=5400)
+    sc.write(CONTROL, 0, at=STOP_CORE_RESET)
+    sc.read(RATE_INC, at=5400)
+    sc.read(STATUS, at=5500)
+
+    # the bench's own reset in scan mode after the case, against the reset value of GRID_STEP
+    sc.check[0] |= CHECK_SCAN_BYPASS
+    sc.check[12:15] = [GRID_STEP, 0x0A5C3E71, 0x00400000]
     return sc
 
 
 FIRST_CORE_RESET = (1480, 3)
+STOP_CORE_RESET = 5200
 
 
 def finish_core_reset(sc):
     """Put the second reset just after the write's access and the third on the read's capture.
 
     The write is then performed again after the reset, because its request is still held, and the
-    third reset falls while the host side takes the read data.
+    third reset falls while the host side takes the read data. A fourth, just after the access of
+    the last read of RATE_INC, performs that read again after the host side has taken the value
+    before the reset. Its second acknowledge reaches the host side when the handshake is over, with
+    the reset value in rdata_hold, which reg_rdata must not take.
     """
     shift = sc.shift
     names = ["ack_level"]
@@ -580,7 +720,19 @@ def finish_core_reset(sc):
     result = traced(core_reset(shift, [FIRST_CORE_RESET, second]), names)
     read = next(o for o in result["ops"] if o["kind"] == "read" and o["addr"] == PHASE_OFFSET)
     access = first_edge(result["columns"], "ack_level", core_cycle(read["start"]))
-    return core_reset(shift, [FIRST_CORE_RESET, second, (access + 3, 2)])
+    third = (access + 3, 2)
+    result = traced(core_reset(shift, [FIRST_CORE_RESET, second, third]), names)
+    read = next(o for o in result["ops"] if o["kind"] == "read" and o["addr"] == RATE_INC)
+    access = first_edge(result["columns"], "ack_level", core_cycle(read["start"]))
+    fourth = (access + 2, 2)
+    sc = core_reset(shift, [FIRST_CORE_RESET, second, third, fourth])
+
+    columns = traced(sc, ["state", "ack_sync", "rdata_hold", "reg_rdata"])["columns"]
+    if not any(columns["state"][k] == HOST_IDLE and columns["ack_sync"][k]
+               and columns["rdata_hold"][k] != columns["reg_rdata"][k]
+               for k in range(fourth[0], fourth[0] + 40)):
+        raise RuntimeError("core_reset: the repeated read is not acknowledged after the handshake")
+    return sc
 
 
 def host_reset(shift, windows=()):
@@ -787,7 +939,7 @@ def finish_rate_loop(sc):
 
 
 # name: (scenario, step after calibration)
-CASES = dict(workload=(workload, None), slips=(slips, add_slips),
+CASES = dict(workload=(workload, None), slips=(slips, finish_slips),
              slips_half=(slips_half, add_slips), pages=(pages, None),
              min_length=(min_length, None), length_change=(length_change, None),
              scale=(scale, None), registers=(registers, None),
