@@ -14,6 +14,7 @@ LOGS = $(BUILD)/orfs/logs/sky130hd/cpa_engine/base
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME
@@ -37,7 +38,7 @@ PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.
               flow/padding.tcl
 ROUTE_FILES = flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 
-.PHONY: synth floorplan place route gds signoff check-floorplan picture equivalence ci
+.PHONY: synth floorplan place route gds views checks signoff check-floorplan picture equivalence ci
 
 # SRAM VIEWS
 $(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
@@ -130,8 +131,81 @@ $(BUILD)/final/cpa_engine.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.gds $@
 
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from constraints without the
+# driving cell, which would otherwise be counted into every arc of the model.
+VIEW_DIR = $(BUILD)/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+VIEW_THREADS = 6
+
+views: $(VIEW_DIR)/cpa_engine.gds $(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/func.sdc \
+       $(VIEW_DIR)/shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_engine.$(corner).lib $(VIEW_DIR)/cpa_engine.$(corner).spef)
+
+$(VIEW_DIR)/cpa_engine.gds: $(BUILD)/final/cpa_engine.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/model.sdc: $(SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+	grep -q create_clock $@
+
+$(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/cpa_engine.pg.v &: $(BUILD)/final/cpa_engine.def flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
+	  $(call layout_script,flow/views.tcl,$(VIEW_DIR)/views.log)
+
+$(VIEW_DIR)/cpa_engine.%.lib $(VIEW_DIR)/cpa_engine.%.spef: $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/model.sdc \
+    $(SRAM_LIB) flow/timing_view.tcl
+	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" RC_RULES=$(RC_RULES_$*) \
+	  DATABASE=$(RESULTS)/6_final.odb MODEL_SDC=$(VIEW_DIR)/model.sdc VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
+	  $(call layout_script,flow/timing_view.tcl,$(VIEW_DIR)/timing_$*.log)
+
+# PROJECT CHECKS
+# Every check runs, and the target fails at the end if any of them missed.
+CHECKS = $(BUILD)/checks
+CHECK_NAMES = scan_shift reset_x clocks_ss_100C_1v60 clocks_ff_n40C_1v95 targets
+
+# $(1) name, $(2) command
+define run_check
+@mkdir -p $(CHECKS)
+@( $(2) ) > $(CHECKS)/$(1).txt 2>&1; echo $$? > $(CHECKS)/$(1).status; \
+  grep -E '^(PASS|FAIL|      )' $(CHECKS)/$(1).txt; echo "$(1): exit $$(cat $(CHECKS)/$(1).status)"
+endef
+
+# $(1) corner
+define clock_check
+( CORNER=$(1) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(abspath $(SRAM_LIB))" CONSTRAINTS_SDC=$(SDC) \
+  SPEF=$(VIEW_DIR)/cpa_engine.$(1).spef DATABASE=$(RESULTS)/6_final.odb LAYOUT_THREADS=$(VIEW_THREADS) \
+  $(call layout_script,scripts/clock_check.tcl,$(CHECKS)/clocks_$(1).log) ); status=$$?; \
+  grep -E '^(PASS|FAIL|      )' $(CHECKS)/clocks_$(1).log; exit $$status
+endef
+
+checks: views
+	@rm -f $(CHECKS)/*.status $(CHECKS)/summary.txt
+	$(call run_check,scan_shift,$(call scan_shift_check,$(VIEW_DIR)/cpa_engine.v,$(CHECKS)/scan_shift))
+	$(call run_check,reset_x,$(call reset_x_check,$(VIEW_DIR)/cpa_engine.v,$(CHECKS)/reset_x))
+	$(call run_check,clocks_ss_100C_1v60,$(call clock_check,ss_100C_1v60))
+	$(call run_check,clocks_ff_n40C_1v95,$(call clock_check,ff_n40C_1v95))
+	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v)
+	@{ echo "Views in $(VIEW_DIR):"; ls -l $(VIEW_DIR) | awk 'NR > 1 && $$9 !~ /\.log$$/ { print "  " $$5 "  " $$9 }'; echo; \
+	  for name in $(CHECK_NAMES); do \
+	    echo "$$name: exit $$(cat $(CHECKS)/$$name.status)"; \
+	    grep -E '^(PASS|FAIL|      )' $(CHECKS)/$$name.txt | sed 's/^/  /'; echo; \
+	  done; } > $(CHECKS)/summary.txt
+	@! grep -qvx 0 $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).status)
+
 # SIGN-OFF
-signoff: gds
+signoff: gds checks
 	signoff run signoff/cpa_engine.toml
 
 # CONTINUOUS INTEGRATION

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+import check_floorplan
+import scan_shift
+
+ASPECT_RANGE = (1.15, 1.25)
+SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+STRAP_LAYERS = {"met4", "met5"}
+RAIL_LAYERS = {"met1"}
+WIRE = re.compile(r"(?:ROUTED|NEW)\s+(\w+)(?:\s+\d+)?\s+(?:\+\s+SHAPE\s+(\w+)\s+)?\(\s*[-\d*]+\s+[-\d*]+\s*\)"
+                  r"(?:\s+[-\d]+)?\s+(\(|RECT)")
+SPECIAL_WIRE = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)\s+\(\s*[-\d*]+\s+[-\d*]+\s*\)\s+\(")
+
+
+def wire_layers(text):
+    # Via entries ("NEW li1 ( x y ) L1M1_PR") name their bottom layer and carry no wire, so only
+    # segments between two points and pin patches count.
+    signal = {}
+    body = check_floorplan.section(text, "NETS")
+    for layer, _, kind in WIRE.findall(body):
+        signal[layer] = signal.get(layer, 0) + 1
+    supply = {}
+    for layer, width, shape in SPECIAL_WIRE.findall(check_floorplan.section(text, "SPECIALNETS")):
+        if int(width) > 0 and shape in ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE"):
+            supply.setdefault(shape, {}).setdefault(layer, 0)
+            supply[shape][layer] += 1
+    return signal, supply
+
+
+def check_outline(design, report):
+    left, bottom, right, top = design["die"]
+    width, height = right - left, top - bottom
+    ratio = width / height if height > 0 else 0.0
+    report.figure("outline_um", f"{width:.2f} x {height:.2f}, {ratio:.3f}:1",
+                  width > height and ASPECT_RANGE[0] <= ratio <= ASPECT_RANGE[1],
+                  f"long side south, {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+
+
+def check_layers(text, report):
+    signal, supply = wire_layers(text)
+    report.figure("signal_wire_layers", " ".join(f"{layer}:{count}" for layer, count in sorted(signal.items())),
+                  bool(signal) and set(signal) <= SIGNAL_LAYERS, "met1 to met4")
+    straps = supply.get("STRIPE", {})
+    rails = supply.get("FOLLOWPIN", {})
+    report.figure("supply_straps", " ".join(f"{layer}:{count}" for layer, count in sorted(straps.items())),
+                  set(straps) == STRAP_LAYERS, "met4 and met5")
+    report.figure("supply_rails", " ".join(f"{layer}:{count}" for layer, count in sorted(rails.items())),
+                  set(rails) == RAIL_LAYERS, "met1")
+    other = {shape: layers for shape, layers in supply.items() if shape not in ("STRIPE", "FOLLOWPIN")}
+    report.figure("supply_other_shapes", " ".join(f"{shape}:{sorted(layers)}" for shape, layers in other.items())
+                  or "none", not other)
+
+
+def check_chains(netlist, report):
+    instances, loads = scan_shift.read_netlist(netlist)
+    chains = scan_shift.trace_chains(instances, loads)
+    complete = [chain for chain in chains if chain["complete"] and not chain["inversions"] % 2]
+    flops = {name for name, (master, _) in instances.items() if scan_shift.SCAN_FLOP.search(master)}
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    first_stage = [chain["flops"][-1] for chain in chains if chain["flops"] and "meta_q" in chain["flops"][-1]]
+    lengths = " ".join(str(len(chain["flops"])) for chain in chains)
+    report.figure("scan_chains", f"{len(complete)} complete, lengths {lengths}", len(complete) == scan_shift.CHAINS,
+                  f"need {scan_shift.CHAINS}")
+    report.figure("scan_flops_on_chains", f"{len(chained)} of {len(flops)}", bool(flops) and chained == flops)
+    report.figure("chains_ending_on_first_stage", len(first_stage), not first_stage)
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("final_netlist")
+    parser.add_argument("--netlist", default=os.path.join(root, "build", "synth", "cpa_engine.v"))
+    parser.add_argument("--settings", default=os.path.join(root, "flow", "config.mk"))
+    parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.csv"))
+    parser.add_argument("--lef", action="append",
+                        default=[os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+                                 os.path.join(root, "build", "flow", "views", f"{check_floorplan.SRAM}.lef")])
+    args = parser.parse_args()
+
+    report = check_floorplan.Report()
+    try:
+        with open(args.def_file) as handle:
+            text = handle.read()
+        settings = check_floorplan.read_settings(args.settings)
+        sizes = check_floorplan.read_lef_sizes(args.lef)
+        design = check_floorplan.read_def(args.def_file)
+        netlist_area = check_floorplan.netlist_cell_area(args.netlist, sizes)
+        check_outline(design, report)
+        check_floorplan.check_area(design, settings, sizes, netlist_area, report)
+        check_floorplan.check_pins(design, args.pin_order, report)
+        check_layers(text, report)
+        check_chains(args.final_netlist, report)
+    except (OSError, check_floorplan.Unreadable, scan_shift.Unreadable, AttributeError, KeyError, ValueError) as error:
+        print(f"FAIL  cannot read the final design: {error}")
+        return 2
+
+    print(f"TARGETS {'PASS' if report.misses == 0 else 'FAIL'} ({report.misses} missed)")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
