@@ -110,6 +110,10 @@ address       register         access reset        fields
 0x38          LOCK_LEVEL       RW     0x1000       [15:0] lock threshold, signed
 0x3C          SLIP_COUNT       R/W    0            [15:0] slips ahead, [31:16] slips back
 0x40          DROPPED_COUNT    R/W    0            [15:0] interferograms dropped
+0x44          NORM_CONTROL     RW     0            [0] ENABLE (final revision only)
+0x48          NORM_WINDOW      RW     0            [9:0] START, [25:16] LENGTH (final only)
+0x4C          NORM_TARGET      RW     0            [15:0] target peak of \|I\| + \|Q\| (final only)
+0x50          NORM_GAIN        R      0x400        [11:0] gain in use, 2.10 unsigned (final only)
 ============= ================ ====== ============ ===========================================
 
 Field rules:
@@ -120,9 +124,11 @@ Field rules:
   CONFIG_CLAMPED.
 - Any write to SLIP_COUNT or DROPPED_COUNT clears it. The counters saturate
   at 65,535.
-- RECORD_LENGTH, RUN_LENGTH and GRID_STEP are taken at a run boundary (a wrap
-  at which a run ends or no run is active), so a write during a run applies
-  to the next run. PERIOD_NOM is loaded into the grid filter at a boundary at
+- RECORD_LENGTH, RUN_LENGTH, GRID_STEP and, in the final revision,
+  NORM_CONTROL.ENABLE are taken at a run boundary (a wrap at which a run ends
+  or no run is active), so a write during a run applies to the next run. The
+  peak finder and divider follow ENABLE at once, so that the interferogram
+  before a normalized run is measured. PERIOD_NOM is loaded into the grid filter at a boundary at
   which L changes, and at a loop reset. Every other register acts from the
   edge of its write.
 
@@ -141,6 +147,9 @@ bit   name             kind    meaning
 9     SUM_SAT          sticky  a 32-bit sum saturated
 10    INTERVAL_SAT     sticky  the grid filter asked for more than one point per cycle
 11    CONFIG_CLAMPED   sticky  a written value was clamped
+12    NORM_SAT         sticky  a normalized value saturated (final revision only)
+13    NORM_REFUSED     sticky  a run start was refused, because the window does not
+                               end 16 points before L (final revision only)
 ===== ================ ======= =====================================================
 
 A sticky bit is cleared by writing 1 to it. After reset STATUS reads 0x1
