@@ -3,7 +3,7 @@ import csv
 import os
 import sys
 
-from model.engine import Engine
+from model.engine import REVISIONS, Engine
 
 HOST_PERIOD = 19900
 HOST_OFFSET = 100
@@ -37,7 +37,7 @@ def _inputs(case):
     return columns, cycles
 
 
-def simulate(case, order=3, trace=None):
+def simulate(case, order=3, revision="base", trace=None):
     """Run a case on the model with the bench's edge timing.
 
     case: dict with the per-cycle lists tone_a, tone_b, adc_sample0,
@@ -46,6 +46,7 @@ def simulate(case, order=3, trace=None):
     False for a read whose value the bench must not compare); host_reset, a
     list of (assert, release) host cycles; optional period_ps (13333) and
     figure (points_per_run, first_page, pages) for meta.hex.
+    revision: "base" or "final" (the normalizer between F and A0).
     trace: register names to record after every core edge.
 
     Returns a dict: beats [(rd_data, rd_last, core cycle of the taking edge)],
@@ -66,7 +67,7 @@ def simulate(case, order=3, trace=None):
         asserts[start] = True
         releases[stop] = True
 
-    engine = Engine(order=order)
+    engine = Engine(order=order, revision=revision)
     if trace:
         engine.trace(trace)
 
@@ -241,6 +242,12 @@ def read_case(folder):
     return case
 
 
+def case_revision(folder):
+    """The final revision's cases sit in a folder named final."""
+    parent = os.path.basename(os.path.dirname(os.path.abspath(folder)))
+    return "final" if parent == "final" else "base"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.case")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -250,16 +257,21 @@ def main(argv=None):
     trace.add_argument("--order", type=int, default=3)
     check = commands.add_parser("check", help="rerun a case and compare its expect.hex")
     check.add_argument("case_dir")
+    for command in (trace, check):
+        command.add_argument("--revision", choices=REVISIONS,
+                             help="default: final for a case under tests/cases/final, else base")
     arguments = parser.parse_args(argv)
 
     case = read_case(arguments.case_dir)
+    revision = arguments.revision or case_revision(arguments.case_dir)
     if arguments.command == "trace":
-        result = simulate(case, order=arguments.order, trace=arguments.names)
+        result = simulate(case, order=arguments.order, revision=revision,
+                          trace=arguments.names)
         writer = csv.writer(sys.stdout, lineterminator="\n")
         writer.writerow(["cycle"] + arguments.names)
         writer.writerows(result["trace"])
         return 0
-    result = simulate(case)
+    result = simulate(case, revision=revision)
     expected = _read(os.path.join(arguments.case_dir, "expect.hex"))
     produced = [1 << 65 | (last & 1) << 64 | data for data, last, _ in result["beats"]] + [0]
     if expected != produced:

@@ -13,11 +13,22 @@ SUM_MIN = -(1 << 31)
 UNDEFINED = None
 
 ID_VALUE = 0x43504101
+ID_FINAL = 0x43504102
+REVISIONS = ("base", "final")
+UNITY = 1024
+GAIN_MAX = 4095
+WINDOW_MARGIN = 16
+
+# The divide loads g_next 15 edges after the close edge, in its 16th cycle. That
+# is the latest edge at which a window ending 16 points before L still reaches
+# the next wrap in F at one point per cycle.
+DIVIDE_CYCLES = 16
 
 ADDRESS = dict(ID=0x00, CONTROL=0x04, STATUS=0x08, RECORD_LENGTH=0x0C, RUN_LENGTH=0x10,
                GRID_STEP=0x14, PERIOD_NOM=0x18, CARRIER_INC=0x1C, CARRIER_GAIN=0x20,
                RATE_INC=0x24, RATE_NCO_GAIN=0x28, SCALE=0x2C, GRID_GAIN=0x30,
-               PHASE_OFFSET=0x34, LOCK_LEVEL=0x38, SLIP_COUNT=0x3C, DROPPED_COUNT=0x40)
+               PHASE_OFFSET=0x34, LOCK_LEVEL=0x38, SLIP_COUNT=0x3C, DROPPED_COUNT=0x40,
+               NORM_CONTROL=0x44, NORM_WINDOW=0x48, NORM_TARGET=0x4C, NORM_GAIN=0x50)
 
 IDLE, REQ, ACK, REL = range(4)
 
@@ -92,6 +103,19 @@ def _core_reset_values():
 
 CORE_RESET = _core_reset_values()
 
+# peak, window_open, g_next and the divide registers sit behind the measure
+# clock gate and change only while ENABLE is 1. wrap_enabled and measured run
+# free, so that a wrap with ENABLE at 0 still clears measured.
+NORMALIZER_RESET = dict(
+    norm_enable=0, norm_start=0, norm_length=0, norm_target=0, norm_sat=0, norm_refused=0,
+    en_active=0,
+    f_valid=0, f_index=0, f_wrap=0, f_i=0, f_q=0,
+    gain=UNITY, n1_valid=0, n1_index=0, n1_wrap=0, n1_i=0, n1_q=0,
+    peak=0, window_open=0, g_next=UNITY,
+    divide_busy=0, divide_count=0, divide_peak=0, divide_target=0,
+    wrap_enabled=0, measured=0,
+)
+
 HOST_RESET = dict(hrst_meta=0, hrst_sync=0, req_q=0, state=IDLE, req_hold=0,
                   reg_ack=0, reg_rdata=0, ack_meta=0, ack_sync=0)
 
@@ -101,17 +125,27 @@ class Engine:
 
     Both reset pins start low. Call set_core_reset/set_host_reset when a pin
     changes and core_edge/host_edge at each rising edge of clk/host_clk.
+    revision "final" puts the normalizer between the resampler output F and A0.
     """
 
-    def __init__(self, order=3):
+    def __init__(self, order=3, revision="base"):
         if order not in (2, 3):
             raise ValueError("order must be 2 or 3")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
         self.order = order
+        self.revision = revision
+        self.final = revision == "final"
+        self.core_reset = dict(CORE_RESET)
+        if self.final:
+            self.core_reset.update(NORMALIZER_RESET)
+        self.farrow_out = "f" if self.final else "a0"
+        self.status_mask = 0x3F00 if self.final else 0xF00
         self.cycle = 0
         self.host_cycle = 0
         self.core_pin_low = True
         self.host_pin_low = True
-        self.c = dict(CORE_RESET)
+        self.c = dict(self.core_reset)
         self.c["rdata_hold"] = UNDEFINED
         self.c["rdq"] = (UNDEFINED,) * 8
         self.h = dict(HOST_RESET)
@@ -153,7 +187,7 @@ class Engine:
     def set_core_reset(self, low):
         self.core_pin_low = bool(low)
         if low:
-            self.c.update(CORE_RESET)
+            self.c.update(self.core_reset)
 
     def set_host_reset(self, low):
         self.host_pin_low = bool(low)
@@ -232,7 +266,7 @@ class Engine:
     def _read_value(self, o, addr):
         word = (addr & 0xFF) >> 2
         if word == 0:
-            return ID_VALUE
+            return ID_FINAL if self.final else ID_VALUE
         if word == 1:
             return o["run"]
         if word == 2:
@@ -241,7 +275,8 @@ class Engine:
             drain_active = 1 if (o["seq_active"] or o["q_valid"]) else 0
             return (o["clearing"] | o["active"] << 1 | o["run_page"] << 2 | drain_active << 3
                     | carrier_locked << 4 | rate_locked << 5 | o["overrun"] << 8
-                    | o["sum_sat"] << 9 | o["interval_sat"] << 10 | o["config_clamped"] << 11)
+                    | o["sum_sat"] << 9 | o["interval_sat"] << 10 | o["config_clamped"] << 11
+                    | o.get("norm_sat", 0) << 12 | o.get("norm_refused", 0) << 13)
         field = {3: "record_length", 4: "run_length", 5: "grid_step", 6: "period_nom",
                  7: "carrier_inc", 8: "carrier_gain", 9: "rate_inc", 10: "rate_nco_gain",
                  11: "scale", 12: "grid_gain", 13: "phase_offset", 14: "lock_level"}.get(word)
@@ -251,6 +286,15 @@ class Engine:
             return o["slip_ahead"] | o["slip_back"] << 16
         if word == 16:
             return o["dropped"]
+        if self.final:
+            if word == 17:
+                return o["norm_enable"]
+            if word == 18:
+                return o["norm_start"] | o["norm_length"] << 16
+            if word == 19:
+                return o["norm_target"]
+            if word == 20:
+                return o["gain"]
         return 0
 
     def _access(self, o, n, write, addr, wdata, effects):
@@ -265,7 +309,7 @@ class Engine:
             if wdata & 2:
                 n["lr"] = 1
         elif word == 2:
-            effects["status"] = wdata & 0xF00
+            effects["status"] = wdata & self.status_mask
         elif word == 3:
             length = wdata & M16
             n["record_length"] = min(max(length, 32), 1024)
@@ -288,6 +332,13 @@ class Engine:
             effects["slip"] = 1
         elif word == 16:
             effects["dropped"] = 1
+        elif self.final and word == 17:
+            n["norm_enable"] = wdata & 1
+        elif self.final and word == 18:
+            n["norm_start"] = wdata & 0x3FF
+            n["norm_length"] = wdata >> 16 & 0x3FF
+        elif self.final and word == 19:
+            n["norm_target"] = wdata & M16
 
     # CORE DOMAIN
     def core_edge(self, tone_a, tone_b, adc_sample0, adc_sample1, rd_ready):
@@ -459,6 +510,8 @@ class Engine:
                 n["active_length"] = new_length
                 n["active_step"] = o["grid_step"]
                 n["active_run_length"] = o["run_length"]
+                if self.final:
+                    n["en_active"] = o["norm_enable"]
                 if new_length != length:
                     n["g_int"] = s32(o["period_nom"])
                     n["period"] = o["period_nom"]
@@ -495,11 +548,12 @@ class Engine:
             self._farrow_cubic(o, n)
         else:
             self._farrow_parabolic(o, n)
+        norm_sat = self._normalizer(o, n) if self.final else 0
 
         # RUN CONTROL
         run_end = 0
         end_page = end_length = 0
-        overrun = dropped = 0
+        overrun = dropped = norm_refused = 0
         belongs = 0
         page = o["run_page"]
         if o["a0_valid"]:
@@ -516,7 +570,10 @@ class Engine:
                         n["active"] = 0
                         self.run_log.append(dict(event="end", cycle=self.cycle, page=end_page,
                                                  length=end_length))
-                    if o["run"]:
+                    held = self._start_held(o) if o["run"] and self.final else None
+                    if held == "refused":
+                        norm_refused = 1
+                    if o["run"] and held is None:
                         next_page = o["next_page"]
                         if not o["busy" + str(next_page)]:
                             n["active"] = 1
@@ -671,6 +728,8 @@ class Engine:
         events = dict(slip_ahead=slip_ahead, slip_back=slip_back, overrun=overrun,
                       dropped=dropped, sum_sat=sum_sat, interval_sat=int(interval_sat),
                       run_end=run_end)
+        if self.final:
+            events.update(norm_sat=norm_sat, norm_refused=norm_refused)
         self._sticky(o, n, effects, events)
 
         self.events.update(events)
@@ -689,6 +748,9 @@ class Engine:
         n["slip_back"] = min(back + events.get("slip_back", 0), M16)
         drops = 0 if "dropped" in effects else o["dropped"]
         n["dropped"] = min(drops + events.get("dropped", 0), M16)
+        if "norm_sat" in o:
+            for name, bit in (("norm_sat", 12), ("norm_refused", 13)):
+                n[name] = (o[name] & ~(status_clear >> bit) & 1) | events.get(name, 0)
 
     def _finish(self):
         if self._trace_names is not None:
@@ -702,8 +764,8 @@ class Engine:
             n["f3_" + channel] = (o["f2_" + channel] * o["mu_s2"]) >> 16
             n["f4_" + channel] = o["f3_" + channel] + o["k1q_s3" if channel == "q" else "k1_s3"]
             n["f5_" + channel] = (o["f4_" + channel] * o["mu_s4"]) >> 16
-            n["a0_" + channel] = s16((o["f5_" + channel]
-                                      + o["k0q_s5" if channel == "q" else "k0_s5"]) >> 1)
+            k0 = o["k0q_s5" if channel == "q" else "k0_s5"]
+            n[self.farrow_out + "_" + channel] = s16((o["f5_" + channel] + k0) >> 1)
         n["mu_s1"] = o["mu"]
         n["k2_s1"], n["k2q_s1"] = o["k2_i"], o["k2_q"]
         n["k1_s1"], n["k1q_s1"] = o["k1_i"], o["k1_q"]
@@ -721,8 +783,8 @@ class Engine:
             n["f1_" + channel] = (o["k2_" + channel] * o["mu"]) >> 16
             n["f2_" + channel] = o["f1_" + channel] + o["k1q_s1" if channel == "q" else "k1_s1"]
             n["f3_" + channel] = (o["f2_" + channel] * o["mu_s2"]) >> 16
-            n["a0_" + channel] = s16((o["f3_" + channel]
-                                      + o["k0q_s3" if channel == "q" else "k0_s3"]) >> 1)
+            k0 = o["k0q_s3" if channel == "q" else "k0_s3"]
+            n[self.farrow_out + "_" + channel] = s16((o["f3_" + channel] + k0) >> 1)
         n["mu_s1"] = o["mu"]
         n["k1_s1"], n["k1q_s1"] = o["k1_i"], o["k1_q"]
         n["k0_s1"], n["k0q_s1"] = o["k0_i"], o["k0_q"]
@@ -734,8 +796,7 @@ class Engine:
                 n[name + current] = o[name + previous]
         self._farrow_tags(o, n, 3)
 
-    @staticmethod
-    def _farrow_tags(o, n, stages):
+    def _farrow_tags(self, o, n, stages):
         n["valid_s1"] = o["pt_valid"]
         n["index_s1"] = o["pt_index"]
         n["wrap_s1"] = o["pt_wrap"]
@@ -743,9 +804,80 @@ class Engine:
             for name in ("valid_s", "index_s", "wrap_s"):
                 n[name + str(stage)] = o[name + str(stage - 1)]
         last = str(stages)
-        n["a0_valid"] = o["valid_s" + last]
-        n["a0_index"] = o["index_s" + last]
-        n["a0_wrap"] = o["wrap_s" + last]
+        out = self.farrow_out
+        n[out + "_valid"] = o["valid_s" + last]
+        n[out + "_index"] = o["index_s" + last]
+        n[out + "_wrap"] = o["wrap_s" + last]
+
+    def _normalizer(self, o, n):
+        """F to N1 to A0, the peak finder and the divider. Returns the NORM_SAT event."""
+        wrap = o["f_valid"] and o["f_wrap"]
+
+        # GAIN AND SCALING
+        gain = o["gain"]
+        if wrap:
+            gain = o["g_next"] if o["en_active"] else UNITY
+            n["gain"] = gain
+        for name in ("valid", "index", "wrap"):
+            n["n1_" + name] = o["f_" + name]
+            n["a0_" + name] = o["n1_" + name]
+        saturated = 0
+        for channel in "iq":
+            n["n1_" + channel] = o["f_" + channel] * gain
+            value = (o["n1_" + channel] + 512) >> 10
+            clamped = min(max(value, -0x8000), 0x7FFF)
+            if clamped != value:
+                saturated = 1
+            n["a0_" + channel] = clamped
+
+        # MEASURED
+        if wrap:
+            n["measured"] = 1 if (o["wrap_enabled"] and not o["window_open"]
+                                  and not o["divide_busy"]) else 0
+            n["wrap_enabled"] = o["norm_enable"]
+
+        # PEAK AND DIVIDE
+        if o["norm_enable"]:
+            if o["divide_busy"]:
+                if o["divide_count"] == 1:
+                    n["divide_busy"] = 0
+                    n["divide_count"] = 0
+                    if o["divide_peak"]:
+                        n["g_next"] = min(o["divide_target"] * UNITY // o["divide_peak"],
+                                          GAIN_MAX)
+                else:
+                    n["divide_count"] = o["divide_count"] - 1
+            if o["f_valid"]:
+                index = o["f_index"]
+                limit = o["norm_start"] + o["norm_length"]
+                inside = o["norm_start"] <= index < limit
+                magnitude = abs(o["f_i"]) + abs(o["f_q"])
+                if o["f_wrap"]:
+                    peak = magnitude if inside else 0
+                else:
+                    peak = max(o["peak"], magnitude) if inside else o["peak"]
+                n["peak"] = peak
+                window_open = 1 if o["f_wrap"] else o["window_open"]
+                if window_open and index >= limit:
+                    window_open = 0
+                    n["divide_busy"] = 1
+                    n["divide_count"] = DIVIDE_CYCLES - 1
+                    n["divide_peak"] = peak
+                    n["divide_target"] = o["norm_target"]
+                n["window_open"] = window_open
+        return saturated if o["n1_valid"] else 0
+
+    def _start_held(self, o):
+        """Why a run start at this boundary is held back, or None."""
+        if not o["en_active"]:
+            return None
+        if o["norm_start"] + o["norm_length"] + WINDOW_MARGIN > o["active_length"]:
+            self.run_log.append(dict(event="refused", cycle=self.cycle))
+            return "refused"
+        if not o["measured"]:
+            self.run_log.append(dict(event="waiting", cycle=self.cycle))
+            return "waiting"
+        return None
 
     def _macro_edge(self, o):
         """Port captures of the eight macros at this edge, from the registers before it."""

@@ -4,15 +4,15 @@ import random
 import pytest
 
 from model.case import main, read_case, simulate, write_case
-from model.engine import ADDRESS, ONE, Engine
+from model.engine import ADDRESS, ONE, Engine, s16
 from model.tables import quarter_table, sincos_tables
 
 CLEAR_CYCLES = 520
 
 
 # HELPERS
-def started(settings, order=3):
-    engine = Engine(order)
+def started(settings, order=3, revision="base"):
+    engine = Engine(order, revision)
     engine.set_core_reset(False)
     for _ in range(CLEAR_CYCLES):
         engine.core_edge(0, 0, 0, 0, 1)
@@ -79,7 +79,7 @@ def reference_pages(rows, runs):
     for event in runs:
         if event["event"] == "start":
             starts[event["page"]] = event
-        else:
+        elif event["event"] == "end":
             start = starts.pop(event["page"])
             sums = [[0, 0] for _ in range(event["length"])]
             for cycle, valid, page, index, value_i, value_q in rows:
@@ -390,3 +390,236 @@ def test_case_files_round_trip(tmp_path):
     lines[5] = f"{int(lines[5], 16) ^ 1:017x}"
     (tmp_path / "expect.hex").write_text("\n".join(lines) + "\n")
     assert main(["check", str(tmp_path)]) == 1
+
+
+# FINAL REVISION
+UNITY = 1024
+NORM_TRACE = ["f_valid", "f_index", "f_wrap", "f_i", "f_q", "gain", "g_next", "en_active",
+              "a0_valid", "a0_index", "a0_i", "a0_q", "measured"]
+F_VALID, F_INDEX, F_WRAP, F_I, F_Q, GAIN, G_NEXT, EN_ACTIVE, A0_VALID, A0_INDEX, A0_I, A0_Q, \
+    MEASURED = range(1, 14)
+NORM_SAT = 1 << 12
+NORM_REFUSED = 1 << 13
+
+
+def normalized(length, start, width, target, enable=1, runs=None):
+    step = 2**32 // length
+    settings = [("RECORD_LENGTH", length), ("GRID_STEP", step), ("RATE_INC", step),
+                ("NORM_WINDOW", start | width << 16), ("NORM_TARGET", target),
+                ("NORM_CONTROL", enable), ("CONTROL", 2)]
+    if runs is not None:
+        settings.append(("RUN_LENGTH", runs - 1))
+    engine = started(settings, revision="final")
+    engine.trace(NORM_TRACE)
+    return engine
+
+
+def swelling(amplitudes, length, seed=5):
+    source = noise(seed)
+
+    def samples(k):
+        amplitude = amplitudes[(k // length) % len(amplitudes)]
+        x0, x1 = source(k)
+        return x0 * amplitude // 8000, x1 * amplitude // 8000
+    return samples
+
+
+def interferograms(rows):
+    """Row positions of each interferogram in F, from its wrap to the point before the next."""
+    groups = []
+    for position, row in enumerate(rows):
+        if row[F_VALID]:
+            if row[F_WRAP]:
+                groups.append([])
+            if groups:
+                groups[-1].append(position)
+    return groups[:-1]
+
+
+def window_peak(rows, group, start, width):
+    return max((abs(rows[p][F_I]) + abs(rows[p][F_Q]) for p in group
+                if start <= rows[p][F_INDEX] < start + width), default=0)
+
+
+def expected_gain(target, peak):
+    return min(target * 1024 // peak, 4095)
+
+
+def scaled(value, gain):
+    return min(max((value * gain + 512) >> 10, -0x8000), 0x7FFF)
+
+
+def point_gains(rows, group):
+    return {rows[p + 1][GAIN] for p in group}
+
+
+def test_final_with_enable_off_gives_the_base_sums_two_stages_later():
+    length = 40
+    names = ["a0_valid", "a0_index", "a0_wrap", "a0_i", "a0_q"]
+    case, _ = run_case(length, 2)
+    base = simulate(case, trace=names)
+    final = simulate(case, revision="final", trace=names + ["gain", "en_active"])
+    assert len(base["beats"]) >= 4 * length
+    assert 0 <= len(base["beats"]) - len(final["beats"]) <= 2
+    assert final["beats"] == [(data, last, cycle + 2)
+                              for data, last, cycle in base["beats"][:len(final["beats"])]]
+    assert [(event["event"], event["cycle"]) for event in final["runs"]] == \
+        [(event["event"], event["cycle"] + 2) for event in base["runs"]]
+    points = [row[1:6] for row in base["trace"][10:-2] if row[1]]
+    delayed = [row[1:6] for row in final["trace"][12:] if row[1]]
+    assert len(points) > 1000 and points == delayed[:len(points)]
+    assert {row[6] for row in final["trace"]} == {UNITY}
+    assert {row[7] for row in final["trace"]} == {0}
+
+
+def test_gain_measured_in_one_interferogram_scales_all_of_the_next():
+    length, start, width, target = 64, 8, 24, 12000
+    engine = normalized(length, start, width, target)
+    amplitudes = [4000, 1500, 7000, 3, 2500, 600, 5000, 8000, 60, 3000]
+    run(engine, 30 * length, samples=swelling(amplitudes, length))
+    rows = engine.trace_rows
+    groups = interferograms(rows)
+    gains = []
+    for before, after in zip(groups[1:], groups[2:]):
+        gain = expected_gain(target, window_peak(rows, before, start, width))
+        gains.append(gain)
+        assert rows[after[0]][G_NEXT] == gain
+        assert point_gains(rows, after) == {gain}
+        for p in after:
+            assert rows[p + 2][A0_INDEX] == rows[p][F_INDEX]
+            assert rows[p + 2][A0_I] == scaled(rows[p][F_I], gain)
+            assert rows[p + 2][A0_Q] == scaled(rows[p][F_Q], gain)
+    assert len(gains) >= 25 and 4095 in gains and len(set(gains)) >= 8
+    assert engine.read_register(ADDRESS["NORM_GAIN"]) == rows[-1][GAIN]
+
+
+def test_dark_window_keeps_the_previous_gain():
+    length, start, width, target = 64, 8, 16, 9000
+    engine = normalized(length, start, width, target)
+    bright = swelling([3000, 5000], length)
+    run(engine, 30 * length,
+        samples=lambda k: (0, 0) if 1000 <= k % 1600 < 1250 else bright(k))
+    rows = engine.trace_rows
+    groups = interferograms(rows)
+    dark = 0
+    for previous, current, after in zip(groups[1:], groups[2:], groups[3:]):
+        if window_peak(rows, current, start, width) == 0:
+            kept = point_gains(rows, current)
+            assert len(kept) == 1 and point_gains(rows, after) == kept
+            dark += kept != {UNITY}
+        else:
+            peak = window_peak(rows, current, start, width)
+            assert point_gains(rows, after) == {expected_gain(target, peak)}
+    assert dark >= 2
+
+
+def test_rising_amplitude_saturates_and_sets_norm_sat():
+    length, start, width, target = 64, 8, 24, 30000
+    engine = normalized(length, start, width, target)
+    status = engine.read_register
+    run(engine, 10 * length, samples=swelling([200], length))
+    assert status(ADDRESS["STATUS"]) & NORM_SAT == 0
+    assert status(ADDRESS["NORM_GAIN"]) > 3 * UNITY
+    run(engine, 3 * length, samples=swelling([6000], length), start=10 * length)
+    assert status(ADDRESS["STATUS"]) & NORM_SAT
+    rows = engine.trace_rows
+    clipped = [row for row in rows if row[A0_VALID] and abs(row[A0_I]) in (0x7FFF, 0x8000)]
+    assert clipped
+    for position, row in enumerate(rows[:-2]):
+        if row[F_VALID]:
+            gain = rows[position + 1][GAIN]
+            assert rows[position + 2][A0_I] == scaled(row[F_I], gain)
+    run(engine, 4 * length, start=13 * length)
+    engine.write_register(ADDRESS["STATUS"], NORM_SAT)
+    run(engine, length, start=17 * length)
+    assert status(ADDRESS["STATUS"]) & NORM_SAT == 0
+
+
+@pytest.mark.parametrize("end, refused", [(48, False), (49, True)])
+def test_window_too_close_to_l_refuses_the_run(end, refused):
+    length = 64
+    engine = normalized(length, 10, end - 10, 5000, runs=1)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run(engine, 12 * length, samples=swelling([3000], length))
+    events = {event["event"] for event in engine.run_log}
+    status = engine.read_register(ADDRESS["STATUS"])
+    if refused:
+        assert events == {"refused"} and status & NORM_REFUSED
+        assert status & 0x102 == 0 and engine.read_register(ADDRESS["DROPPED_COUNT"]) == 0
+    else:
+        assert "start" in events and "refused" not in events and not status & NORM_REFUSED
+
+
+def run_until(engine, cycle, samples):
+    while engine.cycle < cycle:
+        engine.core_edge(0, 0, *samples(engine.cycle), 1)
+
+
+def run_starts(engine):
+    return [event["cycle"] for event in engine.run_log if event["event"] == "start"]
+
+
+def gain_of_wrap_at(rows, cycle):
+    """The gain applied to the wrap that the run control decides on at this cycle."""
+    position = next(p for p, row in enumerate(rows) if row[0] == cycle - 3)
+    assert rows[position][F_WRAP]
+    return rows[position + 1][GAIN], rows[position][EN_ACTIVE]
+
+
+def test_enable_toggled_mid_run_acts_at_the_next_run_start():
+    length, start, width, target = 64, 4, 20, 7000
+    engine = normalized(length, start, width, target, enable=0, runs=4)
+    samples = swelling([2000, 4500, 3000], length)
+    run_until(engine, engine.cycle + 3 * length, samples)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run_until(engine, engine.cycle + 2 * length, samples)
+    first, = run_starts(engine)
+    run_until(engine, first + length + 10, samples)
+    engine.write_register(ADDRESS["NORM_CONTROL"], 1)
+    run_until(engine, first + 5 * length + 10, samples)
+    engine.write_register(ADDRESS["NORM_CONTROL"], 0)
+    run_until(engine, first + 10 * length, samples)
+    assert run_starts(engine) == [first + k * 4 * length for k in range(3)]
+    second, third = first + 4 * length, first + 8 * length
+
+    rows = engine.trace_rows
+    by_wrap = {row[0] + 3: position for position, row in enumerate(rows)
+               if row[F_VALID] and row[F_WRAP]}
+    wraps = sorted(by_wrap)
+    for cycle in wraps:
+        gain = rows[by_wrap[cycle] + 1][GAIN]
+        if cycle < second or cycle >= third:
+            assert gain == UNITY
+        else:
+            assert gain != UNITY and gain == rows[by_wrap[cycle]][G_NEXT]
+    assert len([cycle for cycle in wraps if second <= cycle < third]) == 4
+    frozen = [rows[by_wrap[cycle]][G_NEXT] for cycle in wraps if cycle >= second + 2 * length]
+    assert len(set(frozen)) == 1
+
+
+def test_normalized_run_after_a_plain_run_waits_for_a_measured_interferogram():
+    length, start, width, target = 64, 4, 20, 7000
+    engine = normalized(length, start, width, target, enable=0, runs=2)
+    samples = swelling([2000, 4500, 3000, 1200], length)
+    run_until(engine, engine.cycle + 3 * length, samples)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run_until(engine, engine.cycle + length, samples)
+    first, = run_starts(engine)
+    run_until(engine, first + 2 * length - 12, samples)
+    engine.write_register(ADDRESS["NORM_CONTROL"], 1)
+    engine.write_register(ADDRESS["RUN_LENGTH"], 0)
+    run_until(engine, first + 6 * length, samples)
+
+    log = [(event["event"], event["cycle"]) for event in engine.run_log]
+    assert log[:4] == [("start", first), ("end", first + 2 * length),
+                       ("waiting", first + 2 * length), ("start", first + 3 * length)]
+    assert engine.read_register(ADDRESS["DROPPED_COUNT"]) == 0
+    rows = engine.trace_rows
+    groups = interferograms(rows)
+    normalized_start = first + 3 * length
+    measured = next(group for group in groups if rows[group[0]][0] + 3 == normalized_start - length)
+    gain = expected_gain(target, window_peak(rows, measured, start, width))
+    assert gain != UNITY
+    assert gain_of_wrap_at(rows, normalized_start) == (gain, 1)
+    assert rows[measured[-1] + 1][MEASURED] == 0
+    assert rows[measured[-1] + 2][MEASURED] == 1
