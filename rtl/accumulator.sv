@@ -18,6 +18,10 @@ module accumulator (
     input  logic [9:0]                 dz_addr,
     input  logic                       drain_last_issue,
     input  logic                       drain_last_page,
+    input  logic                       norm_enable_active,
+    input  logic                       norm_measured,
+    input  logic [9:0]                 window_start,
+    input  logic [9:0]                 window_length,
     output logic                       run_active,
     output logic                       run_remaining_zero,
     output logic                       accum_page,
@@ -28,7 +32,8 @@ module accumulator (
     output logic [1:0][1:0][1:0][31:0] read_data,          // [page][I, Q][lo, hi]
     output logic                       overrun_event,
     output logic                       dropped_event,
-    output logic                       sum_sat_event
+    output logic                       sum_sat_event,
+    output logic                       norm_refused_event
 );
 
     localparam logic [8:0] CLEAR_LAST = 9'd511;
@@ -46,6 +51,8 @@ module accumulator (
     logic        start;
     logic        belongs;
     logic        point_page;
+    logic        norm_fits;
+    logic        norm_hold;
 
     // clear
     logic [8:0]  clear_address;
@@ -110,13 +117,19 @@ module accumulator (
     logic [1:0][1:0][1:0][31:0] macro_data;
 
     // RUN CONTROL
+    // A normalized run needs a window that ends 16 points before L and a measured interferogram before it.
+    assign norm_fits = 12'(window_start) + 12'(window_length) + 12'd16 <= 12'(active_length);
+    assign norm_hold = norm_enable_active && (!norm_fits || !norm_measured);
+
     assign wrap     = a0_valid && a0_wrap;
     assign boundary = wrap && (!active || (remaining == 16'd0));
     assign run_end  = boundary && active;
-    assign start    = boundary && run && !busy[next_page];
+    assign start    = boundary && run && !norm_hold && !busy[next_page];
 
-    assign dropped_event = boundary && run && busy[next_page];
+    assign dropped_event = boundary && run && !norm_hold && busy[next_page];
     assign overrun_event = dropped_event && active;
+
+    assign norm_refused_event = boundary && run && norm_enable_active && !norm_fits;
 
     assign belongs    = a0_valid && (boundary ? start : active);
     assign point_page = start ? next_page : run_page;

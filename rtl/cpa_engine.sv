@@ -53,6 +53,10 @@ module cpa_engine (
     logic [15:0]        grid_ki;
     logic [31:0]        phase_offset;
     logic signed [15:0] lock_level;
+    logic               norm_enable;
+    logic [9:0]         window_start;
+    logic [9:0]         window_length;
+    logic [15:0]        target;
 
     // STATUS AND EVENTS
     logic clearing;
@@ -67,6 +71,8 @@ module cpa_engine (
     logic slip_ahead_event;
     logic slip_back_event;
     logic dropped_event;
+    logic norm_sat_event;
+    logic norm_refused_event;
 
     // CARRIER PATH
     logic [31:0]        theta;
@@ -90,6 +96,17 @@ module cpa_engine (
     logic               pt_wrap;
     logic [10:0]        active_length;
     logic [15:0]        active_run_length;
+    logic               en_active;
+    logic               f_valid;
+    logic [9:0]         f_index;
+    logic               f_wrap;
+    logic signed [15:0] f_i;
+    logic signed [15:0] f_q;
+
+    // NORMALIZER
+    logic [11:0]        gain;
+    logic               norm_measured;
+    logic               norm_enable_active;
     logic               a0_valid;
     logic [9:0]         a0_index;
     logic               a0_wrap;
@@ -143,7 +160,9 @@ module cpa_engine (
         .wdata_hold (wdata_hold)
     );
 
-    reg_bank u_reg_bank (
+    reg_bank #(
+        .NORMALIZE (revision::NORMALIZE)
+    ) u_reg_bank (
         .clk                (clk),
         .rst_n              (core_reset_n),
         .scan_en            (scan_en),
@@ -163,6 +182,9 @@ module cpa_engine (
         .slip_ahead_event   (slip_ahead_event),
         .slip_back_event    (slip_back_event),
         .dropped_event      (dropped_event),
+        .norm_sat_event     (norm_sat_event),
+        .norm_refused_event (norm_refused_event),
+        .gain               (gain),
         .ack_level          (ack_level),
         .rdata_hold         (rdata_hold),
         .run                (run),
@@ -180,7 +202,11 @@ module cpa_engine (
         .grid_kp            (grid_kp),
         .grid_ki            (grid_ki),
         .phase_offset       (phase_offset),
-        .lock_level         (lock_level)
+        .lock_level         (lock_level),
+        .norm_enable        (norm_enable),
+        .window_start       (window_start),
+        .window_length      (window_length),
+        .target             (target)
     );
 
     // CARRIER NCO AND LOOP
@@ -259,12 +285,14 @@ module cpa_engine (
         .loop_reset         (loop_reset),
         .run_active         (run_active),
         .run_remaining_zero (run_remaining_zero),
+        .norm_enable        (norm_enable),
         .mu                 (mu),
         .pt_valid           (pt_valid),
         .pt_index           (pt_index),
         .pt_wrap            (pt_wrap),
         .active_length      (active_length),
         .active_run_length  (active_run_length),
+        .en_active          (en_active),
         .rate_locked        (rate_locked),
         .interval_sat_event (interval_sat_event),
         .slip_ahead_event   (slip_ahead_event),
@@ -283,12 +311,56 @@ module cpa_engine (
         .pt_valid (pt_valid),
         .pt_index (pt_index),
         .pt_wrap  (pt_wrap),
-        .a0_valid (a0_valid),
-        .a0_index (a0_index),
-        .a0_wrap  (a0_wrap),
-        .a0_i     (a0_i),
-        .a0_q     (a0_q)
+        .a0_valid (f_valid),
+        .a0_index (f_index),
+        .a0_wrap  (f_wrap),
+        .a0_i     (f_i),
+        .a0_q     (f_q)
     );
+
+    // NORMALIZER
+    if (revision::NORMALIZE) begin : g_normalizer
+
+        normalizer u_normalizer (
+            .clk            (clk),
+            .rst_n          (core_reset_n),
+            .scan_en        (scan_en),
+            .f_valid        (f_valid),
+            .f_index        (f_index),
+            .f_wrap         (f_wrap),
+            .f_i            (f_i),
+            .f_q            (f_q),
+            .en_active      (en_active),
+            .enable         (norm_enable),
+            .window_start   (window_start),
+            .window_length  (window_length),
+            .target         (target),
+            .a0_valid       (a0_valid),
+            .a0_index       (a0_index),
+            .a0_wrap        (a0_wrap),
+            .a0_i           (a0_i),
+            .a0_q           (a0_q),
+            .gain           (gain),
+            .measured       (norm_measured),
+            .norm_sat_event (norm_sat_event)
+        );
+
+        assign norm_enable_active = en_active;
+
+    end else begin : g_direct
+
+        // The resampler's output register is A0 itself.
+        assign a0_valid           = f_valid;
+        assign a0_index           = f_index;
+        assign a0_wrap            = f_wrap;
+        assign a0_i               = f_i;
+        assign a0_q               = f_q;
+        assign gain               = '0;
+        assign norm_measured      = 1'b0;
+        assign norm_sat_event     = 1'b0;
+        assign norm_enable_active = 1'b0;
+
+    end
 
     // ACCUMULATOR
     accumulator u_accumulator (
@@ -310,6 +382,10 @@ module cpa_engine (
         .dz_addr            (dz_addr),
         .drain_last_issue   (drain_last_issue),
         .drain_last_page    (drain_last_page),
+        .norm_enable_active (norm_enable_active),
+        .norm_measured      (norm_measured),
+        .window_start       (window_start),
+        .window_length      (window_length),
         .run_active         (run_active),
         .run_remaining_zero (run_remaining_zero),
         .accum_page         (accum_page),
@@ -320,7 +396,8 @@ module cpa_engine (
         .read_data          (read_data),
         .overrun_event      (overrun_event),
         .dropped_event      (dropped_event),
-        .sum_sat_event      (sum_sat_event)
+        .sum_sat_event      (sum_sat_event),
+        .norm_refused_event (norm_refused_event)
     );
 
     // READOUT

@@ -18,12 +18,14 @@ module rate_loop (
     input  logic               loop_reset,
     input  logic               run_active,
     input  logic               run_remaining_zero,
+    input  logic               norm_enable,
     output logic [15:0]        mu,
     output logic               pt_valid,
     output logic [9:0]         pt_index,
     output logic               pt_wrap,
     output logic [10:0]        active_length,
     output logic [15:0]        active_run_length,
+    output logic               en_active,
     output logic               rate_locked,
     output logic               interval_sat_event,
     output logic               slip_ahead_event,
@@ -242,6 +244,7 @@ module rate_loop (
             active_length <= 11'd1024;
             active_step <= 32'h0040_0000;
             active_run_length <= '0;
+            en_active <= 1'b0;
         end else begin
             pt_valid <= point;
             pt_wrap <= point && index_fall;
@@ -271,6 +274,7 @@ module rate_loop (
                 active_length <= record_length;
                 active_step <= grid_step;
                 active_run_length <= run_length;
+                en_active <= norm_enable;
             end
         end
     end

@@ -1,5 +1,7 @@
 // Core side of the register port with the configuration, status and counter registers.
-module reg_bank (
+module reg_bank #(
+    parameter bit NORMALIZE = 1'b0
+) (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
@@ -19,6 +21,9 @@ module reg_bank (
     input  logic               slip_ahead_event,
     input  logic               slip_back_event,
     input  logic               dropped_event,
+    input  logic               norm_sat_event,
+    input  logic               norm_refused_event,
+    input  logic [11:0]        gain,
     output logic               ack_level,
     output logic [31:0]        rdata_hold,
     output logic               run,
@@ -36,7 +41,11 @@ module reg_bank (
     output logic [15:0]        grid_kp,
     output logic [15:0]        grid_ki,
     output logic [31:0]        phase_offset,
-    output logic signed [15:0] lock_level
+    output logic signed [15:0] lock_level,
+    output logic               norm_enable,
+    output logic [9:0]         window_start,
+    output logic [9:0]         window_length,
+    output logic [15:0]        target
 );
 
     // REGISTER MAP
@@ -57,8 +66,12 @@ module reg_bank (
     localparam logic [5:0] LOCK_LEVEL_WORD    = 6'h0E;
     localparam logic [5:0] SLIP_COUNT_WORD    = 6'h0F;
     localparam logic [5:0] DROPPED_COUNT_WORD = 6'h10;
+    localparam logic [5:0] NORM_CONTROL_WORD  = 6'h11;
+    localparam logic [5:0] NORM_WINDOW_WORD   = 6'h12;
+    localparam logic [5:0] NORM_TARGET_WORD   = 6'h13;
+    localparam logic [5:0] NORM_GAIN_WORD     = 6'h14;
 
-    localparam logic [31:0] ID_VALUE   = 32'h4350_4101;
+    localparam logic [31:0] ID_VALUE   = revision::ID;
     localparam logic [15:0] LENGTH_MIN = 16'd32;
     localparam logic [15:0] LENGTH_MAX = 16'd1024;
     localparam logic [31:0] PERIOD_MIN = 32'h0001_0000;
@@ -76,6 +89,8 @@ module reg_bank (
     logic        sum_sat;
     logic        interval_sat;
     logic        config_clamped;
+    logic        norm_sat;
+    logic        norm_refused;
     logic        clamp_event;
     logic [15:0] length_value;
     logic        length_low;
@@ -106,7 +121,8 @@ module reg_bank (
 
     assign config_write = write
                           && ((word == CONTROL_WORD)
-                              || ((word >= RECORD_LENGTH_WORD) && (word <= LOCK_LEVEL_WORD)));
+                              || ((word >= RECORD_LENGTH_WORD) && (word <= LOCK_LEVEL_WORD))
+                              || (NORMALIZE && (word >= NORM_CONTROL_WORD) && (word <= NORM_TARGET_WORD)));
 
     // ACKNOWLEDGE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -118,7 +134,9 @@ module reg_bank (
     end
 
     // READ DATA
-    assign status_value = {20'd0,
+    assign status_value = {18'd0,
+                           norm_refused,
+                           norm_sat,
                            config_clamped,
                            interval_sat,
                            sum_sat,
@@ -150,6 +168,10 @@ module reg_bank (
             LOCK_LEVEL_WORD:    read_value = {16'd0, lock_level};
             SLIP_COUNT_WORD:    read_value = {slip_back_count, slip_ahead_count};
             DROPPED_COUNT_WORD: read_value = {16'd0, dropped_count};
+            NORM_CONTROL_WORD:  read_value = {31'd0, norm_enable};
+            NORM_WINDOW_WORD:   read_value = {6'd0, window_length, 6'd0, window_start};
+            NORM_TARGET_WORD:   read_value = {16'd0, target};
+            NORM_GAIN_WORD:     read_value = NORMALIZE ? {20'd0, gain} : '0;
             default:            read_value = '0;
         endcase
     end
@@ -259,6 +281,53 @@ module reg_bank (
                 lock_level <= wdata_hold[15:0];
             end
         end
+    end
+
+    // NORMALIZATION REGISTERS
+    if (NORMALIZE) begin : g_normalize
+
+        always_ff @(posedge config_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                norm_enable   <= 1'b0;
+                window_start  <= '0;
+                window_length <= '0;
+                target        <= '0;
+            end else begin
+                if (write && (word == NORM_CONTROL_WORD)) begin
+                    norm_enable <= wdata_hold[0];
+                end
+                if (write && (word == NORM_WINDOW_WORD)) begin
+                    window_start  <= wdata_hold[9:0];
+                    window_length <= wdata_hold[25:16];
+                end
+                if (write && (word == NORM_TARGET_WORD)) begin
+                    target <= wdata_hold[15:0];
+                end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                norm_sat     <= 1'b0;
+                norm_refused <= 1'b0;
+            end else if (write && (word == STATUS_WORD)) begin
+                norm_sat     <= (norm_sat && !wdata_hold[12]) || norm_sat_event;
+                norm_refused <= (norm_refused && !wdata_hold[13]) || norm_refused_event;
+            end else begin
+                norm_sat     <= norm_sat || norm_sat_event;
+                norm_refused <= norm_refused || norm_refused_event;
+            end
+        end
+
+    end else begin : g_base
+
+        assign norm_enable   = 1'b0;
+        assign window_start  = '0;
+        assign window_length = '0;
+        assign target        = '0;
+        assign norm_sat      = 1'b0;
+        assign norm_refused  = 1'b0;
+
     end
 
     // STICKY STATUS
