@@ -22,7 +22,7 @@ define run_bench
 @test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 @mkdir -p $(BENCH_DIR)/$(1)
 @failed=0; for run in $(BENCH_RUNS); do \
-  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+' | tr '=' '_' | tr ',' '.'); \
+  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+' | tr '=/' '__' | tr ',' '.'); \
   log=$(BENCH_DIR)/$(1)/$$name.log; \
   $(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
   verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
