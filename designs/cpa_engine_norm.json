@@ -56,18 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=final/burst_early",
-      "+case=final/burst_late",
-      "+case=final/core_reset",
-      "+case=final/dark",
-      "+case=final/enable_after_off",
-      "+case=final/host_reset",
-      "+case=final/min_window",
+      "+case=final/workload",
       "+case=final/pages",
       "+case=final/registers",
+      "+case=final/core_reset",
+      "+case=final/host_reset",
+      "+case=final/burst_late",
+      "+case=final/burst_early",
+      "+case=final/min_window",
+      "+case=final/dark",
       "+case=final/saturation",
       "+case=final/toggle",
-      "+case=final/workload"
+      "+case=final/enable_after_off"
     ]
   },
   "spec": "doc/specification.rst",

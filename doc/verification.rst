@@ -364,3 +364,203 @@ Not covered
   which cannot happen. The queue is read in the one cycle after the other
   page's last read, and since its entry a run could have started only on
   that other page, which was busy until that read.
+
+Final revision
+--------------
+
+The final revision is verified by the same testbench, run on the final
+revision's design file (``designs/cpa_engine_norm.json``) with
+``+case=final/<run>``. Its cases sit in ``tests/cases/final/`` and are written
+by ``python3 tests/gen_cases_final.py`` from the model of the final revision.
+The normalizer adds two stages between the resampler and A0, so the base
+scenarios that still matter are regenerated as well, with the normalizer in
+the path at unity gain. In the workload, pages and host reset runs the
+generator also requires the final revision to drain exactly the base
+revision's beats, two edges later. A core reset cuts the two pipelines at
+different points, so the core reset run is left out of that comparison.
+
+Every normalizer run uses L = T with one point per cycle, no tones and an
+open grid, on a train of real Gaussian bursts without noise. Each
+interferogram then reaches the resampler's output exactly as the one before
+it, unless its burst amplitude changes. The carrier NCO rests at zero turns,
+where the LO has a cosine of 2,047 and a sine of 6, so a burst of amplitude A
+peaks at \|I\| + \|Q\| = 2,053 A / 1,024. The saturation run turns the LO to an
+eighth of a turn, where the cosine and sine of 1,443 and 1,452 give
+2,895 A / 1,024.
+
+Page peak property
+~~~~~~~~~~~~~~~~~~
+
+Bit 5 of check.hex word 0 selects the page peak property, which reads
+``peak.hex``. Each line holds 25 hex digits, {4'h1, page, low, high}, in
+increasing page order, and a line of zeros closes the list. Pages are counted
+in drain order. At the last beat of a listed page, the largest \|I\| + \|Q\| of
+its beats must lie between low and high, and every listed page must have been
+drained when the run ends. The bench prints each checked peak.
+
+The ranges come from the target, N and the burst amplitudes, never from the
+model's sums:
+
+================ ======================================================
+page             largest \|I\| + \|Q\|
+================ ======================================================
+normalized       NORM_TARGET x N, within one part in 1,000
+unity gain       95% to 102% of the bursts' \|I\| + \|Q\| times N
+clamped gain     the same, times 4,095 / 1,024
+saturated        65,534 to 65,536 per interferogram (I and Q clamped)
+================ ======================================================
+
+The gain floor(target x 1,024 / P) falls short of the target by less than
+P / 1,024, and the rounding of each point adds half a unit. For the peaks
+(4,000 to 23,000) and targets (12,000 to 60,000) of these runs that is below
+5 x 10\ :sup:`-4` of the target. The half-band filter and the resampler at a
+fraction of zero pass a burst two to three cycles wide almost unchanged,
+which the margins of the unscaled pages cover. A missing clamp or a sign flip
+puts a saturated page far outside its range.
+
+The class of each page follows from the specification: ENABLE before the
+grid edge of the run's boundary, whether the interferogram before the run
+was measured, and the amplitudes of the bursts in and before the run. The
+generator takes from the model only the cycle at which each run starts, and
+stops if the model's page falls outside its class, so a model that shares a
+fault with the RTL is caught before a case is written. A copy of the model
+whose peak finder runs only while the active enable is 1 (the reading that
+keeps the gain of an earlier normalized run) gives 11,996 on the first N = 1
+page of ``enable_after_off`` instead of 24,000, and the build stops there. The
+bench ends in ``BENCH FAIL`` for a range moved 25 above a page's peak, a
+malformed line, a missing peak.hex and a listed page that is never drained.
+
+Runs
+~~~~
+
+The twelve runs take 62,700 core cycles together, and about 1.2 s in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 14 14
+
+   * - run
+     - L, T, N
+     - coverage
+     - review items
+     - figures
+   * - ``+case=final/workload``
+     - 640, 640, 2
+     - The base workload with the normalizer at unity gain. Throughput over
+       pages 1 to 4.
+     - R1
+     - points_per_kcycle
+   * - ``+case=final/pages``
+     - 400, 400, 1 then 2
+     - The base pages run, no overrun.
+     - R6, S4
+     -
+   * - ``+case=final/registers``
+     - 128, 100, 1
+     - The base registers run, with ID 0x43504102 and the normalizer's
+       registers in place of the unlisted address 0x44, which moves to 0x54.
+       NORM_CONTROL is written with every bit but ENABLE, NORM_WINDOW and
+       NORM_TARGET with all ones and a pattern, and the read-only NORM_GAIN
+       with all ones (it reads 0x400).
+     - R1, R5
+     -
+   * - ``+case=final/core_reset``
+     - 128, 128, 1
+     - The base core reset run, with the scan mode reset.
+     - S3
+     -
+   * - ``+case=final/host_reset``
+     - 128, 128, 1
+     - The base host reset run.
+     - S3
+     -
+   * - ``+case=final/burst_late``
+     - 128, 128, 2
+     - Centreburst at point 120 (L - 8). A 32-point window on it ends past
+       L, so every start is refused. NORM_REFUSED is set, no run starts and
+       DROPPED_COUNT stays 0. RUN is cleared and PHASE_OFFSET raised by 56
+       steps. The grid slips back 55 times, which leaves the burst at point
+       65, and with the window at 48 to 79 and RUN set again nine pages peak
+       at the target.
+     - R9
+     -
+   * - ``+case=final/burst_early``
+     - 200, 200, 2
+     - Centreburst at point 3 with the window at 0 to 23, so the burst comes
+       three points after the gain changes at the wrap. Five pages at the
+       target. PHASE_OFFSET is then lowered by 97 steps, the grid slips ahead
+       until the burst lies at point 100, and five more pages with the window
+       at 88 to 111 peak at the target.
+     - R9
+     -
+   * - ``+case=final/min_window``
+     - 32, 32, 2
+     - At the smallest L, a window at 4 to 16 ends 15 points before L and is
+       refused. A window at 4 to 15 ends exactly 16 points before L, so the
+       divide has no more than the 16 cycles that it may take.
+       Twenty pages at the target, DROPPED_COUNT stays 0.
+     - R9
+     -
+   * - ``+case=final/dark``
+     - 128, 128, 2
+     - The window lies on a part without signal from the start, so the gain
+       stays at unity (NORM_GAIN reads 0x400) and five pages are unscaled.
+       The window is moved onto the burst in mid-run (that page is mixed and
+       not checked for its peak) and later back onto the dark part, where
+       the pages stay at the target, because a zero peak keeps the gain.
+     - R9
+     -
+   * - ``+case=final/saturation``
+     - 128, 128, 1
+     - Bursts that grow 1.25 times per interferogram from 1,500 to 8,100 and
+       alternate in sign, with the LO turned to an eighth of a turn by a
+       short burst of CARRIER_INC and a target of 60,000. The gain first
+       clamps at 4,095, then two pages saturate at both ends of I and Q,
+       NORM_SAT is set and cleared, and the pages at the top amplitude peak
+       at the target.
+     - R9
+     -
+   * - ``+case=final/toggle``
+     - 128, 128, 2
+     - ENABLE set and then cleared in mid-run (each run keeps its enable, the
+       next takes the new value). ENABLE set 10 edges before a boundary, so
+       that the interferogram ending there was not measured and the start
+       waits one interferogram, counted nowhere. ENABLE cleared 3 edges after
+       a boundary's grid edge (the run is normalized with the held gain), and
+       set 3 edges after another (the run is not normalized, but its
+       interferograms are measured, so the next run is). All eleven pages
+       are checked, and DROPPED_COUNT stays 0.
+     - R10
+     -
+   * - ``+case=final/enable_after_off``
+     - 128, 128, 2 then 1
+     - Normalized runs on bursts of 6,400, then a run without normalization
+       in which the bursts halve. ENABLE is set again after that run's first
+       window has closed, together with N = 1. The first N = 1 run is scaled
+       by the gain of the interferogram just before it and peaks at the
+       target, where the gain of the earlier runs would give half of it.
+     - S6
+     -
+
+A line coverage build of the RTL in Verilator reaches every line of the final
+revision with these twelve runs, and every branch except the accumulator's
+two SUM_SAT clamps and an arm that NORMALIZE switches off.
+
+Not covered in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SUM_SAT, for the reasons given for the base revision.
+- The divider's latency is seen only as a bound. The smallest window shows
+  that it ends within 16 cycles, and a slower divider makes those runs wait.
+- Slips, a loop reset, and core or host resets during a normalized run. The
+  resets run with the normalizer off, and in ``burst_late`` and
+  ``burst_early`` the grid slips while no run is active.
+- ENABLE toggled twice within one interferogram, a window with LENGTH 0, and
+  a window that starts at or beyond L.
+- The four-state simulator ran the twelve runs on the RTL. The netlists of the
+  final revision were not simulated.
+
+``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
+(about 40 s), and ``python3 -m model.case check tests/cases/final/<run>``
+compares one with the current model.

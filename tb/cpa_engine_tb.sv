@@ -26,6 +26,7 @@ module cpa_engine_tb;
   localparam int CHECK_FIRST_CHANGE = 2;
   localparam int CHECK_READ_FIELD = 3;
   localparam int CHECK_SCAN_BYPASS = 4;
+  localparam int CHECK_PAGE_PEAK = 5;
 
   // REGISTERS
   localparam logic [7:0] ADDR_RECORD_LENGTH = 8'h0C;
@@ -88,6 +89,7 @@ module cpa_engine_tb;
   logic [67:0] reference_words [0:MAX_REFERENCE-1];
   logic [31:0] meta_words [0:7];
   logic [31:0] check_words [0:15];
+  logic [99:0] peak_words [0:MAX_PAGES-1];
 
   string case_name = "";
   string case_dir = "";
@@ -99,6 +101,7 @@ module cpa_engine_tb;
   int window_count = 0;
   int expect_count = 0;
   int reference_count = 0;
+  int peak_count = 0;
   bit length_allowed [0:1024];
 
   // RESULTS
@@ -132,6 +135,8 @@ module cpa_engine_tb;
   int centre_pages = 0;
   int field_reads = 0;
   bit change_seen_page = 1'b0;
+  longint page_peak = 0;
+  int peak_index = 0;
 
   // HELD READ DATA
   logic [31:0] rdata_previous = '0;
@@ -280,6 +285,30 @@ module cpa_engine_tb;
         end
         if (reference_count <= 0)
           report_error("reference.hex has no beats or no end line");
+      end
+    end
+
+    // page peaks
+    if (check_flag(CHECK_PAGE_PEAK)) begin
+      foreach (peak_words[i]) peak_words[i] = '1;
+      if (!file_exists({case_dir, "peak.hex"})) begin
+        report_error("peak.hex is missing");
+      end else begin
+        $readmemh({case_dir, "peak.hex"}, peak_words);
+        peak_count = -1;
+        for (int i = 0; i < MAX_PAGES; i++) begin
+          if (peak_words[i] === '0) begin
+            peak_count = i;
+            break;
+          end
+          if (peak_words[i][99:96] !== 4'h1 || peak_words[i][63:32] > peak_words[i][31:0] ||
+              (i > 0 && peak_words[i][95:64] <= peak_words[i-1][95:64])) begin
+            report_error($sformatf("peak.hex line %0d is not a page range", i));
+            break;
+          end
+        end
+        if (peak_count <= 0)
+          report_error("peak.hex has no pages or no end line");
       end
     end
 
@@ -500,6 +529,22 @@ module cpa_engine_tb;
       end
     end
 
+    // largest |I| + |Q| of the page against its range
+    if (check_flag(CHECK_PAGE_PEAK)) begin
+      magnitude = beat_magnitude(data);
+      if (beat_in_page == 0 || magnitude > page_peak)
+        page_peak = magnitude;
+      if (last && peak_index < peak_count && int'(peak_words[peak_index][95:64]) == page_count) begin
+        if (page_peak < longint'(peak_words[peak_index][63:32]) || page_peak > longint'(peak_words[peak_index][31:0]))
+          report_error($sformatf("page %0d peaks at %0d, outside %0d to %0d", page_count, page_peak,
+                                 peak_words[peak_index][63:32], peak_words[peak_index][31:0]));
+        else
+          $display("page %0d peaks at %0d, within %0d to %0d", page_count, page_peak,
+                   peak_words[peak_index][63:32], peak_words[peak_index][31:0]);
+        peak_index++;
+      end
+    end
+
     // first point changed by the phase step
     if (check_flag(CHECK_FIRST_CHANGE) && page_count == int'(check_words[6])) begin
       if (beat_in_page >= reference_count) begin
@@ -690,6 +735,8 @@ module cpa_engine_tb;
                              centre_pages, $countones(check_words[4])));
     if (check_flag(CHECK_FIRST_CHANGE) && !change_seen_page)
       report_error("the page of the phase step was not drained");
+    if (check_flag(CHECK_PAGE_PEAK) && peak_index != peak_count)
+      report_error($sformatf("%0d of %0d pages were drained for the peak check", peak_index, peak_count));
     if (check_flag(CHECK_READ_FIELD) && field_reads == 0)
       report_error("no read for the register field check");
     if (check_flag(CHECK_SCAN_BYPASS) && bypass_state != BYPASS_DONE)

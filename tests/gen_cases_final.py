@@ -1,0 +1,661 @@
+import argparse
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+import gen_cases as base  # noqa: E402
+from gen_cases import (CARRIER_INC, CONTROL, DROPPED_COUNT, GRID_STEP, LOOP_RESET,  # noqa: E402
+                       ONE, PERIOD_NOM, PHASE_OFFSET, RATE_INC, RECORD_LENGTH, RUN, RUN_LENGTH,
+                       SCALE, SLIP_COUNT, STATUS, TURN, Scenario, calibrated, increment)
+from model.case import simulate, write_case  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "final")
+REVISION = "final"
+
+# REGISTER MAP OF THE FINAL REVISION
+NORM_CONTROL = 0x44
+NORM_WINDOW = 0x48
+NORM_TARGET = 0x4C
+NORM_GAIN = 0x50
+UNUSED = 0x54
+
+ENABLE = 1
+NORM_SAT = 1 << 12
+NORM_REFUSED = 1 << 13
+UNITY = 1024
+GAIN_MAX = 4095
+SUM_LIMIT = 32767
+
+# PROPERTY FLAG OF check.hex
+CHECK_PAGE_PEAK = 1 << 5
+
+# PEAK TOLERANCES
+NORMALIZED_TOLERANCE = 1e-3   # a normalized page against target x N
+RAW_LOW, RAW_HIGH = 0.95, 1.02  # an unscaled page against its bursts' |I| + |Q|
+
+# Carrier at zero turns gives an LO of cos = 2047 and sin = 6, so a real burst of amplitude A
+# reaches the resampler with |I| + |Q| = 2053 A / 1024.
+MIXER_GAIN = 2053 / 1024
+
+
+def traced(sc, names):
+    result = simulate(sc.case(), revision=REVISION, trace=names)
+    result["columns"] = {name: [row[i + 1] for row in result["trace"]]
+                         for i, name in enumerate(names)}
+    return result
+
+
+def page_peaks(result):
+    return [max(abs(base.signed32(data & 0xFFFFFFFF)) + abs(base.signed32(data >> 32))
+                for data, _, _ in base.page_beats(result, page))
+            for page in range(len(result["pages"]))]
+
+
+# BURST TRAINS
+def burst_train(period, centre, width, amplitudes):
+    """Real Gaussian bursts, one per period at centre + k period, of amplitude amplitudes(k).
+
+    The amplitude changes halfway between bursts, where the signal is exactly zero.
+    """
+    def baseband(t):
+        k = np.floor((t - centre) / period + 0.5)
+        offset = t - centre - k * period
+        return amplitudes(k) * np.exp(-0.5 * (offset / width) ** 2) + 0j
+    return baseband
+
+
+def burst_cycle(sc, after):
+    """Core cycle of the first burst centre at or after cycle `after`."""
+    k = np.ceil((after - sc.centre) / sc.period)
+    return sc.centre + k * sc.period
+
+
+# HOST SEQUENCE
+def norm_setup(sc, shift, length, runs, window, target, enable=True):
+    """Run sequence with an open grid and no tones, the normalizer's settings before the reset."""
+    sc.carrier_inc = 0
+    sc.rate_inc = increment(1 / length)
+    sc.write(RATE_INC, sc.rate_inc)
+    sc.write(SCALE, 0)
+    sc.write(PHASE_OFFSET, shift["offset"])
+    sc.write(RECORD_LENGTH, length)
+    sc.write(GRID_STEP, round(TURN / length))
+    sc.write(PERIOD_NOM, ONE)
+    sc.write(RUN_LENGTH, runs - 1)
+    sc.write(NORM_WINDOW, window_word(*window))
+    sc.write(NORM_TARGET, target)
+    sc.write(NORM_CONTROL, ENABLE if enable else 0)
+    sc.write(CONTROL, LOOP_RESET)
+    sc.write(CONTROL, RUN)
+
+
+def window_word(start, length):
+    return start | length << 16
+
+
+def burst_scenario(name, cycles, length, centre, width, amplitudes, seed):
+    sc = Scenario(name, cycles, seed=seed)
+    sc.period = length
+    sc.centre = centre
+    sc.samples(burst_train(length, centre, width, amplitudes), 0.0)
+    sc.peaks = []
+    return sc
+
+
+# PAGE EXPECTATIONS
+def normalized_range(target, runs):
+    expected = target * runs
+    return (int(np.floor(expected * (1 - NORMALIZED_TOLERANCE))),
+            int(np.ceil(expected * (1 + NORMALIZED_TOLERANCE))))
+
+
+def raw_range(amplitude, runs, gain=UNITY, mixer=MIXER_GAIN):
+    peak = mixer * amplitude * gain / UNITY * runs
+    return int(np.floor(peak * RAW_LOW)), int(np.ceil(peak * RAW_HIGH))
+
+
+def saturated_range(runs):
+    return 2 * SUM_LIMIT * runs, 2 * (SUM_LIMIT + 1) * runs
+
+
+def expect_pages(sc, result, classes):
+    """Turn each page's class into a peak range and require the model to agree with it.
+
+    The ranges come from the target, N and the burst amplitude alone. A page on which the model
+    falls outside its own class stops the build, because the plan and the model then disagree.
+    """
+    peaks = page_peaks(result)
+    sc.peaks = []
+    for page, (low, high) in sorted(classes.items()):
+        if page >= len(peaks):
+            raise RuntimeError(f"{sc.name}: page {page} is not drained")
+        if not low <= peaks[page] <= high:
+            raise RuntimeError(f"{sc.name}: the model's page {page} peaks at {peaks[page]}, "
+                               f"the plan gives {low} to {high}")
+        sc.peaks.append((page, low, high))
+    sc.check[0] |= CHECK_PAGE_PEAK
+    return sc
+
+
+def burst_index(sc, first, last):
+    """Index of F's largest |I| + |Q| between two core cycles."""
+    columns = traced(sc, ["f_valid", "f_index", "f_i", "f_q"])["columns"]
+    best = max((abs(columns["f_i"][k]) + abs(columns["f_q"][k]), k)
+               for k in range(first, last) if columns["f_valid"][k])
+    return columns["f_index"][best[1]]
+
+
+def placed(function, shift, index, probe):
+    """Rebuild a burst scenario so that its burst lands on `index` in the probe window."""
+    sc = function(shift)
+    found = burst_index(sc, *probe)
+    sc = function(shift, centre=sc.centre + (index - found) % sc.period)
+    found = burst_index(sc, *probe)
+    if found != index:
+        raise RuntimeError(f"{sc.name}: the burst lands on point {found}, not {index}")
+    sc.shift = shift
+    return sc
+
+
+# BASE SCENARIOS, NORMALIZER OFF
+def registers(shift):
+    """The base register run, with the final revision's registers in place of the unlisted one.
+
+    ENABLE is written as 0 only, so that the normalizer stays at unity gain.
+    """
+    sc = base.registers(shift)
+    position = next(i for i, op in enumerate(sc.ops) if op["addr"] == NORM_CONTROL)
+    del sc.ops[position:position + 2]
+    ops, sc.ops = sc.ops[position:], sc.ops[:position]
+    sc.write(UNUSED, 0xFFFFFFFF)
+    sc.read(UNUSED)
+    sc.write(NORM_CONTROL, 0xFFFFFFFE)
+    sc.read(NORM_CONTROL)
+    sc.write(NORM_WINDOW, 0xFFFFFFFF)
+    sc.read(NORM_WINDOW)
+    sc.write(NORM_WINDOW, 0x5A5A_A5A5)
+    sc.read(NORM_WINDOW)
+    sc.write(NORM_TARGET, 0xFFFFFFFF)
+    sc.read(NORM_TARGET)
+    sc.write(NORM_TARGET, 0x1234_5678)
+    sc.read(NORM_TARGET)
+    sc.write(NORM_GAIN, 0xFFFFFFFF)
+    sc.read(NORM_GAIN)
+    sc.ops += ops
+    return sc
+
+
+# NORMALIZER SCENARIOS
+LATE_LENGTH = 128
+LATE_MOVE = 56
+
+
+def burst_late(shift, centre=60.0, moved=True):
+    """Centreburst near L - 8: a window on it is refused, PHASE_OFFSET then moves it to L / 2.
+
+    A larger PHASE_OFFSET lowers the burst's index, by one point per step. The grid removes the
+    error with one slip back every third point, so RUN is set again only once it has settled.
+    """
+    length = LATE_LENGTH
+    sc = burst_scenario("burst_late", 4700, length, centre, 3.0, lambda k: 3000.0, seed=21)
+    target = 20000
+    norm_setup(sc, shift, length, 2, (length - 24, 32), target)
+    sc.calibrate = (700, 1000)
+    sc.read(STATUS, at=1000)
+    sc.read(DROPPED_COUNT)
+    sc.field_check(DROPPED_COUNT, 0xFFFF, 0)
+    if moved:
+        sc.write(CONTROL, 0, at=1100)
+        sc.write(PHASE_OFFSET, shift["offset"] + LATE_MOVE * round(TURN / length))
+        sc.write(NORM_WINDOW, window_word(length // 2 - 16, 32))
+        sc.write(STATUS, NORM_REFUSED)
+        sc.read(STATUS)
+        sc.write(CONTROL, RUN, at=1700)
+        sc.read(SLIP_COUNT, at=2000)
+        sc.write(CONTROL, 0, at=4000)
+        sc.read(NORM_GAIN)
+        sc.read(STATUS, at=4500)
+        sc.read(SLIP_COUNT)
+        sc.read(DROPPED_COUNT)
+    sc.target, sc.runs = target, 2
+    return sc
+
+
+def finish_burst_late(sc):
+    sc = placed(lambda shift, centre=sc.centre: burst_late(shift, centre, moved=False),
+                sc.shift, LATE_LENGTH - 8, (700, 700 + LATE_LENGTH))
+    sc = burst_late(sc.shift, sc.centre)
+    result = simulate(sc.case(), revision=REVISION)
+    centres = [peak for peak, _ in base.burst_centres(result)]
+    window = range(LATE_LENGTH // 2 - 16, LATE_LENGTH // 2 + 16)
+    if len(set(centres)) != 1 or centres[0] not in window:
+        raise RuntimeError(f"burst_late: the moved burst peaks at {centres}")
+    classes = {page: normalized_range(sc.target, sc.runs) for page in range(len(centres))}
+    return expect_pages(sc, result, classes)
+
+
+EARLY_LENGTH = 200
+EARLY_MOVE = 97
+
+
+def burst_early(shift, centre=60.0, moved=True):
+    """Centreburst at point 3, just after the gain changes at the wrap, then moved to L / 2.
+
+    A smaller PHASE_OFFSET raises the index, and the grid slips ahead once every third point.
+    """
+    length = EARLY_LENGTH
+    sc = burst_scenario("burst_early", 5600, length, centre, 2.0, lambda k: 2500.0, seed=22)
+    target = 16000
+    norm_setup(sc, shift, length, 2, (0, 24), target)
+    sc.calibrate = (700, 1000)
+    sc.read(NORM_GAIN, at=1500)
+    if moved:
+        sc.write(CONTROL, 0, at=2400)
+        sc.write(PHASE_OFFSET, shift["offset"] - EARLY_MOVE * round(TURN / length))
+        sc.write(NORM_WINDOW, window_word(length // 2 - 12, 24))
+        sc.write(CONTROL, RUN, at=3300)
+        sc.read(SLIP_COUNT, at=3400)
+        sc.write(CONTROL, 0, at=5000)
+        sc.read(NORM_GAIN)
+        sc.read(STATUS, at=5400)
+    sc.target, sc.runs = target, 2
+    return sc
+
+
+def finish_burst_early(sc):
+    sc = placed(lambda shift, centre=sc.centre: burst_early(shift, centre, moved=False),
+                sc.shift, 3, (700, 700 + EARLY_LENGTH))
+    sc = burst_early(sc.shift, sc.centre)
+    result = simulate(sc.case(), revision=REVISION)
+    centres = [peak for peak, _ in base.burst_centres(result)]
+    window = range(EARLY_LENGTH // 2 - 12, EARLY_LENGTH // 2 + 12)
+    if not centres or centres[0] != 3 or centres[-1] not in window \
+            or any(centre not in (3, centres[-1]) for centre in centres):
+        raise RuntimeError(f"burst_early: the bursts peak at {centres}")
+    classes = {page: normalized_range(sc.target, sc.runs) for page in range(len(centres))}
+    return expect_pages(sc, result, classes)
+
+
+MIN_LENGTH = 32
+
+
+def min_window(shift, centre=10.0):
+    """L = 32: a window that ends 15 points before L is refused, one that ends 16 before runs."""
+    length = MIN_LENGTH
+    sc = burst_scenario("min_window", 2800, length, centre, 1.5, lambda k: 2000.0, seed=23)
+    target = 12000
+    norm_setup(sc, shift, length, 2, (4, 13), target)
+    sc.calibrate = (700, 900)
+    sc.read(STATUS, at=900)
+    sc.read(DROPPED_COUNT)
+    sc.read(NORM_GAIN)
+    sc.write(NORM_WINDOW, window_word(4, 12), at=1000)
+    sc.write(STATUS, NORM_REFUSED)
+    sc.read(STATUS)
+    sc.read(STATUS, at=1600)
+    sc.read(NORM_GAIN)
+    sc.write(CONTROL, 0, at=2300)
+    sc.read(DROPPED_COUNT, at=2600)
+    sc.field_check(DROPPED_COUNT, 0xFFFF, 0, reads=len(sc.ops))
+    sc.target, sc.runs = target, 2
+    return sc
+
+
+def finish_min_window(sc):
+    sc = placed(lambda shift, centre=sc.centre: min_window(shift, centre), sc.shift, 10,
+                (700, 700 + MIN_LENGTH))
+    result = simulate(sc.case(), revision=REVISION)
+    classes = {page: normalized_range(sc.target, sc.runs) for page in range(len(result["pages"]))}
+    return expect_pages(sc, result, classes)
+
+
+DARK_AMPLITUDE = 3000.0
+
+
+def dark(shift, centre=40.0, writes=(1800, 2900)):
+    """A window without signal keeps the gain: unity from reset, then the gain of the burst."""
+    length = 128
+    sc = burst_scenario("dark", 4400, length, centre, 3.0, lambda k: DARK_AMPLITUDE, seed=24)
+    target = 20000
+    lit, unlit = (28, 24), (80, 24)
+    norm_setup(sc, shift, length, 2, unlit, target)
+    sc.calibrate = (700, 900)
+    sc.read(NORM_GAIN, at=1000)
+    sc.read(STATUS)
+    sc.read(NORM_GAIN, at=1500)
+    sc.field_check(NORM_GAIN, 0xFFF, UNITY, reads=3)
+    sc.write(NORM_WINDOW, window_word(*lit), at=writes[0])
+    sc.write(NORM_WINDOW, window_word(*unlit), at=writes[1])
+    sc.read(NORM_WINDOW)
+    sc.write(CONTROL, 0, at=3900)
+    sc.read(STATUS, at=4200)
+    sc.target, sc.runs, sc.writes = target, 2, writes
+    return sc
+
+
+def finish_dark(sc):
+    sc = placed(lambda shift, centre=sc.centre: dark(shift, centre), sc.shift, 40,
+                (700, 700 + sc.period))
+    result = simulate(sc.case(), revision=REVISION)
+    starts = base.run_starts(result)
+    classes = {}
+    for page, start in enumerate(starts[:len(result["pages"])]):
+        end = start + sc.runs * sc.period
+        if end < sc.writes[0]:
+            classes[page] = raw_range(DARK_AMPLITUDE, sc.runs)
+        elif start > sc.writes[0] + sc.period:
+            classes[page] = normalized_range(sc.target, sc.runs)
+    if not any(start > sc.writes[1] + sc.period for start in starts):
+        raise RuntimeError("dark: no run after the second dark window")
+    return expect_pages(sc, result, classes)
+
+
+RISE_FIRST = 10           # first burst of the rise
+RISE_START, RISE_TOP = 1500.0, 8100.0
+EIGHTH_TURN = 1 << 29
+
+
+def rising(k):
+    return np.minimum(RISE_START * 1.25 ** np.maximum(k - RISE_FIRST, 0), RISE_TOP)
+
+
+def alternating(k):
+    return rising(k) * np.where(k % 2, -1.0, 1.0)
+
+
+def quarter_wave(j):
+    return int(np.floor(2047 * np.sin(2 * np.pi * (j + 0.5) / 1024) + 0.5))
+
+
+# An LO held at an eighth of a turn puts a real burst on I and Q alike, through cos and sin of
+# table entries 127 and 128.
+DIAGONAL_GAIN = (quarter_wave(127) + quarter_wave(128)) / 1024
+
+
+def saturation(shift, centre=40.0, turn_step=EIGHTH_TURN // 8):
+    """Each burst 1.25 times the one before, from a gain clamped at 4095 into saturation.
+
+    A burst of CARRIER_INC turns the LO to an eighth of a turn and leaves it there, so that I and
+    Q are clamped together. The bursts alternate in sign, so that both ends of the 16-bit range
+    are reached.
+    """
+    length = 128
+    sc = burst_scenario("saturation", 3800, length, centre, 3.0, alternating, seed=25)
+    target = 60000
+    norm_setup(sc, shift, length, 1, (28, 24), target)
+    sc.calibrate = (250, 400)
+    sc.write(CARRIER_INC, turn_step, at=420)
+    sc.write(CARRIER_INC, 0)
+    sc.read(STATUS, at=1200)
+    sc.read(NORM_GAIN)
+    sc.read(STATUS, at=2600)
+    sc.read(NORM_GAIN)
+    sc.write(STATUS, NORM_SAT)
+    sc.read(STATUS)
+    sc.write(CONTROL, 0, at=3400)
+    sc.read(STATUS, at=3600)
+    sc.target, sc.runs, sc.turn_step = target, 1, turn_step
+    return sc
+
+
+def finish_saturation(sc):
+    """Size the CARRIER_INC burst from the edges between its two writes, then class the pages."""
+    sc = placed(lambda shift, centre=sc.centre: saturation(shift, centre), sc.shift, 40,
+                (700, 700 + sc.period))
+    columns = traced(sc, ["carrier_inc"])["columns"]["carrier_inc"]
+    first = next(k for k in range(len(columns)) if columns[k] == sc.turn_step)
+    edges = next(k for k in range(first, len(columns)) if columns[k] == 0) - first
+    shift, centre = sc.shift, sc.centre
+    sc = saturation(shift, centre, -(-EIGHTH_TURN // edges))
+    sc.shift = shift
+    theta = traced(sc, ["theta"])["columns"]["theta"][1000]
+    if theta >> 22 not in (127, 128):
+        raise RuntimeError(f"saturation: the LO rests at 0x{theta:08x}")
+
+    result = simulate(sc.case(), revision=REVISION)
+    classes, kinds = {}, set()
+    for page, start in enumerate(base.run_starts(result)[:len(result["pages"])]):
+        k = round((burst_cycle(sc, start) - sc.centre) / sc.period)
+        before, now = DIAGONAL_GAIN * rising(k - 1), DIAGONAL_GAIN * rising(k)
+        gain = min(sc.target * UNITY // before, GAIN_MAX)
+        scaled = now * gain / UNITY
+        if rising(k - 2) == rising(k) and gain == GAIN_MAX:
+            classes[page] = raw_range(rising(k), sc.runs, GAIN_MAX, DIAGONAL_GAIN)
+            kinds.add("clamped gain")
+        elif rising(k - 2) == rising(k) == RISE_TOP:
+            classes[page] = normalized_range(sc.target, sc.runs)
+            kinds.add("normalized")
+        elif scaled > 1.03 * 2 * SUM_LIMIT:
+            classes[page] = saturated_range(sc.runs)
+            kinds.add("saturated")
+    if len(kinds) < 3:
+        raise RuntimeError(f"saturation: pages do not reach all three kinds, {classes}")
+    return expect_pages(sc, result, classes)
+
+
+TOGGLE_AMPLITUDE = 3000.0
+
+
+def toggle(shift, centre=40.0, writes=()):
+    """ENABLE written mid-run, just before a boundary, and between the grid's take and F's wrap."""
+    length = 128
+    sc = burst_scenario("toggle", 4100, length, centre, 3.0, lambda k: TOGGLE_AMPLITUDE, seed=26)
+    target = 20000
+    norm_setup(sc, shift, length, 2, (28, 24), target, enable=False)
+    sc.calibrate = (700, 900)
+    sc.write(DROPPED_COUNT, 0, at=1000)
+    for at, value in writes:
+        sc.write(NORM_CONTROL, value, at=at)
+    sc.read(DROPPED_COUNT, at=3500)
+    sc.write(CONTROL, 0)
+    sc.read(STATUS, at=3900)
+    sc.read(DROPPED_COUNT)
+    sc.field_check(DROPPED_COUNT, 0xFFFF, 0, reads=2)
+    sc.target, sc.runs = target, 2
+    return sc
+
+
+# (ENABLE, boundary to aim at, edge offset from that boundary's grid wrap)
+# Boundaries are counted from the first run start after cycle 1100, in the trace with the
+# writes before.
+TOGGLE_PLAN = ((1, 0, 64), (0, 1, 64), (1, 3, -10), (0, 5, 3), (1, 7, 3))
+
+
+def grid_boundaries(sc):
+    """Grid edges that load a boundary's wrap, and the traced registers."""
+    names = ["pt_valid", "pt_wrap", "active", "remaining", "norm_enable"]
+    columns = traced(sc, names)["columns"]
+    edges = [k for k in range(1, len(columns["pt_valid"]))
+             if columns["pt_valid"][k] and columns["pt_wrap"][k]
+             and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0)]
+    return edges, columns
+
+
+def finish_toggle(sc):
+    """Place each write of ENABLE on its edge, one after the other, then class every page.
+
+    A write's access edge is where the model's ENABLE changes. The grid takes ENABLE at a
+    boundary wrap from the value before its edge W, and F's wrap takes it at W + 7, so a change
+    at W + 3 reaches the peak finder's wrap but not the run's active enable.
+    """
+    shift = sc.shift
+    sc = placed(lambda shift, centre=sc.centre: toggle(shift, centre), shift, 40,
+                (700, 700 + sc.period))
+    centre = sc.centre
+    writes = []
+    for value, boundary, offset in TOGGLE_PLAN:
+        edges, _ = grid_boundaries(toggle(shift, centre, writes))
+        first = next(i for i, edge in enumerate(edges) if edge > 1100)
+        aim = edges[first + boundary] + offset
+        at = aim - 6
+        for _ in range(6):
+            edges, columns = grid_boundaries(toggle(shift, centre, writes + [(at, value)]))
+            change = next(k for k in range(at, len(columns["norm_enable"]))
+                          if columns["norm_enable"][k] == value
+                          and columns["norm_enable"][k - 1] != value)
+            if abs(change - aim) <= 1:
+                break
+            at += aim - change
+        else:
+            raise RuntimeError(f"toggle: the write of ENABLE = {value} misses edge {aim}")
+        writes.append((at, value))
+    sc = toggle(shift, centre, writes)
+    sc.shift = shift
+
+    # classes from ENABLE before the grid edge of each run's boundary
+    edges, columns = grid_boundaries(sc)
+    result = simulate(sc.case(), revision=REVISION)
+    starts = base.run_starts(result)
+    classes = {}
+    for page, start in enumerate(starts[:len(result["pages"])]):
+        wrap = max(edge for edge in edges if edge < start)
+        normalized = columns["norm_enable"][wrap - 1] == 1
+        classes[page] = (normalized_range(sc.target, sc.runs) if normalized
+                         else raw_range(TOGGLE_AMPLITUDE, sc.runs))
+    waits = [event["cycle"] for event in result["runs"] if event["event"] == "waiting"]
+    if len(waits) != 1:
+        raise RuntimeError(f"toggle: {len(waits)} starts wait for a measurement, expected one")
+    return expect_pages(sc, result, classes)
+
+
+S6_HIGH, S6_LOW = 6400.0, 3200.0
+
+
+def enable_after_off(shift, centre=40.0, writes=(1300, 1880), step=14):
+    """A normalized run, one without, then N = 1 runs on a burst half as large as before.
+
+    ENABLE is cleared in the middle of the first interferogram of one run, so the next run is not
+    normalized. The amplitude halves at that next run's first burst, and ENABLE is set again, with
+    N = 1, after the window of that burst has closed. The run's second interferogram then gives
+    the gain of the first N = 1 run.
+    """
+    def amplitudes(k):
+        return np.where(k < step, S6_HIGH, S6_LOW)
+
+    length = 128
+    sc = burst_scenario("enable_after_off", 3400, length, centre, 3.0, amplitudes, seed=27)
+    target = 24000
+    norm_setup(sc, shift, length, 2, (28, 24), target)
+    sc.calibrate = (700, 900)
+    sc.write(NORM_CONTROL, 0, at=writes[0])
+    sc.write(NORM_CONTROL, ENABLE, at=writes[1])
+    sc.write(RUN_LENGTH, 0)
+    sc.read(NORM_GAIN, at=2500)
+    sc.write(CONTROL, 0, at=2900)
+    sc.read(STATUS, at=3200)
+    sc.read(DROPPED_COUNT)
+    sc.target, sc.runs = target, 2
+    return sc
+
+
+def finish_enable_after_off(sc):
+    shift = sc.shift
+    sc = placed(lambda shift, centre=sc.centre: enable_after_off(shift, centre), shift, 40,
+                (700, 700 + sc.period))
+    centre = sc.centre
+    starts = base.run_starts(simulate(sc.case(), revision=REVISION))
+    off = next(i for i, start in enumerate(starts) if start > 1500)
+    step = round((burst_cycle(sc, starts[off]) - centre) / sc.period)
+    writes = (starts[off - 1] + sc.period // 2, starts[off] + sc.period // 2 + 16)
+    sc = enable_after_off(shift, centre, writes, step)
+    sc.shift = shift
+    result = simulate(sc.case(), revision=REVISION)
+    starts = base.run_starts(result)
+    classes = {}
+    for page, start in enumerate(starts[:len(result["pages"])]):
+        if page < off:
+            classes[page] = normalized_range(sc.target, sc.runs)
+        elif page == off:
+            classes[page] = raw_range(S6_LOW, sc.runs)
+        else:
+            classes[page] = normalized_range(sc.target, 1)
+    return expect_pages(sc, result, classes)
+
+
+# name: (scenario, step after calibration)
+CASES = dict(
+    workload=(base.workload, None), pages=(base.pages, None), registers=(registers, None),
+    core_reset=(base.core_reset, base.finish_core_reset),
+    host_reset=(base.host_reset, base.finish_host_reset),
+    burst_late=(burst_late, finish_burst_late), burst_early=(burst_early, finish_burst_early),
+    min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
+    saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
+    enable_after_off=(enable_after_off, finish_enable_after_off))
+
+
+# Base scenarios with the same host operations in both revisions and no core reset, which cuts
+# the two pipelines at different points.
+UNCHANGED = ("workload", "pages", "host_reset")
+
+
+def same_as_base(name, case, result):
+    """With the normalizer off, the final revision drains the base beats two edges later."""
+    reference = simulate(case)
+    beats = [(data, last, cycle + 2) for data, last, cycle in reference["beats"]]
+    if result["beats"] != beats[:len(result["beats"])] or len(beats) - len(result["beats"]) > 2:
+        raise RuntimeError(f"{name}: the final revision does not repeat the base revision's beats")
+
+
+def build(name, verbose=False):
+    function, finish = CASES[name]
+    sc = calibrated(function)
+    if finish:
+        shift = sc.shift
+        sc = finish(sc)
+        sc.shift = shift
+    case = sc.case()
+    result = simulate(case, revision=REVISION)
+    if name in UNCHANGED:
+        same_as_base(name, case, result)
+    folder = os.path.join(CASES_DIR, name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    write_case(folder, case, result)
+    with open(os.path.join(folder, "check.hex"), "w") as handle:
+        for word in sc.check:
+            handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+    peaks = getattr(sc, "peaks", [])
+    if sc.check[0] & CHECK_PAGE_PEAK:
+        with open(os.path.join(folder, "peak.hex"), "w") as handle:
+            for page, low, high in peaks:
+                handle.write(f"1{page:08x}{low:08x}{high:08x}\n")
+            handle.write("0" * 25 + "\n")
+
+    starts = [(event["cycle"], event["length"], event["interferograms"])
+              for event in result["runs"] if event["event"] == "start"]
+    print(f"{name}: {sc.cycles} cycles, {len(sc.ops)} ops, {len(result['beats'])} beats, "
+          f"{len(result['pages'])} pages, {len(starts)} runs, {len(peaks)} peaks checked")
+    if verbose:
+        for op, outcome in zip(sc.ops, result["ops"]):
+            if op["kind"] == "read":
+                value = outcome["value"]
+                text = "none" if value is None else f"0x{value:08x}"
+                print(f"  read 0x{op['addr']:02x} at edge {outcome['start']}: {text}"
+                      f"{' interrupted' if outcome['interrupted'] else ''}")
+        held = [(event["event"], event["cycle"]) for event in result["runs"]
+                if event["event"] in ("refused", "waiting")]
+        print(f"  runs (cycle, L, N): {starts}")
+        print(f"  held starts: {held[:8]}{' ...' if len(held) > 8 else ''}")
+        print(f"  page peaks: {page_peaks(result)}")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("-v", "--verbose", action="store_true")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(unknown)}")
+    for name in arguments.names or list(CASES):
+        build(name, arguments.verbose)
+
+
+if __name__ == "__main__":
+    main()
