@@ -9,6 +9,7 @@ VIEWS = $(BUILD)/flow/views
 SRAM_LIB = $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SLOW_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SYNTH_NETLIST = $(BUILD)/synth/cpa_engine.v
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 RESULTS = $(BUILD)/orfs/results/sky130hd/cpa_engine/base
 LOGS = $(BUILD)/orfs/logs/sky130hd/cpa_engine/base
 
@@ -20,7 +21,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(BUILD)/orfs SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOLS)
+       WORK_HOME=$(abspath $(BUILD))/orfs PROJECT_BUILD=$(abspath $(BUILD)) SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOLS)
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CONSTRAINTS_SDC=$(abspath $(SDC)) \
              SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(abspath $(SRAM_LIB))"
 
@@ -85,7 +86,8 @@ $(BUILD)/place/checks.pass: $(RESULTS)/3_place.odb $(call stamp,checks,flow/plac
 	touch $@
 
 check-floorplan: $(BUILD)/place/cpa_engine.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
+	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 # EQUIVALENCE
 # The placed netlist, with scan stitched and scan_en held low, is proved equal to the RTL.
@@ -196,7 +198,8 @@ checks: views
 	$(call run_check,reset_x,$(call reset_x_check,$(VIEW_DIR)/cpa_engine.v,$(CHECKS)/reset_x))
 	$(call run_check,clocks_ss_100C_1v60,$(call clock_check,ss_100C_1v60))
 	$(call run_check,clocks_ff_n40C_1v95,$(call clock_check,ff_n40C_1v95))
-	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v)
+	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v \
+	  --netlist $(SYNTH_NETLIST))
 	@{ echo "Views in $(VIEW_DIR):"; ls -l $(VIEW_DIR) | awk 'NR > 1 && $$9 !~ /\.log$$/ { print "  " $$5 "  " $$9 }'; echo; \
 	  for name in $(CHECK_NAMES); do \
 	    echo "$$name: exit $$(cat $(CHECKS)/$$name.status)"; \

@@ -4,7 +4,8 @@ export PLATFORM = sky130hd
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_DIR = $(PROJECT_DIR)/flow
-VIEWS_DIR = $(PROJECT_DIR)/build/flow/views
+PROJECT_BUILD ?= $(PROJECT_DIR)/build
+VIEWS_DIR = $(PROJECT_BUILD)/flow/views
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 

@@ -57,6 +57,25 @@ proc remove_if_unused {inst} {
     return $inputs
 }
 
+# A reset pin counts only where a signal drives it, not a tie cell.
+proc has_reset {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && ![string match *conb* [[[$driver getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # SCAN FLOPS BY CLOCK
 set flops [dict create clk {} host_clk {}]
 foreach inst [$block getInsts] {
@@ -99,21 +118,22 @@ dict for {clock ports} $chain_ports {
     }
 }
 
-# No chain may end on the first stage of a synchronizer: the last flop that is not one moves to the end.
+# CHAIN ENDS
+# Every chain ends on a rising-edge flop with reset, never on a synchronizer's first stage, so that
+# scan_out is known from reset on. The last such flop in chain order moves to the end, which keeps
+# the falling-edge flops ahead of all others.
 dict for {port chain} $chains {
-    set tail [lindex $chain end]
-    if {[string match *meta_q* [$tail getName]]} {
-        for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-            if {![string match *meta_q* [[lindex $chain $index] getName]]} {
-                break
-            }
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        set falling [regexp {sdf[a-z]*n_[0-9]+$} [[$inst getMaster] getName]]
+        if {[has_reset $inst] && !$falling && ![string match *meta_q* [$inst getName]]} {
+            break
         }
-        if {$index < 0} {
-            utl::error FLW 931 "Scan chain $port holds only synchronizer first stages"
-        }
-        set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
-        dict set chains $port $chain
     }
+    if {$index < 0} {
+        utl::error FLW 931 "Scan chain $port has no rising-edge flop with reset outside a synchronizer's first stage"
+    }
+    dict set chains $port [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
 }
 
 # STITCH

@@ -18,6 +18,11 @@ MACRO_GRID_UM = 6.9
 MACRO_TOP_OFFSET_UM = 0.8
 WRITE_EDGE = {"W": "east", "E": "west"}
 PHYSICAL_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap|fakediode)_")
+ROUTE_ENTRY = re.compile(r"\b(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\bNEW\b|\Z)", re.S)
+ROUTE_POINT = re.compile(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)")
+VIA_NAME = re.compile(r"\)\s*([A-Za-z_]\w*)")
+BUFFERS = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTERS = re.compile(r"__(inv|clkinv)_\d+$")
 
 
 class Unreadable(Exception):
@@ -35,6 +40,18 @@ def read_settings(path):
         if key not in settings:
             raise Unreadable(f"{path} does not set {key}")
     return settings
+
+
+def read_lef_vias(paths):
+    vias = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^VIA\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            vias[match.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M))
+    if not vias:
+        raise Unreadable("no LEF defines a via")
+    return vias
 
 
 def read_lef_sizes(paths):
@@ -109,14 +126,30 @@ def read_def(path):
             blockages.append([int(value) / scale for value in rect.groups()])
     design["soft_blockages"] = blockages
 
+    # A routing entry is wiring on its layer where it has two points or a patch. A lone point with a
+    # via is only the via's landing.
     nets = {}
     for statement in statements(section(text, "NETS")):
         name = re.match(r"-\s+(\S+)", statement).group(1)
+        wires, vias = set(), set()
+        for layer, entry in ROUTE_ENTRY.findall(statement):
+            if len(ROUTE_POINT.findall(entry)) >= 2 or re.search(r"\b(RECT|VIRTUAL)\b", entry):
+                wires.add(layer)
+            vias |= set(VIA_NAME.findall(entry)) - {"RECT", "VIRTUAL", "MASK"}
         nets[name] = {
             "pins": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]),
-            "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement)),
+            "layers": wires,
+            "vias": vias,
         }
     design["nets"] = nets
+
+    via_layers = {}
+    match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END\s+VIAS", text, re.S | re.M)
+    for statement in statements(match.group(1) if match else ""):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        via_layers[name] = set(layers.groups()) if layers else set(re.findall(r"\+\s*RECT\s+(\S+)", statement))
+    design["via_layers"] = via_layers
 
     grid_layers = set()
     for statement in statements(section(text, "SPECIALNETS")):
@@ -300,24 +333,38 @@ def check_scan(design, report):
     chained = set()
     chains = 0
     ends_on_first_stage = []
+    ends_without_reset = []
+    pin_nets = {pin: net_name for net_name, pins in loads.items() for pin in pins}
+
+    def has_reset(instance):
+        # A reset pin counts only where a signal drives it, not a tie cell.
+        for pin in ("RESET_B", "SET_B"):
+            net = pin_nets.get((instance, pin))
+            if net and not any(tie_pin in ("HI", "LO") for _, tie_pin in loads[net]):
+                return True
+        return False
+
     def next_stops(net):
-        # The flops and ports that a net reaches through buffers that repair may have put on it.
+        # The flops and ports that a net reaches through the buffers and inverter pairs that repair
+        # may have put on it, each with the number of inversions on the way.
         stops = []
-        pending = [net]
+        pending = [(net, 0)]
         seen = set()
         while pending:
-            current = pending.pop()
+            current, inversions = pending.pop()
             if current is None or current in seen:
                 continue
             seen.add(current)
             for instance, pin in loads.get(current, []):
                 master = components.get(instance, {}).get("master", "")
                 if instance == "PIN" and pin.startswith("scan_out["):
-                    stops.append(("PIN", pin))
+                    stops.append(("PIN", pin, inversions))
                 elif pin == "SCD" and is_scan_flop(instance):
-                    stops.append((instance, "SCD"))
-                elif pin == "A" and re.search(r"__(buf|clkbuf|dlygate\w*|clkdlybuf\w*)_\d+$", master):
-                    pending.append(drivers.get((instance, "X")))
+                    stops.append((instance, "SCD", inversions))
+                elif pin == "A" and BUFFERS.search(master):
+                    pending.append((drivers.get((instance, "X")), inversions))
+                elif pin == "A" and INVERTERS.search(master):
+                    pending.append((drivers.get((instance, "Y")), inversions + 1))
         return stops
 
     for index in range(SCAN_CHAINS):
@@ -325,27 +372,36 @@ def check_scan(design, report):
         length = 0
         last = None
         complete = False
+        inversions = 0
         for _ in range(len(scan_flops) + 1):
             stops = next_stops(net)
-            if ("PIN", f"scan_out[{index}]") in stops:
+            ends = [stop for stop in stops if stop[:2] == ("PIN", f"scan_out[{index}]")]
+            if ends:
                 complete = length > 0
+                inversions += ends[0][2]
                 break
-            flops = [instance for instance, pin in stops if pin == "SCD"]
-            if len(flops) != 1 or flops[0] in chained:
+            flops = [(instance, count) for instance, pin, count in stops if pin == "SCD"]
+            if len(flops) != 1 or flops[0][0] in chained:
                 break
-            chained.add(flops[0])
-            last = flops[0]
+            chained.add(flops[0][0])
+            last = flops[0][0]
             length += 1
-            net = drivers.get((flops[0], "Q"))
+            inversions += flops[0][1]
+            net = drivers.get((last, "Q"))
         if complete:
             chains += 1
             if last and "meta_q" in last:
                 ends_on_first_stage.append(last)
-        print(f"      scan chain {index}: {length} flops{'' if complete else ', not stitched to scan_out'}")
+            if last and not has_reset(last):
+                ends_without_reset.append(last)
+        state = ", inverted" if complete and inversions % 2 else ""
+        print(f"      scan chain {index}: {length} flops{state}{'' if complete else ', not stitched to scan_out'}")
     report.figure("scan_chains", chains, chains == SCAN_CHAINS, f"need {SCAN_CHAINS}")
     report.figure("scan_flops_on_chains", f"{len(chained)} of {len(scan_flops)}",
                   bool(scan_flops) and chained == scan_flops)
     report.figure("chains_ending_on_first_stage", len(ends_on_first_stage), not ends_on_first_stage)
+    report.figure("chains_ending_without_reset", len(ends_without_reset), not ends_without_reset,
+                  " ".join(ends_without_reset[:3]))
 
     # scan_en must reach its pins through a buffer tree.
     worst = 0
@@ -359,22 +415,38 @@ def check_scan(design, report):
         net_loads = [(instance, pin) for instance, pin in loads.get(net, []) if instance != "PIN" and pin not in ("Q", "X", "Y")]
         worst = max(worst, len(net_loads))
         for instance, pin in net_loads:
-            if re.search(r"__(buf|inv|clkbuf|clkinv)_\d+$", components.get(instance, {}).get("master", "")):
+            master = components.get(instance, {}).get("master", "")
+            if BUFFERS.search(master) or INVERTERS.search(master):
                 pending.append(drivers.get((instance, "X")) or drivers.get((instance, "Y")))
     report.figure("scan_en_largest_fanout", worst, 0 < worst <= SCAN_ENABLE_FANOUT_MAX, f"max {SCAN_ENABLE_FANOUT_MAX}")
 
 
-def check_layers(design, settings, report):
+def check_layers(design, settings, via_definitions, report):
     low = SIGNAL_LAYERS.index(settings["MIN_ROUTING_LAYER"]) if settings["MIN_ROUTING_LAYER"] in SIGNAL_LAYERS else -1
     high = SIGNAL_LAYERS.index(settings["MAX_ROUTING_LAYER"]) if settings["MAX_ROUTING_LAYER"] in SIGNAL_LAYERS else -1
     report.figure("signal_layers", f"{settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}",
                   low == 0 and high == 3, "met1 to met4")
     used = set()
+    via_names = set()
     for net in design["nets"].values():
-        used |= {layer for layer in net["layers"] if not layer.startswith(("via", "mcon"))}
+        used |= net["layers"]
+        via_names |= net["vias"]
     pin_layers = {pin["layer"] for pin in design["pins"].values() if pin}
     report.figure("signal_layers_used", " ".join(sorted(used | pin_layers)) or "none yet",
                   (used | pin_layers) <= set(SIGNAL_LAYERS))
+
+    # Vias may land on li1, where the cells' pins are, but reach no layer above met4.
+    definitions = dict(via_definitions)
+    definitions.update(design["via_layers"])
+    unknown = sorted(via_names - set(definitions))
+    if unknown:
+        raise Unreadable(f"no LEF or DEF defines the vias {' '.join(unknown[:5])}")
+    reached = set()
+    for name in via_names:
+        reached |= {layer for layer in definitions[name] if layer == "li1" or layer.startswith("met")}
+    report.figure("signal_via_layers", " ".join(sorted(reached)) or "none yet",
+                  reached <= set(SIGNAL_LAYERS) | {"li1"}, "li1 to met4")
+
     grid = {layer for layer in design["grid_layers"] if layer.startswith("met")}
     report.figure("grid_layers", " ".join(sorted(grid)), grid == GRID_LAYERS, "met1 rails, met4 and met5 straps")
 
@@ -399,14 +471,17 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(root, "build", "synth", "cpa_engine.v"))
     parser.add_argument("--settings", default=os.path.join(root, "flow", "config.mk"))
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.csv"))
-    parser.add_argument("--lef", action="append",
-                        default=[os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
-                                 os.path.join(root, "build", "flow", "views", f"{SRAM}.lef")])
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--tech-lef", default=os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"))
     args = parser.parse_args()
+    if not args.lef:
+        args.lef = [os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+                    os.path.join(root, "build", "flow", "views", f"{SRAM}.lef")]
 
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef)
+        vias = read_lef_vias([args.tech_lef])
         design = read_def(args.def_file)
         netlist_area = netlist_cell_area(args.netlist, sizes)
         report = Report()
@@ -415,7 +490,7 @@ def main():
         check_macros(design, sizes, report)
         check_pins(design, args.pin_order, report)
         check_scan(design, report)
-        check_layers(design, settings, report)
+        check_layers(design, settings, vias, report)
     except (OSError, Unreadable, AttributeError, KeyError, ValueError) as error:
         print(f"FAIL  cannot read the placed design or the settings: {error}")
         return 2
