@@ -39,7 +39,7 @@ PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.
               flow/padding.tcl
 ROUTE_FILES = flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 
-.PHONY: synth floorplan place route gds views checks signoff check-floorplan picture equivalence ci
+.PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan picture equivalence ci
 
 # SRAM VIEWS
 $(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
@@ -207,16 +207,31 @@ checks: views
 	  done; } > $(CHECKS)/summary.txt
 	@! grep -qvx 0 $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).status)
 
+# REVISIONS
+# The base revision builds in build/ and the final one, with the normalizer, in build/final_rev/.
+SIGNOFF_CONFIG ?= signoff/cpa_engine.toml
+FINAL = BUILD=build/final_rev DESIGN_JSON=designs/cpa_engine_norm.json SIGNOFF_CONFIG=signoff/cpa_engine_norm.toml
+
 # SIGN-OFF
-signoff: gds checks
-	signoff run signoff/cpa_engine.toml
+# Both revisions are built and judged, and the target fails if either does.
+signoff:
+	status=0; \
+	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) $(FINAL) signoff-revision || status=1; \
+	exit $$status
+
+signoff-revision: gds checks
+	signoff run $(SIGNOFF_CONFIG) -j 8
 
 # CONTINUOUS INTEGRATION
 ci:
 	$(PYTHON) -m pytest -q model
-	signoff run signoff/cpa_engine.toml --only lock,design,bench
+	signoff run signoff/cpa_engine.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/cpa_engine_norm.toml --only lock,design,bench
 	$(MAKE) place check-floorplan equivalence
 	signoff run signoff/cpa_engine.toml --early $(BUILD)/place/cpa_engine.def
+	$(MAKE) $(FINAL) synth
+	signoff run signoff/cpa_engine_norm.toml --early build/final_rev/synth/cpa_engine.v
 
 # PICTURE
 picture: $(BUILD)/flow/placed.png

@@ -94,10 +94,12 @@ Findings
        the wrap, a zero peak gives the largest gain, and a rising amplitude
        overflows the product.
      - medium
-     - Rules in the specification's final revision section (window end before
-       the divide time, refused run, PHASE_OFFSET, gain for the next
-       interferogram, zero peak keeps the gain, saturation).
-     - final revision, not built yet
+     - The window must end 16 points (the divide time) before L or the run is
+       refused (NORM_REFUSED), PHASE_OFFSET moves the centerburst, the gain of
+       interferogram j scales all of j + 1, a zero peak keeps the gain, and
+       products saturate (NORM_SAT).
+     - final revision bench runs ``final/burst_late``, ``final/burst_early``,
+       ``final/min_window``, ``final/dark`` and ``final/saturation``
    * - R10
      - The normalizer enable acts at once and the unit is bypassed when off,
        so points in flight are lost or repeated.
@@ -105,7 +107,8 @@ Findings
      - The enable is taken at a run start, the unit stays in the path at
        unity gain, and only the peak finder and divider are gated, by the
        register bit.
-     - final revision, not built yet
+     - final revision bench run ``final/toggle``, and the model test that
+       unity gain gives the base sums two stages later
    * - R11
      - An SRAM address bit shared by four macros is about 150 fF, and no cell
        drives it within the macro's 0.04 ns limit. Repair stops with
@@ -179,4 +182,4 @@ Second set of cases
      - medium
      - A run with normalization on starts only at a wrap that ends one
        complete interferogram measured with the bit set.
-     - final revision, not built yet
+     - final revision bench run ``final/enable_after_off``
