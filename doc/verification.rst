@@ -433,7 +433,7 @@ malformed line, a missing peak.hex and a listed page that is never drained.
 Runs
 ~~~~
 
-The twelve runs take 62,700 core cycles together, and about 1.2 s in
+The twelve runs take 65,400 core cycles together, and about 1.1 s in
 Verilator.
 
 .. list-table::
@@ -460,9 +460,11 @@ Verilator.
      - 128, 100, 1
      - The base registers run, with ID 0x43504102 and the normalizer's
        registers in place of the unlisted address 0x44, which moves to 0x54.
-       NORM_CONTROL is written with every bit but ENABLE, NORM_WINDOW and
-       NORM_TARGET with all ones and a pattern, and the read-only NORM_GAIN
-       with all ones (it reads 0x400).
+       CARRIER_GAIN is also written with the complement of the base pattern,
+       every bit of C_KP set, and read back (tone A is zero, so the loop
+       stays still). NORM_CONTROL is written with every bit but ENABLE,
+       NORM_WINDOW and NORM_TARGET with all ones and a pattern, and the
+       read-only NORM_GAIN with all ones (it reads 0x400).
      - R1, R5
      -
    * - ``+case=final/core_reset``
@@ -495,12 +497,19 @@ Verilator.
      - R9
      -
    * - ``+case=final/min_window``
-     - 32, 32, 2
-     - At the smallest L, a window at 4 to 16 ends 15 points before L and is
-       refused. A window at 4 to 15 ends exactly 16 points before L, so the
-       divide has no more than the 16 cycles that it may take.
-       Twenty pages at the target, DROPPED_COUNT stays 0.
-     - R9
+     - 32, 32, 2; 128, 256 and 384, 1
+     - At the smallest L, a window at 11 to 16 ends 15 points before L and
+       is refused. A window at 11 to 15 ends exactly 16 points before L, so
+       the divide has no more than the 16 cycles that it may take. START is
+       11, so that bits 0, 1 and 3 of it enter the fit sum on both sides of
+       the boundary. Twenty pages at the target, DROPPED_COUNT stays 0.
+       Then, with the normalizer still on, the slow segments of the base
+       slips run on the same cycles: two runs at 2 and two at 3 cycles per
+       point, each with a slip back at point 40, so that the repeated index
+       takes its base from A5 and from A6 on both pages. In the second run
+       at 2 cycles per point PHASE_OFFSET puts psi_err at exactly LIMIT,
+       which must not slip, and then at LIMIT + 1, which must slip ahead.
+     - R2, R9
      -
    * - ``+case=final/dark``
      - 128, 128, 2
@@ -550,17 +559,20 @@ two SUM_SAT clamps and an arm that NORMALIZE switches off.
 Not covered in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- SUM_SAT, for the reasons given for the base revision.
+- SUM_SAT, for the reasons given for the base revision. The two changes of
+  the mutation check that show at no port in the base revision (a pt_index
+  bit between points and the drain queue's page select) survive here too.
 - The divider's latency is seen only as a bound. The smallest window shows
   that it ends within 16 cycles, and a slower divider makes those runs wait.
-- Slips, a loop reset, and core or host resets during a normalized run. The
-  resets run with the normalizer off, and in ``burst_late`` and
-  ``burst_early`` the grid slips while no run is active.
+- A loop reset, and core or host resets during a normalized run. The resets
+  run with the normalizer off. The grid slips during normalized runs only in
+  the slow segments of ``min_window``, whose pages are compared with the
+  model but have no peak range.
 - ENABLE toggled twice within one interferogram, a window with LENGTH 0, and
   a window that starts at or beyond L.
 - The four-state simulator ran the twelve runs on the RTL. The netlists of the
   final revision were not simulated.
 
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
-(about 40 s), and ``python3 -m model.case check tests/cases/final/<run>``
+(about 55 s), and ``python3 -m model.case check tests/cases/final/<run>``
 compares one with the current model.

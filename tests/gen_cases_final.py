@@ -1,4 +1,6 @@
 import argparse
+import contextlib
+import functools
 import os
 import shutil
 import sys
@@ -9,9 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 import gen_cases as base  # noqa: E402
-from gen_cases import (CARRIER_INC, CONTROL, DROPPED_COUNT, GRID_STEP, LOOP_RESET,  # noqa: E402
-                       ONE, PERIOD_NOM, PHASE_OFFSET, RATE_INC, RECORD_LENGTH, RUN, RUN_LENGTH,
-                       SCALE, SLIP_COUNT, STATUS, TURN, Scenario, calibrated, increment)
+from gen_cases import (CARRIER_GAIN, CARRIER_INC, CONTROL, DROPPED_COUNT, GRID_STEP,  # noqa: E402
+                       LOOP_RESET, ONE, PERIOD_NOM, PHASE_OFFSET, PULSE_GAIN, RATE_INC,
+                       RATE_NCO_GAIN, RECORD_LENGTH, RUN, RUN_LENGTH, SCALE, SLIP_COUNT, STATUS,
+                       TURN, Scenario, calibrated, increment)
 from model.case import simulate, write_case  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "final")
@@ -162,13 +165,63 @@ def placed(function, shift, index, probe):
     return sc
 
 
+@contextlib.contextmanager
+def final_model():
+    """Let the base generator's placement steps trace the final revision."""
+    base.simulate = functools.partial(simulate, revision=REVISION)
+    try:
+        yield
+    finally:
+        base.simulate = simulate
+
+
+def slow_grid(sc, at):
+    """The base slips run's slow segments at L = 128, N = 1, on their own cycles.
+
+    At two and three cycles per point a slip back takes the base of its repeated index from A5
+    and A6, and PHASE_OFFSET puts psi_err on LIMIT and then on LIMIT + 1. The segments keep the
+    base run's cycles and op layout, so that its placement steps apply unchanged.
+    """
+    length = 128
+    sc.write(RECORD_LENGTH, length, at=at)
+    sc.write(GRID_STEP, round(TURN / length))
+    sc.write(RUN_LENGTH, 0)
+    sc.write(RATE_NCO_GAIN, PULSE_GAIN)
+
+    sc.offset_ops = []
+    for points, start, stop in base.SLOW_SEGMENTS:
+        sc.write(RATE_INC, increment(1 / (length * points)), at=start)
+        sc.write(PERIOD_NOM, points * ONE)
+        sc.offset_ops.append(len(sc.ops))
+        sc.write(PHASE_OFFSET, 0)
+        sc.write(CONTROL, LOOP_RESET)
+        sc.write(CONTROL, RUN)
+        if points == 2:
+            sc.limit_ops = []
+            for limit_at, _ in base.LIMIT_WRITES:
+                sc.limit_ops.append(len(sc.ops))
+                sc.write(PHASE_OFFSET, 0, at=limit_at)
+        sc.write(CONTROL, 0, at=stop)
+    sc.read(SLIP_COUNT, at=5350)
+    sc.read(STATUS)
+
+
 # BASE SCENARIOS, NORMALIZER OFF
 def registers(shift):
     """The base register run, with the final revision's registers in place of the unlisted one.
 
-    ENABLE is written as 0 only, so that the normalizer stays at unity gain.
+    CARRIER_GAIN also takes the complement of the base pattern, with every bit of C_KP set. Tone A
+    is zero, so the gain moves no LO. ENABLE is written as 0 only, so that the normalizer stays at
+    unity gain.
     """
     sc = base.registers(shift)
+    gain_read = next(i for i, op in enumerate(sc.ops)
+                     if op["kind"] == "read" and op["addr"] == CARRIER_GAIN)
+    ops, sc.ops = sc.ops[gain_read + 1:], sc.ops[:gain_read + 1]
+    sc.write(CARRIER_GAIN, 0x5A3C_FFFF)
+    sc.read(CARRIER_GAIN)
+    sc.ops += ops
+
     position = next(i for i, op in enumerate(sc.ops) if op["addr"] == NORM_CONTROL)
     del sc.ops[position:position + 2]
     ops, sc.ops = sc.ops[position:], sc.ops[:position]
@@ -282,19 +335,23 @@ def finish_burst_early(sc):
 
 
 MIN_LENGTH = 32
+MIN_START = 11            # bits 0, 1 and 3 of START in the fit sum
 
 
-def min_window(shift, centre=10.0):
-    """L = 32: a window that ends 15 points before L is refused, one that ends 16 before runs."""
+def min_window(shift, centre=13.0):
+    """L = 32: a window that ends 15 points before L is refused, one that ends 16 before runs.
+
+    The slow segments of the base slips run follow at L = 128, with the normalizer still on.
+    """
     length = MIN_LENGTH
-    sc = burst_scenario("min_window", 2800, length, centre, 1.5, lambda k: 2000.0, seed=23)
+    sc = burst_scenario("min_window", 5500, length, centre, 1.5, lambda k: 2000.0, seed=23)
     target = 12000
-    norm_setup(sc, shift, length, 2, (4, 13), target)
+    norm_setup(sc, shift, length, 2, (MIN_START, length - 16 - MIN_START + 1), target)
     sc.calibrate = (700, 900)
     sc.read(STATUS, at=900)
     sc.read(DROPPED_COUNT)
     sc.read(NORM_GAIN)
-    sc.write(NORM_WINDOW, window_word(4, 12), at=1000)
+    sc.write(NORM_WINDOW, window_word(MIN_START, length - 16 - MIN_START), at=1000)
     sc.write(STATUS, NORM_REFUSED)
     sc.read(STATUS)
     sc.read(STATUS, at=1600)
@@ -302,15 +359,30 @@ def min_window(shift, centre=10.0):
     sc.write(CONTROL, 0, at=2300)
     sc.read(DROPPED_COUNT, at=2600)
     sc.field_check(DROPPED_COUNT, 0xFFFF, 0, reads=len(sc.ops))
+    slow_grid(sc, 2800)
     sc.target, sc.runs = target, 2
     return sc
 
 
 def finish_min_window(sc):
-    sc = placed(lambda shift, centre=sc.centre: min_window(shift, centre), sc.shift, 10,
+    """Place the burst in the window, then the slow segments' offsets and slips.
+
+    Two slips back are planned at point 40 of the first two runs of each segment, so that both
+    pages see a base forwarded from A5 and from A6.
+    """
+    sc = placed(lambda shift, centre=sc.centre: min_window(shift, centre), sc.shift, 13,
                 (700, 700 + MIN_LENGTH))
+    starts = base.run_starts(simulate(sc.case(), revision=REVISION))
+    sc.slip_plan = []
+    for _, start, _ in base.SLOW_SEGMENTS:
+        first = next(run for run, cycle in enumerate(starts, 1) if cycle > start)
+        sc.slip_plan += [(first, 0, 40, "back"), (first + 1, 0, 40, "back")]
+    with final_model():
+        sc = base.finish_slips(sc)
+
     result = simulate(sc.case(), revision=REVISION)
-    classes = {page: normalized_range(sc.target, sc.runs) for page in range(len(result["pages"]))}
+    classes = {page: normalized_range(sc.target, sc.runs)
+               for page, info in enumerate(result["pages"]) if info["length"] == MIN_LENGTH}
     return expect_pages(sc, result, classes)
 
 
