@@ -87,7 +87,7 @@ $(BUILD)/place/checks.pass: $(RESULTS)/3_place.odb $(call stamp,checks,flow/plac
 
 check-floorplan: $(BUILD)/place/cpa_engine.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
-	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --max-utilization $(MAX_UTILIZATION)
 
 # EQUIVALENCE
 # The placed netlist, with scan stitched and scan_en held low, is proved equal to the RTL.
@@ -199,7 +199,7 @@ checks: views
 	$(call run_check,clocks_ss_100C_1v60,$(call clock_check,ss_100C_1v60))
 	$(call run_check,clocks_ff_n40C_1v95,$(call clock_check,ff_n40C_1v95))
 	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v \
-	  --netlist $(SYNTH_NETLIST))
+	  --netlist $(SYNTH_NETLIST) --max-utilization $(MAX_UTILIZATION))
 	@{ echo "Views in $(VIEW_DIR):"; ls -l $(VIEW_DIR) | awk 'NR > 1 && $$9 !~ /\.log$$/ { print "  " $$5 "  " $$9 }'; echo; \
 	  for name in $(CHECK_NAMES); do \
 	    echo "$$name: exit $$(cat $(CHECKS)/$$name.status)"; \
@@ -208,9 +208,12 @@ checks: views
 	@! grep -qvx 0 $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).status)
 
 # REVISIONS
-# The base revision builds in build/ and the final one, with the normalizer, in build/final_rev/.
+# The base revision builds in build/ and the final one, with the normalizer, in build/final_rev/. The
+# outline is fixed from the base at 43% utilization, and the final revision is expected near 47%.
 SIGNOFF_CONFIG ?= signoff/cpa_engine.toml
-FINAL = BUILD=build/final_rev DESIGN_JSON=designs/cpa_engine_norm.json SIGNOFF_CONFIG=signoff/cpa_engine_norm.toml
+MAX_UTILIZATION ?= 43
+FINAL = BUILD=build/final_rev DESIGN_JSON=designs/cpa_engine_norm.json SIGNOFF_CONFIG=signoff/cpa_engine_norm.toml \
+        MAX_UTILIZATION=48
 
 # SIGN-OFF
 # Both revisions are built and judged, and the target fails if either does.

@@ -22,13 +22,17 @@ export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM).lib
 
 # FLOORPLAN
-# Die and core are the first estimate; the outline is frozen with the RTL.
-export DIE_AREA = 0 0 2340.48 1961.12
-export CORE_AREA = 10.12 10.88 2330.36 1950.24
+# Die and core were derived at RTL freeze from the base netlist at the plan's 43% utilization and
+# 1.2:1 aspect by scripts/derive_outline.py. They are the same for both revisions.
+export DIE_AREA = 0 0 2154.18 1795.20
+export CORE_AREA = 10.12 10.88 2144.06 1784.32
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export SRAM_HALO = 10
+# The gap between the macro rows is the only east-west path at mid-height, where the middle channel
+# turns out; eight steps of the 6.9 um pin grid leave about 35 um between the halos.
+export SRAM_ROW_GAP = 55.2
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -38,13 +38,13 @@ set columns {
 }
 
 # ROWS
-# Each top edge lies 0.8 um above a multiple of 6.9 um, where the router reached every pin. The rows
-# are 41.4 um apart (six steps of that grid) and the upper row leaves at least 36 um to the core's
-# north edge, for the pins on the short edges. Lower points (lo) go to the lower row.
+# Each top edge lies 0.8 um above a multiple of 6.9 um, where the router reached every pin. The gap
+# between the rows is SRAM_ROW_GAP, a multiple of that grid, and the upper row leaves at least 36 um
+# to the core's north edge, for the pins on the short edges. Lower points (lo) go to the lower row.
 set grid 6.9
 set top_offset 0.8
 set north_gap 36.0
-set row_gap [expr {6 * $grid}]
+set row_gap $::env(SRAM_ROW_GAP)
 set upper_top [expr {floor(($core_y1 - $north_gap - $top_offset) / $grid) * $grid + $top_offset}]
 set lower_top [expr {$upper_top - $height - $row_gap}]
 set rows [dict create hi [expr {$upper_top - $height}] lo [expr {$lower_top - $height}]]

@@ -4,3 +4,7 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 002,2026-12-22,976a5da,base,global placement,-0.12,-0.15,,273,,277666,24.6,first outline 2340.48 x 1961.12; band density 33.7%
 003,2026-12-22,8661ee8,base,routed,0.70,0.00,,610,0,,24.6,flow's final report; global route overflow before the incremental passes; detailed route 0 violations
 003,2026-12-22,8661ee8,base,sign-off,0.78,0.00,0.108,,0,387250,24.6,whole sign-off run (configuration of 1cd96ed); electrical failed on scan enable slew; DRC and LVS clean
+004,2026-12-22,88650e0,base,global placement,-0.79,,,,,277666,42.5,frozen outline 2154.18 x 1795.20; band density 54.4%
+004,2026-12-22,88650e0,base,routed,0.53,0.00,,3625,0,277666,42.5,overflow 1 track after the incremental passes; band 55.0%
+004,2026-12-22,88650e0,final,global placement,-0.26,,,,,295792,45.3,frozen outline; band density 57.5%
+004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,overflow 335 tracks after the incremental passes; band 57.9%

@@ -183,7 +183,7 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {value}  {limit}")
 
 
-def check_area(design, settings, sizes, netlist_area, report):
+def check_area(design, settings, sizes, netlist_area, report, max_utilization=UTILIZATION_MAX_PCT):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     halo = float(settings["SRAM_HALO"])
     die = [float(value) for value in settings["DIE_AREA"].split()]
@@ -227,8 +227,8 @@ def check_area(design, settings, sizes, netlist_area, report):
     report.figure("netlist_cell_area_um2", f"{netlist_area:.0f}", netlist_area > 0)
     report.figure("placed_cell_area_um2", f"{cell_area:.0f}", cell_area > 0)
     utilization = 100.0 * netlist_area / placeable if placeable else 100.0
-    report.figure("utilization_pct", f"{utilization:.1f}", utilization <= UTILIZATION_MAX_PCT,
-                  f"max {UTILIZATION_MAX_PCT}")
+    report.figure("utilization_pct", f"{utilization:.1f}", utilization <= max_utilization,
+                  f"max {max_utilization}")
     density = 100.0 * band_area / band if band > 0 else 100.0
     report.figure("band_density_pct", f"{density:.1f}", density <= BAND_DENSITY_MAX_PCT,
                   f"max {BAND_DENSITY_MAX_PCT} over a band {band_top - core[1]:.1f} um tall")
@@ -473,6 +473,7 @@ def main():
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.csv"))
     parser.add_argument("--lef", action="append")
     parser.add_argument("--tech-lef", default=os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"))
+    parser.add_argument("--max-utilization", type=float, default=UTILIZATION_MAX_PCT)
     args = parser.parse_args()
     if not args.lef:
         args.lef = [os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
@@ -485,7 +486,7 @@ def main():
         design = read_def(args.def_file)
         netlist_area = netlist_cell_area(args.netlist, sizes)
         report = Report()
-        core, macros = check_area(design, settings, sizes, netlist_area, report)
+        core, macros = check_area(design, settings, sizes, netlist_area, report, args.max_utilization)
         check_channels(design, core, macros, report)
         check_macros(design, sizes, report)
         check_pins(design, args.pin_order, report)

@@ -5,32 +5,30 @@ import math
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from check_floorplan import netlist_cell_area, read_lef_sizes  # noqa: E402
+from check_floorplan import netlist_cell_area, read_lef_sizes, read_settings  # noqa: E402
 
 # GEOMETRY OF THE FLOORPLAN HOOKS
 MACRO_WIDTH = 416.54          # rotated by 90 degrees
 MACRO_HEIGHT = 683.1
 COLUMNS = 4
 CHANNELS = 5
-ROW_GAP = 6 * 6.9
 NORTH_GAP = 36.0
 GRID = 6.9
 TOP_OFFSET = 0.8
-HALO = 10.0
 SITE = 0.46
 ROW = 2.72
 MARGIN_X = 22 * SITE          # core inset from the die
 MARGIN_Y = 4 * ROW
 
 
-def placeable_area(core_width, core_height):
+def placeable_area(core_width, core_height, row_gap, halo):
     """Core less macros, halos, channels and gaps, as scripts/check_floorplan.py counts it."""
-    upper_top = math.floor((core_height - NORTH_GAP - TOP_OFFSET) / GRID) * GRID + TOP_OFFSET
-    lower_bottom = upper_top - 2 * MACRO_HEIGHT - ROW_GAP
+    core_top = MARGIN_Y + core_height
+    upper_top = math.floor((core_top - NORTH_GAP - TOP_OFFSET) / GRID) * GRID + TOP_OFFSET
+    lower_bottom = upper_top - 2 * MACRO_HEIGHT - row_gap
     channel = (core_width - COLUMNS * MACRO_WIDTH) / CHANNELS
-    band = lower_bottom - HALO
-    under_channels = CHANNELS * channel * HALO
-    return core_width * band + under_channels, channel, lower_bottom
+    band = lower_bottom - halo - MARGIN_Y
+    return core_width * band, channel, band
 
 
 def main():
@@ -39,7 +37,12 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--utilization", type=float, default=43.0)
     parser.add_argument("--aspect", type=float, default=1.2)
+    parser.add_argument("--settings", default=__file__.rsplit("/", 2)[0] + "/flow/config.mk")
     args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    row_gap = float(settings["SRAM_ROW_GAP"])
+    halo = float(settings["SRAM_HALO"])
 
     sizes = read_lef_sizes(args.lefs)
     area = netlist_cell_area(args.netlist, sizes)
@@ -54,7 +57,7 @@ def main():
         sites = round(args.aspect * die_height / SITE)
         die_width = sites * SITE
         core_width = die_width - 2 * MARGIN_X
-        placeable, channel, band = placeable_area(core_width, core_height)
+        placeable, channel, band = placeable_area(core_width, core_height, row_gap, halo)
         utilization = 100.0 * area / placeable
         if utilization <= args.utilization and (best is None or utilization > best[0]):
             best = (utilization, die_width, die_height, core_width, core_height, channel, band, placeable)

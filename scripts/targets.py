@@ -76,6 +76,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("final_netlist")
     parser.add_argument("--netlist", default=os.path.join(root, "build", "synth", "cpa_engine.v"))
+    parser.add_argument("--max-utilization", type=float, default=check_floorplan.UTILIZATION_MAX_PCT)
     parser.add_argument("--settings", default=os.path.join(root, "flow", "config.mk"))
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.csv"))
     parser.add_argument("--lef", action="append",
@@ -92,7 +93,7 @@ def main():
         design = check_floorplan.read_def(args.def_file)
         netlist_area = check_floorplan.netlist_cell_area(args.netlist, sizes)
         check_outline(design, report)
-        check_floorplan.check_area(design, settings, sizes, netlist_area, report)
+        check_floorplan.check_area(design, settings, sizes, netlist_area, report, args.max_utilization)
         check_floorplan.check_pins(design, args.pin_order, report)
         check_layers(text, report)
         check_chains(args.final_netlist, report)
