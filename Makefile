@@ -237,9 +237,10 @@ ci:
 	signoff run signoff/cpa_engine_norm.toml --early build/final_rev/synth/cpa_engine.v
 
 # PICTURE
-picture: $(BUILD)/flow/placed.png
+# The routed layout, as the README shows it.
+picture: $(BUILD)/flow/layout.png
 
-$(BUILD)/flow/placed.png: $(BUILD)/place/cpa_engine.def $(call stamp,picture,flow/picture.tcl)
+$(BUILD)/flow/layout.png: $(BUILD)/final/cpa_engine.def $(call stamp,picture,flow/picture.tcl)
 	DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) SRAM_LEF=$(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1
