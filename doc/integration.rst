@@ -9,12 +9,13 @@ can be dropped into the same place in the chip.
 Outline and pins
 ----------------
 
-The outline is the first estimate of the plan until RTL freeze, when it is
-fixed from the base netlist (:doc:`specification`, Floorplan). The current
-figures are those of the run that made the layout in the README.
+The outline was fixed at RTL freeze from the base netlist at the plan's 43%
+utilization (:doc:`specification`, Floorplan; run 004), and both revisions
+use it unchanged.
 
-- Die 2340.48 x 1961.12 um, core inset by 10.12 um (x) and 10.88 um (y).
-- 218 pins on met2 at the south edge, 8.28 um apart (18 met2 tracks), west to
+- Die 2154.18 x 1795.20 um (1.2:1, long side south), core 10.12 10.88
+  2144.06 1784.32.
+- 218 pins on met2 at the south edge, 7.36 um apart (16 met2 tracks), west to
   east in the order of ``flow/pin_order.csv``: register port, tones,
   samples, ``clk`` and ``rst_n``, readout, scan. ``clk`` is at the middle of
   the edge, where its tree is rooted. The pin-order file is the single source
