@@ -6,9 +6,9 @@ set dbu [$block getDefUnits]
 # repair removes and merges buffers put on them by hand. The tree is therefore built here, from the
 # port to every scan enable pin, and marked dont_touch. Groups are formed by place, and each buffer
 # sits on the member nearest its group's centre, so that it lands in a placeable area. Leaf groups
-# stay within 200 um and no load lies over 300 um from its driver, which keeps every net near 0.3 ns
+# stay within 200 um and no load lies over 250 um from its driver, which keeps every net near 0.3 ns
 # at the slow corner.
-set ::scan_enable_reach [expr {300 * $dbu}]
+set ::scan_enable_reach [expr {250 * $dbu}]
 set ::scan_enable_leaf [list sky130_fd_sc_hd__buf_8 12 [expr {200 * $dbu}]]
 set ::scan_enable_branch {sky130_fd_sc_hd__buf_16 4 Inf}
 set ::scan_enable_cells {}
