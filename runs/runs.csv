@@ -8,3 +8,5 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 004,2026-12-22,88650e0,base,routed,0.53,0.00,,3625,0,277666,42.5,overflow 1 track after the incremental passes; band 55.0%
 004,2026-12-22,88650e0,final,global placement,-0.26,,,,,295792,45.3,frozen outline; band density 57.5%
 004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,overflow 335 tracks after the incremental passes; band 57.9%
+005,2026-12-22,ff4648c,base,sign-off,0.72,0.00,0.132,,0,424742,42.5,SIGNOFF PASS; recorded in runs/signoff.csv
+005,2026-12-22,ff4648c,final,sign-off,0.56,0.00,0.132,,0,444892,45.3,SIGNOFF PASS; recorded in runs/signoff.csv
