@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+cells = 60000
 
 [limits]
 ir_drop_pct = 3.0
@@ -64,3 +64,10 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_points_per_kcycle"
 min = 1000
+
+# OUTLINE
+# 2154.18 x 1795.20 um, fixed at RTL freeze from the base netlist at 43%
+[[goal]]
+figure = "die_area_um2"
+min = 3867100
+max = 3867200
