@@ -7,6 +7,12 @@ synth = "build/final_rev/synth/cpa_engine.v"
 def = "build/final_rev/final/cpa_engine.def"
 gds = "build/final_rev/final/cpa_engine.gds"
 
+# OUTLINE AND PINS
+[frozen]
+start = "build/final/cpa_engine.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision takes the base revision's place in the chip, with the same die, core, pin shapes and pin order"
+
 # MODES
 [[mode]]
 name = "func"
@@ -27,6 +33,12 @@ load_ff = 10
 name = ["scan_in", "scan_out"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# SCAN ENABLE IN SHIFT
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 
 # FUNCTIONAL PORTS IN SHIFT
 [[timing.port]]
