@@ -9,10 +9,12 @@ set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift holds scan, the reset bypass and both resets high, so every scan cell
-# takes its scan input and no register is cleared while the chains move.
+# Shift holds scan_mode and both resets high, so the reset bypass is on and no
+# register is cleared while the chains move. scan_mode is a static test-mode
+# pin, set before the first shift and held through the whole test, so it is
+# never timed. scan_en is left free, so that the switch between shift and
+# capture is timed at every scan cell and clock gate.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports host_rst_n]
 
@@ -50,6 +52,14 @@ set_input_delay {*}$host_outside -max 5.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$host_outside -max 5.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# SCAN ENABLE
+# The tester changes scan_en within 10 ns of the shift clock's edge. Chain 8
+# shifts on host_clk, so the port is timed against both clocks.
+set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$host_outside -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$host_outside -min 0.0 [get_ports scan_en] -add_delay
 
 # FUNCTIONAL PORTS
 # The scan cells check their functional inputs in shift too, and the outputs

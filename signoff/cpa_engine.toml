@@ -27,6 +27,12 @@ name = ["scan_in", "scan_out"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# SCAN ENABLE IN SHIFT
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # FUNCTIONAL PORTS IN SHIFT
 [[timing.port]]
 name = ["adc_*", "tone_*"]
