@@ -244,3 +244,39 @@ $(BUILD)/flow/layout.png: $(BUILD)/final/cpa_engine.def $(call stamp,picture,flo
 	DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) SRAM_LEF=$(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1
+
+# OWN CHECKS ON BUILT FILES
+# These run the project's checks on files that are already built and have no build steps as
+# prerequisites, so that a fault planted in a copy of the build folder is judged without the layout
+# being made again. Their output goes to build/own_checks.
+OWN_CHECKS = $(BUILD)/own_checks
+OWN_PLACED_DEF = $(OWN_CHECKS)/place/cpa_engine.def
+OWN_CORNER ?= ss_100C_1v60
+
+.PHONY: own-placed-def own-check-floorplan own-scan-shift own-reset-x own-clock-check own-targets
+
+# The placed DEF is written again only where it is older than the placed database, so that a
+# damaged copy stays as it is.
+own-placed-def:
+	@mkdir -p $(dir $(OWN_PLACED_DEF))
+	test $(OWN_PLACED_DEF) -nt $(RESULTS)/3_place.odb || DATABASE=$(RESULTS)/3_place.odb DEF_FILE=$(OWN_PLACED_DEF) \
+	  $(call layout_script,flow/write_def.tcl,$(OWN_CHECKS)/place/write_def.log)
+
+own-check-floorplan: own-placed-def
+	$(PYTHON) scripts/check_floorplan.py $(OWN_PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
+	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --max-utilization $(MAX_UTILIZATION)
+
+own-scan-shift:
+	$(call scan_shift_check,$(VIEW_DIR)/cpa_engine.v,$(OWN_CHECKS)/scan_shift)
+
+own-reset-x:
+	$(call reset_x_check,$(VIEW_DIR)/cpa_engine.v,$(OWN_CHECKS)/reset_x)
+
+own-clock-check: CHECKS = $(OWN_CHECKS)
+own-clock-check:
+	@mkdir -p $(OWN_CHECKS)
+	$(call clock_check,$(OWN_CORNER))
+
+own-targets:
+	$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v --netlist $(SYNTH_NETLIST) \
+	  --max-utilization $(MAX_UTILIZATION)

@@ -129,6 +129,15 @@ def lengths(args):
               f"{'' if not problems else ', ' + ', '.join(problems)}")
         misses += bool(problems)
         plusargs.append(f"+chain{chain['index']}={length}")
+
+    # A flop left off every chain still lets each chain shift, so the chains must hold them all.
+    flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.search(master)}
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    left_out = sorted(flops - chained)
+    passed = bool(flops) and not left_out
+    print(f"{'PASS' if passed else 'FAIL'}  scan flops on chains: {len(chained)} of {len(flops)}"
+          f"{'' if not left_out else ', off every chain: ' + ' '.join(left_out[:3])}")
+    misses += not passed
     with open(args.plusargs, "w") as handle:
         handle.write("\n".join(plusargs) + "\n")
     return 1 if misses else 0

@@ -113,3 +113,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after the floorplan and the chains are stitched after global placement"
+
+# FAULTS
+# Each fault damages a copy of a built file and runs one of the project's own checks on it.
+[[fault]]
+name = "floorplan_pin_on_north_edge"
+build = "make own-placed-def && python3 tests/faults/damage_def.py build/own_checks/place/cpa_engine.def pin-north rd_valid"
+command = "make own-check-floorplan"
+says = "FAIL  pins_on_south_edge"
+needs = ["build/orfs/results/sky130hd/cpa_engine/base/3_place.odb", "build/synth/cpa_engine.v"]
+
+[[fault]]
+name = "floorplan_strap_on_met3"
+build = "make own-placed-def && python3 tests/faults/damage_def.py build/own_checks/place/cpa_engine.def strap VDD met3"
+command = "make own-check-floorplan"
+says = "FAIL  grid_layers"
+needs = ["build/orfs/results/sky130hd/cpa_engine/base/3_place.odb", "build/synth/cpa_engine.v"]
+
+[[fault]]
+name = "floorplan_macro_moved"
+build = "make own-placed-def && python3 tests/faults/damage_def.py build/own_checks/place/cpa_engine.def move u_accumulator.u_sram_p1_q_lo.u_macro 0 5"
+command = "make own-check-floorplan"
+says = "FAIL  sram_top_edges_on_grid"
+needs = ["build/orfs/results/sky130hd/cpa_engine/base/3_place.odb", "build/synth/cpa_engine.v"]
+
+[[fault]]
+name = "scan_chain_open"
+build = "python3 tests/faults/damage_netlist.py build/views/cpa_engine.v open-chain 2 200"
+command = "make own-scan-shift"
+says = "not traced to its scan_out"
+needs = ["build/views/cpa_engine.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/damage_netlist.py build/views/cpa_engine.v cut-scan-enable 2 200"
+command = "make own-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/views/cpa_engine.v"]
+
+[[fault]]
+name = "scan_chain_shortened"
+build = "python3 tests/faults/damage_netlist.py build/views/cpa_engine.v skip-flop 2 200"
+command = "make own-scan-shift"
+says = "FAIL  scan flops on chains"
+needs = ["build/views/cpa_engine.v"]
+
+[[fault]]
+name = "reset_tied_off"
+build = "python3 tests/faults/damage_netlist.py build/views/cpa_engine.v tie-reset 'u_drain.buffer_count[0]$_DFF_PP0_'"
+command = "make own-reset-x"
+says = "FAIL  rd_valid"
+needs = ["build/views/cpa_engine.v"]
+
+[[fault]]
+name = "late_port_register_clock"
+build = "python3 tests/faults/damage_spef.py build/views/cpa_engine.ss_100C_1v60.spef 'u_drain.buffer_count[0]$_DFF_PP0_' CLK 1e6"
+command = "make own-clock-check OWN_CORNER=ss_100C_1v60"
+says = "FAIL  ss_100C_1v60 clk port registers"
+needs = ["build/views/cpa_engine.ss_100C_1v60.spef", "build/orfs/results/sky130hd/cpa_engine/base/6_final.odb"]
+
+[[fault]]
+name = "targets_strap_on_met3"
+build = "python3 tests/faults/damage_def.py build/final/cpa_engine.def strap VDD met3"
+command = "make own-targets"
+says = "FAIL  supply_straps"
+needs = ["build/final/cpa_engine.def", "build/views/cpa_engine.v", "build/synth/cpa_engine.v"]
