@@ -26,10 +26,12 @@ LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CONSTRAINTS_SDC=$(absp
              SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(abspath $(SRAM_LIB))"
 
 # Stamps hold the hash of a stage's inputs and change only with them, because a fresh checkout gives
-# every file a new time.
+# every file a new time. Every make rewrites them as it reads this file, so each writes its own
+# temporary file: with a shared one, two makes at once could move a half-written file into place and
+# give an unchanged stamp a new time, which redid every stage after it.
 define stamp
-$(shell mkdir -p $(STAMPS) && { echo '$(3)'; sha256sum $(2); } > $(STAMPS)/$(1).new 2>&1; \
-  cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1))$(STAMPS)/$(1)
+$(shell mkdir -p $(STAMPS) && new=$(STAMPS)/$(1).new.$$$$ && { echo '$(3)'; sha256sum $(2); } > $$new 2>&1; \
+  if cmp -s $$new $(STAMPS)/$(1); then rm -f $$new; else mv -f $$new $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
 endef
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -280,3 +282,18 @@ own-clock-check:
 own-targets:
 	$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v --netlist $(SYNTH_NETLIST) \
 	  --max-utilization $(MAX_UTILIZATION)
+
+# PICTURES
+# The band of each revision coloured by unit, from its routed layout, for the specification
+UNIT_PICTURE = $(PYTHON) scripts/unit_picture.py --lef $(CELL_LEF) --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+UNIT_PICTURE_STAMP = $(call stamp,unit_picture,scripts/unit_picture.py scripts/check_floorplan.py)
+
+.PHONY: pictures
+
+pictures: doc/images/band_base.png doc/images/band_final.png
+
+doc/images/band_base.png: build/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
+	$(UNIT_PICTURE) --title "base revision, routed" $< $@
+
+doc/images/band_final.png: build/final_rev/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
+	$(UNIT_PICTURE) --title "final revision, routed" $< $@

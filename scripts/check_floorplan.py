@@ -229,6 +229,16 @@ def check_area(design, settings, sizes, netlist_area, report, max_utilization=UT
     utilization = 100.0 * netlist_area / placeable if placeable else 100.0
     report.figure("utilization_pct", f"{utilization:.1f}", utilization <= max_utilization,
                   f"max {max_utilization}")
+
+    # The usual figure, over the core less the macros, is only reported beside the plan's
+    free = (core[2] - core[0]) * (core[3] - core[1]) - sum((right - left) * (top - bottom)
+                                                           for left, bottom, right, top in macros)
+    for name, area in (("utilization_core_pct", netlist_area), ("placed_utilization_core_pct", cell_area)):
+        usual = 100.0 * area / free if free > 0 else 100.0
+        report.figure(name, f"{usual:.1f}", free > 0, "over the core less the macros, no limit")
+    placed_utilization = 100.0 * cell_area / placeable if placeable else 100.0
+    report.figure("placed_utilization_pct", f"{placed_utilization:.1f}", placeable > 0,
+                  "layout's cells over the placeable area, no limit")
     density = 100.0 * band_area / band if band > 0 else 100.0
     report.figure("band_density_pct", f"{density:.1f}", density <= BAND_DENSITY_MAX_PCT,
                   f"max {BAND_DENSITY_MAX_PCT} over a band {band_top - core[1]:.1f} um tall")
