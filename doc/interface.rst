@@ -69,7 +69,10 @@ A transfer is a four-phase handshake on ``host_clk``:
 4. The block drops ``reg_ack``. The next request may be raised from then on.
 
 A transfer takes about three host cycles and three core cycles in each
-direction of the handshake. A request raised while ``reg_ack`` is still high
+direction of the handshake. The two clocks may stand in any phase or
+frequency relation. Every transfer is then performed once, as described
+here, and only its duration, and so the core edge of its access, moves by a
+cycle of either clock. A request raised while ``reg_ack`` is still high
 from an earlier transfer is taken only after ``reg_ack`` has fallen and the
 core has dropped its acknowledge.
 
@@ -189,6 +192,30 @@ counter changes                                the change shows in the next read
 run end while the other page drains            overrun, as in `Run sequence`_
 loop reset during a run                        the next point is a wrap and counts as a
                                                fall of the run's index
+============================================== ===============================================
+
+In the final revision, the normalizer meets other requests as follows. The
+rules behind each outcome are in the specification's section on the final
+revision.
+
+============================================== ===============================================
+case                                           outcome
+============================================== ===============================================
+ENABLE cleared and set again within one        the points that pass while it is 0 are not
+interferogram of a normalized run              measured, a divide that it stops resumes, and
+                                               the next interferogram takes the gain of the
+                                               points seen
+NORM_WINDOW written with LENGTH 0              the gain is kept, and runs start as usual
+NORM_WINDOW written with START at or beyond L  the run keeps its gain to its end, and the next
+during a run                                   start is refused (NORM_REFUSED)
+grid slip in the window before the burst       the gain is unchanged, and the burst moves by
+                                               one index
+``rst_n`` during a normalized run              the normalizer's settings and gain are lost,
+                                               and after a new setup the first run waits for a
+                                               measured interferogram
+``host_rst_n`` during a normalized run         the runs carry on with their gain, and a write
+                                               to a normalizer register follows the rules of
+                                               `Resets`_
 ============================================== ===============================================
 
 Resets

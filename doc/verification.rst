@@ -21,9 +21,8 @@ cycle for every input:
 - ``clk`` has the period given by ``+period_ns`` (13.333 ns by default). Edge
   k rises at (k + 1) P. The core inputs of cycle k, one line of the case, are
   applied at the falling edge before it and held for one cycle.
-- ``host_clk`` has a period of 19.9 ns, offset by 100 ps, so that its edges
-  never meet those of ``clk``. The host inputs change only at its falling
-  edges.
+- ``host_clk`` takes its period and offset from the case (see `Host clock
+  phases`_). The host inputs change only at its falling edges.
 - Both resets fall at time 0. ``rst_n`` follows the case, whose first four
   cycles hold it low. ``host_rst_n`` is released before host edge 4 and then
   follows the case's reset windows.
@@ -32,6 +31,50 @@ cycle for every input:
 
 Outputs are sampled 1 ps before each rising edge of their clock, which works
 for zero-delay netlists as well as for the RTL.
+
+Host clock phases
+~~~~~~~~~~~~~~~~~
+
+Host edge k rises at offset + floor((k + 1) x H / 2), where H is the host
+period in half picoseconds, and falls a quarter of H earlier. Each revision
+runs the register port at these relations to ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - runs
+     - period, offset
+     - relation to ``clk``
+   * - all others
+     - 19.9 ns, 100 ps
+     - slides by 199 ps every two host cycles, never within 99 ps of a
+       ``clk`` edge
+   * - ``pages``, ``final/pages``
+     - 19.9995 ns, 100 ps
+     - locked at 1.5 ``clk`` periods, host edges 0.1 and 6.8 ns after ``clk``
+   * - ``min_length``, ``final/min_window``
+     - 19.9995 ns, 2,300 ps
+     - locked, host edges 2.3 and 9.0 ns after ``clk``
+   * - ``length_change``, ``final/saturation``
+     - 19.9995 ns, 4,500 ps
+     - locked, host edges 4.5 and 11.2 ns after ``clk``
+   * - ``registers``, ``final/registers``
+     - 20.1 ns, 100 ps
+     - slides the other way by 201 ps every two host cycles, in 67 ps steps
+
+A locked period of 39,999 half picoseconds alternates between 19,999 and
+20,000 ps, so that it stays exactly 1.5 periods of 13,333 ps. Each of the
+last four rows ends with a register sweep, in which two complementary
+patterns are written to every read-write register and each is read back.
+Then all ones are written to ID, STATUS, SLIP_COUNT, DROPPED_COUNT and, in the
+final revision, NORM_GAIN, and each is read back. The generator takes the
+read-back values of the read-write registers, ID and DROPPED_COUNT (RUN is
+clear) from the interface's register map, with its clamps and field widths,
+and stops if the model's reads differ. The bench compares them as every read. The generator also stops
+if a host edge comes within 1 ps of a ``clk`` rising edge, or ``rst_n`` falls
+within 1 ps of a host rising edge, since the order of such edges is not
+defined in the simulators.
 
 The host operations are played in order. An operation starts at the first
 falling edge after the previous one completed at which ``host_rst_n`` is high
@@ -55,7 +98,8 @@ ops.hex         host operations: kind, earliest host edge, address, data and
 host_reset.hex  host reset windows (assert and release edges), closed by zero
 expect.hex      every beat the model transfers, in order, closed by zero
 meta.hex        core cycles, points per run and pages for the throughput
-                figure
+                figure, the host period in half picoseconds (20,000 to
+                80,000) and the host clock offset in picoseconds
 check.hex       the property checks of the run and their values
 reference.hex   the model's page without the LO step, for the latency check
 =============== ============================================================
@@ -173,8 +217,10 @@ Runs
 ----
 
 Every run starts from reset, waits for the clear, and configures the block
-in the order of the interface's run sequence. The twelve runs take about
-62,000 core cycles together, and under 3 s in Verilator.
+in the order of the interface's run sequence. The twelve runs take 68,200
+core cycles together. They simulate in 0.6 s in the sign-off bench check, and
+in about 1.3 s of wall time in Verilator, one after the other, with each run's
+start included.
 
 .. list-table::
    :header-rows: 1
@@ -217,20 +263,22 @@ in the order of the interface's run sequence. The twelve runs take about
      - 400, 400, 1 then 2
      - Eight runs at N = 1, then N = 2 written during a run and eight runs at
        N = 2, ``rd_ready`` high, no overrun. At L = 400 the last sums and the
-       drain's zero writes share the lower macros.
+       drain's zero writes share the lower macros. The first locked host
+       clock, and a register sweep at the end.
      - R6, S4
      -
    * - ``+case=min_length``
      - 32, 32, 1 then 2
      - A write of L = 16 (read back as 32, CONFIG_CLAMPED set and cleared),
-       then twenty runs at N = 1 and fifteen at N = 2 at the minimum L.
+       then twenty runs at N = 1 and fifteen at N = 2 at the minimum L. The
+       second locked host clock, and a register sweep.
      - R7
      -
    * - ``+case=length_change``
      - 256 to 128 to 64, 256, 2
      - L and PERIOD_NOM written during a run (the run keeps 256), then RUN
        cleared, L = 64 written between runs and RUN set again, with the grid
-       loop closed.
+       loop closed. The third locked host clock, and a register sweep.
      - R8, S5
      -
    * - ``+case=scale``
@@ -249,7 +297,11 @@ in the order of the interface's run sequence. The twelve runs take about
        INTERVAL_SAT and slips ahead continuously. ``rd_ready`` is random
        (60% high), then low for 700 cycles, which overruns with reads alone.
        A run ends while the other page still has reads to issue, so its page
-       waits in the drain's queue and drains after it.
+       waits in the drain's queue and drains after it. CARRIER_INC is
+       2\ :sup:`22` - 8 from the loop reset on, which keeps the LO phase
+       8n below a table boundary at cycle n, so that an error in any low bit
+       of the carrier NCO moves the LO. The host clock at 20.1 ns, and a
+       register sweep at the end.
      - R1, R5
      -
    * - ``+case=core_reset``
@@ -328,13 +380,19 @@ Running
 -------
 
 ``python3 tests/gen_cases.py`` rebuilds every case from the model (about
-40 s), and ``python3 -m model.case check tests/cases/<run>`` compares a
+50 s), and ``python3 -m model.case check tests/cases/<run>`` compares a
 case with the current model. The make include in ``tools/`` builds and runs
 every run of the design file in Verilator (``bench``) and in the four-state
 simulator (``bench-four-state``), and one case with ``bench-case CASE=<run>``.
 The bench was shown to fail on bad inputs: a changed beat, read value, centre
 index, phase advance, first-change index, field value or throughput count, a
-shortened core.hex and a missing folder each end in ``BENCH FAIL``. A copy of
+shortened core.hex and a missing folder each end in ``BENCH FAIL``. So do a
+host period of zero in meta.hex, and the registers case played with the
+locked host clock instead of its own (its first beat differs, because the
+setup ends a cycle earlier). The pages case played at another locked offset
+passes, as it should, since none of its outcomes depends on the relation. A
+copy of the model that keeps SCALE at 12 bits stops the pages build at the
+sweep's read-back of SCALE. A copy of
 the model with the Farrow fraction taken in points gives points that deviate
 by 0.015 turn in the fraction run, and one without the grid phase in psi_err
 loses the burst in the rate loop run, so both properties see the faults they
@@ -373,11 +431,12 @@ revision's design file (``designs/cpa_engine_norm.json``) with
 ``+case=final/<run>``. Its cases sit in ``tests/cases/final/`` and are written
 by ``python3 tests/gen_cases_final.py`` from the model of the final revision.
 The normalizer adds two stages between the resampler and A0, so the base
-scenarios that still matter are regenerated as well, with the normalizer in
-the path at unity gain. In the workload, pages and host reset runs the
-generator also requires the final revision to drain exactly the base
-revision's beats, two edges later. A core reset cuts the two pipelines at
-different points, so the core reset run is left out of that comparison.
+scenarios that still matter are regenerated as well, with the normalizer in the
+path at unity gain. In the workload and pages runs, and in the host reset run
+up to its normalized part, the generator also requires the final revision to
+drain exactly the base revision's beats, two edges later. A core reset cuts the
+two pipelines at different points, so the core reset run is left out of that
+comparison.
 
 Every normalizer run uses L = T with one point per cycle, no tones and an
 open grid, on a train of real Gaussian bursts without noise. Each
@@ -394,9 +453,10 @@ Page peak property
 Bit 5 of check.hex word 0 selects the page peak property, which reads
 ``peak.hex``. Each line holds 25 hex digits, {4'h1, page, low, high}, in
 increasing page order, and a line of zeros closes the list. Pages are counted
-in drain order. At the last beat of a listed page, the largest \|I\| + \|Q\| of
-its beats must lie between low and high, and every listed page must have been
-drained when the run ends. The bench prints each checked peak.
+in drain order, and a page that a core reset cuts short is not counted. At
+the last beat of a listed page, the largest \|I\| + \|Q\| of its beats must lie
+between low and high, and every listed page must have been drained when the
+run ends. The bench prints each checked peak.
 
 The ranges come from the target, N and the burst amplitudes, never from the
 model's sums:
@@ -408,6 +468,9 @@ normalized       NORM_TARGET x N, within one part in 1,000
 unity gain       95% to 102% of the bursts' \|I\| + \|Q\| times N
 clamped gain     the same, times 4,095 / 1,024
 saturated        65,534 to 65,536 per interferogram (I and Q clamped)
+gain held        NORM_TARGET x the sum, over the page's interferograms,
+                 of each burst's amplitude over that of the last
+                 measured burst before it, within one part in 1,000
 ================ ======================================================
 
 The gain floor(target x 1,024 / P) falls short of the target by less than
@@ -420,21 +483,37 @@ puts a saturated page far outside its range.
 
 The class of each page follows from the specification: ENABLE before the
 grid edge of the run's boundary, whether the interferogram before the run
-was measured, and the amplitudes of the bursts in and before the run. The
-generator takes from the model only the cycle at which each run starts, and
-stops if the model's page falls outside its class, so a model that shares a
-fault with the RTL is caught before a case is written. A copy of the model
-whose peak finder runs only while the active enable is 1 (the reading that
-keeps the gain of an earlier normalized run) gives 11,996 on the first N = 1
-page of ``enable_after_off`` instead of 24,000, and the build stops there. The
-bench ends in ``BENCH FAIL`` for a range moved 25 above a page's peak, a
+was measured, and the amplitudes of the bursts in and before the run. For a
+"gain held" page, an interferogram gives a gain when the window in force at
+its burst holds the burst and ENABLE is 1 there. The generator takes only
+timing from the model (the cycle at which each run starts, at which F
+carries each burst, and at which a write lands), and stops if a write of
+NORM_WINDOW or NORM_CONTROL lands so close to a burst at F that this reading
+would not hold. It also stops if the model's page falls outside its class, so
+a model that shares a fault with the RTL is caught before a case is written.
+These were seen to stop the build:
+
+- a copy of the model whose peak finder runs only while the active enable is
+  1 (the reading that keeps the gain of an earlier normalized run), which
+  gives 11,996 on the first N = 1 page of ``enable_after_off`` instead of
+  24,000;
+- one whose peak finder runs with ENABLE at 0, which gives 40,000 instead of
+  50,000 on page 14 of ``toggle``;
+- one that sets the largest gain for a zero peak, which gives 48,116 instead
+  of 40,000 on page 15 of ``dark``;
+- one that forms the window's fit sum at 10 bits, which starts runs under the
+  window at START 1,000 and LENGTH 100 in ``burst_late``.
+
+The bench ends in ``BENCH FAIL`` for a range moved 25 above a page's peak
+(also on the first normalized page after the core reset of ``core_reset``), a
 malformed line, a missing peak.hex and a listed page that is never drained.
 
 Runs
 ~~~~
 
-The twelve runs take 65,400 core cycles together, and about 1.1 s in
-Verilator.
+The twelve runs take 88,800 core cycles together. They simulate in 0.8 s in
+the sign-off bench check, and in about 1.5 s of wall time in Verilator, one
+after the other.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +532,9 @@ Verilator.
      - points_per_kcycle
    * - ``+case=final/pages``
      - 400, 400, 1 then 2
-     - The base pages run, no overrun.
+     - The base pages run, no overrun, with the first locked host clock. Its
+       register sweep includes NORM_CONTROL, NORM_WINDOW and NORM_TARGET and
+       reads ID 0x43504102.
      - R6, S4
      -
    * - ``+case=final/registers``
@@ -464,17 +545,29 @@ Verilator.
        every bit of C_KP set, and read back (tone A is zero, so the loop
        stays still). NORM_CONTROL is written with every bit but ENABLE,
        NORM_WINDOW and NORM_TARGET with all ones and a pattern, and the
-       read-only NORM_GAIN with all ones (it reads 0x400).
+       read-only NORM_GAIN with all ones (it reads 0x400). The host clock at
+       20.1 ns, and the final revision's register sweep.
      - R1, R5
      -
    * - ``+case=final/core_reset``
-     - 128, 128, 1
-     - The base core reset run, with the scan mode reset.
+     - 128, 128, 1 then 2
+     - The base core reset run. Then normalized runs on bursts without noise
+       at a target of 20,000, in one of which ``rst_n`` falls for 3 cycles
+       while the page before drains. NORM_GAIN is read in the first cycle
+       after the reset (0x400), then NORM_CONTROL (0) and STATUS (CLEARING).
+       The normalizer is set up again with a window on the burst's new index,
+       and the first normalized page before the reset and the three after it
+       peak at the target. The scan mode reset follows.
      - S3
      -
    * - ``+case=final/host_reset``
-     - 128, 128, 1
-     - The base host reset run.
+     - 128, 128, 1 then 2
+     - The base host reset run. Then normalized runs on bursts without noise,
+       during which ``host_rst_n`` falls three times, each followed by a read
+       at the release edge: while a write of NORM_TARGET = 24,000 is in the
+       core's synchronizer (performed once), before the core sees a write of
+       16,000 (not performed), and after the access of a write of
+       NORM_WINDOW. Two pages peak at 20,000 x 2 and four at 24,000 x 2.
      - S3
      -
    * - ``+case=final/burst_late``
@@ -484,7 +577,12 @@ Verilator.
        DROPPED_COUNT stays 0. RUN is cleared and PHASE_OFFSET raised by 56
        steps. The grid slips back 55 times, which leaves the burst at point
        65, and with the window at 48 to 79 and RUN set again nine pages peak
-       at the target.
+       at the target. Then runs again, and in mid-run a window at START 1,000
+       and LENGTH 100, whose end lies past 1,024. The run finishes at the
+       target with its gain, the next starts are refused, NORM_REFUSED is set
+       and DROPPED_COUNT stays 0. After a write of 1 to NORM_REFUSED, a
+       window at START = L with LENGTH 0 is refused as well. With the window
+       back, runs start again at the target (14 pages checked).
      - R9
      -
    * - ``+case=final/burst_early``
@@ -518,6 +616,10 @@ Verilator.
        The window is moved onto the burst in mid-run (that page is mixed and
        not checked for its peak) and later back onto the dark part, where
        the pages stay at the target, because a zero peak keeps the gain.
+       Then windows of LENGTH 0, at START 28 and at START 0 (closed by the
+       wrap itself), while the bursts grow from 3,000 to 4,500. The gain is
+       kept, so four pages peak at 1.5 x 40,000, and with the window back on
+       the burst the last page peaks at the target again.
      - R9
      -
    * - ``+case=final/saturation``
@@ -539,7 +641,15 @@ Verilator.
        a boundary's grid edge (the run is normalized with the held gain), and
        set 3 edges after another (the run is not normalized, but its
        interferograms are measured, so the next run is). All eleven pages
-       are checked, and DROPPED_COUNT stays 0.
+       are checked, and DROPPED_COUNT stays 0. Then, during normalized runs,
+       ENABLE is cleared and set again twice within one interferogram: from
+       F's point 10 to point 80 of the first burst of 4,500 (the window is
+       missed, so the gain of the 3,000 burst before it is kept), and from
+       point 56 to point 90 of the first burst of 3,000 after them (the
+       divide stops and resumes before the wrap, so the interferogram is
+       measured). All eight pages of these runs are checked, and where a
+       gain comes from an earlier burst they peak at 2.5 or 1.67 times the
+       target instead of twice.
      - R10
      -
    * - ``+case=final/enable_after_off``
@@ -549,6 +659,11 @@ Verilator.
        window has closed, together with N = 1. The first N = 1 run is scaled
        by the gain of the interferogram just before it and peaks at the
        target, where the gain of the earlier runs would give half of it.
+       Then runs at N = 2, with PHASE_OFFSET moved so that the grid slips
+       back, and later ahead, at point 30 of a run's first interferogram,
+       inside the window (28 to 51) and before the burst. The gain is
+       unchanged and all seven pages peak at 2 x 24,000. SLIP_COUNT reads
+       0x00010001.
      - S6
      -
 
@@ -564,15 +679,16 @@ Not covered in the final revision
   bit between points and the drain queue's page select) survive here too.
 - The divider's latency is seen only as a bound. The smallest window shows
   that it ends within 16 cycles, and a slower divider makes those runs wait.
-- A loop reset, and core or host resets during a normalized run. The resets
-  run with the normalizer off. The grid slips during normalized runs only in
-  the slow segments of ``min_window``, whose pages are compared with the
-  model but have no peak range.
-- ENABLE toggled twice within one interferogram, a window with LENGTH 0, and
-  a window that starts at or beyond L.
-- The four-state simulator ran the twelve runs on the RTL. The netlists of the
-  final revision were not simulated.
+- A loop reset during a normalized run.
+- ENABLE cleared during part of the window only, which gives the gain of the
+  points seen. Its range would depend on the burst's shape, not on the
+  target and N, so no run uses it. ENABLE cleared and set again across a
+  wrap or a boundary is not run either.
+- A slip in the second interferogram of a run, or at the burst. The page
+  then adds bursts at two indices, whose peak depends on the burst's shape.
+- The four-state simulator ran the twelve runs of each revision on the RTL.
+  The netlists of the final revision were not simulated.
 
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
-(about 55 s), and ``python3 -m model.case check tests/cases/final/<run>``
+(about 60 s), and ``python3 -m model.case check tests/cases/final/<run>``
 compares one with the current model.

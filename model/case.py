@@ -5,7 +5,7 @@ import sys
 
 from model.engine import REVISIONS, Engine
 
-HOST_PERIOD = 19900
+HOST_HALF_PS = 39800       # host period in half picoseconds
 HOST_OFFSET = 100
 HOST_RESET_RELEASE = 4
 CORE_RESET_LINES = 4
@@ -44,8 +44,10 @@ def simulate(case, order=3, revision="base", trace=None):
     adc_sample1 (signed), rd_ready and rst_n (0 or 1); ops, a list of dicts
     (kind "write" or "read", not_before host cycle, addr, wdata, and check
     False for a read whose value the bench must not compare); host_reset, a
-    list of (assert, release) host cycles; optional period_ps (13333) and
-    figure (points_per_run, first_page, pages) for meta.hex.
+    list of (assert, release) host cycles; optional period_ps (13333), the
+    host clock as host_half_ps (39800, its period in half ps) and
+    host_offset_ps (100), and figure (points_per_run, first_page, pages) for
+    meta.hex.
     revision: "base" or "final" (the normalizer between F and A0).
     trace: register names to record after every core edge.
 
@@ -58,6 +60,12 @@ def simulate(case, order=3, revision="base", trace=None):
     columns, cycles = _inputs(case)
     tone_a, tone_b, sample0, sample1, rd_ready, rst_n = columns
     period = int(case.get("period_ps", 13333))
+    host_half = int(case.get("host_half_ps", HOST_HALF_PS))
+    host_offset = int(case.get("host_offset_ps", HOST_OFFSET))
+
+    def host_rise(edge):
+        return host_offset + ((edge + 1) * host_half) // 2
+
     ops = list(case.get("ops", []))
     asserts = {}
     releases = {HOST_RESET_RELEASE: True}
@@ -117,28 +125,34 @@ def simulate(case, order=3, revision="base", trace=None):
     # TIME-ORDERED EDGES
     host_edge = 0
     host_fall_pending = True
-    host_time = HOST_OFFSET + HOST_PERIOD - HOST_PERIOD // 2
+    host_time = host_rise(0) - host_half // 4
+    last_host_time = -host_half
     beats = []
     for k in range(cycles):
         fall_time = (k + 1) * period - period // 2
         rise_time = (k + 1) * period
         for time, rising in ((fall_time, False), (rise_time, True)):
             while host_time < time or (host_time == time and not rising):
+                last_host_time = host_time
                 if host_fall_pending:
                     host_fall(host_edge)
-                    host_time = HOST_OFFSET + (host_edge + 1) * HOST_PERIOD
+                    host_time = host_rise(host_edge)
                 else:
                     engine.host_edge(*host_inputs)
                     host_edge += 1
-                    host_time = HOST_OFFSET + (host_edge + 1) * HOST_PERIOD - HOST_PERIOD // 2
+                    host_time = host_rise(host_edge) - host_half // 4
                 host_fall_pending = not host_fall_pending
+            if rising and (abs(time - host_time) < 2 or time - last_host_time < 2):
+                raise ValueError(f"a host_clk edge comes within 1 ps of clk edge {k}")
+            host_rise_near = (abs(time - host_time) < 2 and not host_fall_pending
+                              or time - last_host_time < 2 and host_fall_pending)
             if not rising:
+                if host_rise_near and not rst_n[k] and not engine.core_pin_low:
+                    raise ValueError(f"rst_n falls at cycle {k} within 1 ps of a host_clk rising "
+                                     "edge, which races with ack_level")
                 if rst_n[k] and engine.core_pin_low:
                     engine.set_core_reset(False)
                 elif not rst_n[k] and not engine.core_pin_low:
-                    if (time - HOST_OFFSET) % HOST_PERIOD == 0:
-                        raise ValueError(f"rst_n falls at cycle {k} together with a host_clk "
-                                         "rising edge, which races with ack_level")
                     engine.set_core_reset(True)
             else:
                 engine.core_edge(tone_a[k], tone_b[k], sample0[k], sample1[k], rd_ready[k])
@@ -203,7 +217,8 @@ def write_case(folder, case, result):
 
     figure = case.get("figure", {})
     meta = [cycles, figure.get("points_per_run", 0), figure.get("first_page", 0),
-            figure.get("pages", 0), 0, 0, 0, 0]
+            figure.get("pages", 0), int(case.get("host_half_ps", HOST_HALF_PS)),
+            int(case.get("host_offset_ps", HOST_OFFSET)), 0, 0]
     _write(os.path.join(folder, "meta.hex"), [f"{value:08x}" for value in meta])
 
 
@@ -239,6 +254,7 @@ def read_case(folder):
         case["host_reset"].append((word >> 32, word & 0xFFFFFFFF))
     meta = _read(os.path.join(folder, "meta.hex"))
     case["figure"] = dict(points_per_run=meta[1], first_page=meta[2], pages=meta[3])
+    case["host_half_ps"], case["host_offset_ps"] = meta[4], meta[5]
     return case
 
 

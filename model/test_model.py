@@ -550,6 +550,29 @@ def test_window_too_close_to_l_refuses_the_run(end, refused):
         assert "start" in events and "refused" not in events and not status & NORM_REFUSED
 
 
+@pytest.mark.parametrize("start", [0, 8])
+def test_empty_window_keeps_the_gain_and_counts_as_measured(start):
+    length = 64
+    engine = normalized(length, start, 0, 5000, runs=1)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run(engine, 12 * length, samples=swelling([3000], length))
+    assert {event["event"] for event in engine.run_log} >= {"start"}
+    assert not {"refused", "waiting"} & {event["event"] for event in engine.run_log[2:]}
+    assert {row[GAIN] for row in engine.trace_rows} == {UNITY}
+
+
+@pytest.mark.parametrize("start, width", [(1000, 100), (64, 0), (70, 1)])
+def test_window_at_or_beyond_l_never_closes_and_is_refused(start, width):
+    length = 64
+    engine = normalized(length, start, width, 5000, runs=1)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run(engine, 12 * length, samples=swelling([3000], length))
+    assert {event["event"] for event in engine.run_log} == {"refused"}
+    assert engine.read_register(ADDRESS["STATUS"]) & NORM_REFUSED
+    assert engine.c["window_open"] and not engine.c["measured"]
+    assert engine.c["g_next"] == UNITY
+
+
 def run_until(engine, cycle, samples):
     while engine.cycle < cycle:
         engine.core_edge(0, 0, *samples(engine.cycle), 1)

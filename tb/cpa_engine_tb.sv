@@ -12,9 +12,9 @@ module cpa_engine_tb;
   localparam int MAX_ERRORS = 20;
 
   // TIMING
-  localparam longint HOST_PERIOD_PS = 19900;
-  localparam longint HOST_OFFSET_PS = 100;
   localparam longint HOST_RESET_EDGES = 4;
+  localparam longint HOST_PERIOD_MIN_PS = 10000;
+  localparam longint HOST_PERIOD_MAX_PS = 40000;
   localparam int CORE_MARGIN = 2000;             // core cycles after the case for late ops
   localparam int BYPASS_RESET_START = 2;          // core cycles after scan_mode rises
   localparam int BYPASS_RESET_END = 4;
@@ -95,6 +95,8 @@ module cpa_engine_tb;
   string case_dir = "";
   real period_ns = 13.333;
   longint period_ps = 13333;
+  longint host_half_ps = 0;                       // host period in half picoseconds
+  longint host_offset_ps = 0;
 
   int cycle_count = 0;
   int op_count = 0;
@@ -209,9 +211,14 @@ module cpa_engine_tb;
     $readmemh({case_dir, "check.hex"}, check_words);
 
     // meta and check words
-    for (int i = 4; i < 8; i++)
+    for (int i = 6; i < 8; i++)
       if (meta_words[i] !== '0)
         report_error($sformatf("meta.hex line %0d is not zero", i));
+    host_half_ps = longint'(meta_words[4]);
+    host_offset_ps = longint'(meta_words[5]);
+    if ($isunknown({meta_words[4], meta_words[5]}) || host_half_ps < 2 * HOST_PERIOD_MIN_PS ||
+        host_half_ps > 2 * HOST_PERIOD_MAX_PS || host_offset_ps >= host_half_ps / 2)
+      report_error($sformatf("meta.hex gives a host clock of %0d half ps at %0d ps", meta_words[4], meta_words[5]));
     for (int i = check_flag(CHECK_SCAN_BYPASS) ? 15 : 12; i < 16; i++)
       if (check_words[i] !== '0)
         report_error($sformatf("check.hex line %0d is not zero", i));
@@ -321,8 +328,9 @@ module cpa_engine_tb;
 
     foreach (page_first_cycle[i]) page_first_cycle[i] = -1;
 
-    $display("case %s: %0d core cycles, %0d ops, %0d host resets, %0d beats, clock %0d ps",
-             case_name, cycle_count, op_count, window_count, expect_count, period_ps);
+    $display("case %s: %0d core cycles, %0d ops, %0d host resets, %0d beats, clock %0d ps, host clock %0.1f ps at %0d ps",
+             case_name, cycle_count, op_count, window_count, expect_count, period_ps,
+             real'(host_half_ps) / 2.0, host_offset_ps);
   endtask
 
   // HOST SIDE
@@ -442,17 +450,23 @@ module cpa_engine_tb;
     host_reset_since_sample = 1'b0;
   endtask
 
+  // A period of an odd number of half picoseconds alternates between its two neighbours, so that
+  // the host clock can stay locked to 1.5 core periods.
+  function automatic longint host_rise_ps(longint edge_index);
+    return host_offset_ps + ((edge_index + 1) * host_half_ps) / 2;
+  endfunction
+
   task automatic host_loop();
     longint now_ps;
     longint edge_time;
     now_ps = 0;
     for (longint edge_index = 0; ; edge_index++) begin
-      edge_time = HOST_OFFSET_PS + (edge_index + 1) * HOST_PERIOD_PS - HOST_PERIOD_PS / 2;
+      edge_time = host_rise_ps(edge_index) - host_half_ps / 4;
       #((edge_time - now_ps) / 1000.0);
       now_ps = edge_time;
       host_falling_edge(edge_index);
 
-      edge_time = HOST_OFFSET_PS + (edge_index + 1) * HOST_PERIOD_PS - 1;
+      edge_time = host_rise_ps(edge_index) - 1;
       #((edge_time - now_ps) / 1000.0);
       now_ps = edge_time;
       check_unknown("host");

@@ -1,5 +1,4 @@
 import argparse
-import math
 import os
 import shutil
 import sys
@@ -13,7 +12,7 @@ from model.engine import IDLE as HOST_IDLE  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 PERIOD_PS = 13333
-HOST_PERIOD_PS = 19900
+HOST_HALF_PS = 39800          # host period of 19.9 ns in half ps, which slides against clk
 HOST_OFFSET_PS = 100
 ONE = 1 << 16
 TURN = 1 << 32
@@ -58,20 +57,29 @@ CARRIER_STAGES = 8
 POINT_STAGES = 4
 
 
-def host_edge(cycle):
+# Host clocks of the phase runs. 39,999 half ps is exactly 1.5 clk periods, so each offset holds
+# one relation of the two clocks. 20.1 ns slides through every relation in steps of 67 ps.
+LOCKED_HALF_PS = 39999
+LOCKED_OFFSETS_PS = (100, 2300, 4500)
+SLIDING_HALF_PS = 40200
+
+
+def host_fall_time(edge, half=HOST_HALF_PS, offset=HOST_OFFSET_PS):
+    return offset + ((edge + 1) * half) // 2 - half // 4
+
+
+def host_edge(cycle, half=HOST_HALF_PS, offset=HOST_OFFSET_PS):
     """First host falling edge after the falling clk edge that applies core cycle `cycle`."""
     time = (cycle + 1) * PERIOD_PS - PERIOD_PS // 2
-    return max(0, math.ceil((time - HOST_OFFSET_PS + HOST_PERIOD_PS / 2) / HOST_PERIOD_PS) - 1)
+    edge = max(0, (time - offset) * 2 // half - 2)
+    while host_fall_time(edge, half, offset) < time:
+        edge += 1
+    return edge
 
 
-def core_cycle(edge):
+def core_cycle(edge, half=HOST_HALF_PS, offset=HOST_OFFSET_PS):
     """Core cycle whose rising edge follows host falling edge `edge`."""
-    time = HOST_OFFSET_PS + (edge + 1) * HOST_PERIOD_PS - HOST_PERIOD_PS // 2
-    return time // PERIOD_PS
-
-
-def host_fall_time(edge):
-    return HOST_OFFSET_PS + (edge + 1) * HOST_PERIOD_PS - HOST_PERIOD_PS // 2
+    return host_fall_time(edge, half, offset) // PERIOD_PS
 
 
 class Scenario:
@@ -94,14 +102,33 @@ class Scenario:
         self.carrier_inc = 0
         self.rate_inc = 0
         self.random = np.random.default_rng(seed)
+        self.host_half = HOST_HALF_PS
+        self.host_offset = HOST_OFFSET_PS
+
+    def host_clock(self, half, offset):
+        """Set the host clock before the first operation, since `at` is converted with it."""
+        if self.ops:
+            raise RuntimeError(f"{self.name}: host clock set after the first operation")
+        self.host_half, self.host_offset = half, offset
+
+    def extend(self, cycles):
+        """Add quiet cycles at the end: no tones, no samples, readout ready."""
+        self.cycles += cycles
+        self.time = np.arange(self.cycles, dtype=float)
+        for name in ("tone_a", "tone_b", "sample0", "sample1"):
+            setattr(self, name, np.concatenate([getattr(self, name), np.zeros(cycles)]))
+        self.rd_ready = np.concatenate([self.rd_ready, np.ones(cycles, dtype=int)])
+        self.rst_n = np.concatenate([self.rst_n, np.ones(cycles, dtype=int)])
 
     # HOST OPERATIONS
     def write(self, addr, value, at=0):
         self.ops.append(dict(kind="write", addr=addr, wdata=value & 0xFFFFFFFF,
-                             not_before=host_edge(at)))
+                             not_before=host_edge(at, self.host_half, self.host_offset)))
 
     def read(self, addr, at=0, check=True):
-        self.ops.append(dict(kind="read", addr=addr, not_before=host_edge(at), check=check))
+        self.ops.append(dict(kind="read", addr=addr,
+                             not_before=host_edge(at, self.host_half, self.host_offset),
+                             check=check))
 
     def setup(self, length, runs, period, at=0, carrier_gain=0, rate_gain=0, scale=0x1000,
               grid_gain=0, phase_offset=0, lock_level=32):
@@ -147,6 +174,7 @@ class Scenario:
                     adc_sample0=column(self.sample0, 14), adc_sample1=column(self.sample1, 14),
                     rd_ready=[int(v) for v in self.rd_ready], rst_n=[int(v) for v in self.rst_n],
                     ops=self.ops, host_reset=self.host_reset, period_ps=PERIOD_PS,
+                    host_half_ps=self.host_half, host_offset_ps=self.host_offset,
                     figure=self.figure)
 
 
@@ -277,6 +305,67 @@ def carrier_tones(sc, shift, carrier, scale, period, rate_amplitude, rate_phase_
         rate_phase = rate_phase + rate_phase_change
     sc.tone_a = 1200 * np.cos(2 * np.pi * (carrier * sc.time + shift["carrier"]))
     sc.tone_b = rate_amplitude * np.cos(2 * np.pi * rate_phase)
+
+
+# REGISTER SWEEP
+# Read-back value of each read-write register from the interface's register map, for a write of v.
+REGISTER_MAP = {
+    CONTROL: lambda v: v & 1, RECORD_LENGTH: lambda v: min(max(v & 0xFFFF, 32), 1024),
+    RUN_LENGTH: lambda v: v & 0xFFFF, GRID_STEP: lambda v: v, PERIOD_NOM: lambda v: max(v, ONE),
+    CARRIER_INC: lambda v: v, CARRIER_GAIN: lambda v: v, RATE_INC: lambda v: v,
+    RATE_NCO_GAIN: lambda v: v & 0xFFFF, SCALE: lambda v: v & 0xFFFF, GRID_GAIN: lambda v: v,
+    PHASE_OFFSET: lambda v: v, LOCK_LEVEL: lambda v: v & 0xFFFF,
+}
+SWEEP_PATTERN = 0x5AC3_3CA5
+ID_BASE = 0x43504101
+SWEEP_OP_CYCLES = 25          # core cycles that one operation takes at most, with margin
+
+
+def sweep_patterns(index):
+    pattern = ((SWEEP_PATTERN << index) | (SWEEP_PATTERN >> (32 - index))) & 0xFFFFFFFF
+    return pattern, pattern ^ 0xFFFFFFFF
+
+
+def register_sweep(sc, at, registers=REGISTER_MAP, identity=ID_BASE, read_only=()):
+    """Write two complementary patterns to every read-write register and read each back.
+
+    Then all ones go to ID, STATUS, the counters and `read_only`, each read back. RUN stays clear,
+    so that no run starts and DROPPED_COUNT stays 0. The scenario grows by the cycles that the
+    operations need, and sc.sweep keeps the read-back values that the register map gives, which
+    the model's reads must match.
+    """
+    if registers is None:
+        return sc
+    first = len(sc.ops)
+    sc.read(0x00, at=at)
+    sc.sweep = [(first, identity)]
+    for index, (address, readback) in enumerate(sorted(registers.items())):
+        for value in sweep_patterns(index):
+            if address == CONTROL:
+                value &= ~RUN
+            elif address == RECORD_LENGTH:
+                value &= 0xFFFF03FF
+            sc.write(address, value)
+            sc.sweep.append((len(sc.ops), readback(value)))
+            sc.read(address)
+    fixed = {ID: identity, DROPPED_COUNT: 0}
+    for address in (ID, STATUS, SLIP_COUNT, DROPPED_COUNT) + tuple(read_only):
+        sc.write(address, 0xFFFFFFFF)
+        if address in fixed:
+            sc.sweep.append((len(sc.ops), fixed[address]))
+        sc.read(address)
+    sc.extend(max(0, at + SWEEP_OP_CYCLES * (len(sc.ops) - first) - sc.cycles))
+    return sc
+
+
+def check_sweep(sc, result):
+    for index, expected in getattr(sc, "sweep", []):
+        outcome = result["ops"][index]
+        if outcome["value"] != expected:
+            value = outcome["value"]
+            raise RuntimeError(f"{sc.name}: sweep read {index} at 0x{sc.ops[index]['addr']:02x} "
+                               f"gives {value if value is None else hex(value)}, the register map "
+                               f"gives 0x{expected:08x}")
 
 
 # CASES
@@ -509,10 +598,11 @@ def finish_slips(sc):
     return sc
 
 
-def pages(shift):
+def pages(shift, registers=REGISTER_MAP, identity=ID_BASE, read_only=()):
     """Eight runs at N = 1, then eight at N = 2, at L = T = 400 with the readout always ready."""
     length = period = 400
     sc = Scenario("pages", 11400, seed=2)
+    sc.host_clock(LOCKED_HALF_PS, LOCKED_OFFSETS_PS[0])
     sc.samples(interferogram(period, 150.0, 4.0, 2500.0), 0.0, noise=300.0)
     quiet(sc, shift, length, period, 1)
     sc.calibrate = (700, 1000)
@@ -522,13 +612,14 @@ def pages(shift):
     sc.read(STATUS, at=11200)
     sc.field_check(STATUS, OVERRUN, 0)
     sc.read(DROPPED_COUNT)
-    return sc
+    return register_sweep(sc, 11400, registers, identity, read_only)
 
 
 def min_length(shift):
     """L = T = 32 with N = 1 and N = 2, after an attempt at L = 16."""
     length = period = 32
     sc = Scenario("min_length", 2100, seed=3)
+    sc.host_clock(LOCKED_HALF_PS, LOCKED_OFFSETS_PS[1])
     sc.samples(interferogram(period, 10.0, 2.0, 2500.0), 0.0, noise=300.0)
     sc.write(RECORD_LENGTH, 16)
     sc.read(RECORD_LENGTH)
@@ -541,13 +632,14 @@ def min_length(shift):
     sc.read(STATUS, at=1900)
     sc.field_check(STATUS, OVERRUN, 0)
     sc.read(DROPPED_COUNT)
-    return sc
+    return register_sweep(sc, 2100)
 
 
 def length_change(shift):
     """L changed during a run (256 to 128) and between runs (to 64), on a fixed T = 256."""
     period = 256
     sc = Scenario("length_change", 4600, seed=4)
+    sc.host_clock(LOCKED_HALF_PS, LOCKED_OFFSETS_PS[2])
     sc.samples(interferogram(period, 100.0, 3.0, 2500.0), 0.0, noise=200.0)
     quiet(sc, shift, 256, period, 2, grid_gain=GRID_GAIN_CLOSED)
     sc.calibrate = (700, 900)
@@ -563,7 +655,7 @@ def length_change(shift):
     sc.write(CONTROL, RUN)
     sc.read(STATUS, at=4400)
     sc.read(STATUS)
-    return sc
+    return register_sweep(sc, 4600)
 
 
 def scale(shift):
@@ -589,19 +681,25 @@ def scale(shift):
     return sc
 
 
-def registers(shift):
+def registers(shift, registers=REGISTER_MAP, identity=ID_BASE):
     """Every register written and read back during traffic at L > T with back-pressure."""
     length, period = 128, 100
     sc = Scenario("registers", 5200, seed=6)
+    sc.host_clock(SLIDING_HALF_PS, HOST_OFFSET_PS)
     sc.samples(interferogram(period, 30.0, 3.0, 2500.0), 0.0, noise=500.0)
     sc.rd_ready = (sc.random.random(sc.cycles) < 0.6).astype(int)
     sc.rd_ready[3000:3700] = 0
     sc.rate_inc = increment(1 / period)
     sc.calibrate = (900, 1000)
 
+    # A carrier step 8 below one table entry keeps the LO phase just under an entry boundary
+    # from the loop reset on, so that an error in any low bit of the NCO moves the LO.
+    sc.carrier_inc = (1 << 22) - 8
+
     # configuration with clamps
     sc.read(ID)
     sc.read(STATUS)
+    sc.write(CARRIER_INC, sc.carrier_inc)
     sc.write(RATE_INC, sc.rate_inc)
     sc.write(SCALE, 0)
     sc.write(GRID_GAIN, GRID_GAIN_CLOSED)
@@ -663,7 +761,7 @@ def registers(shift):
     sc.write(CONTROL, 0, at=4600)
     sc.read(CONTROL)
     sc.read(STATUS, at=5000)
-    return sc
+    return register_sweep(sc, 5200, registers, identity)
 
 
 def core_reset(shift, resets=()):
@@ -702,7 +800,7 @@ FIRST_CORE_RESET = (1480, 3)
 STOP_CORE_RESET = 5200
 
 
-def finish_core_reset(sc):
+def finish_core_reset(sc, scenario=None):
     """Put the second reset just after the write's access and the third on the read's capture.
 
     The write is then performed again after the reset, because its request is still held, and the
@@ -711,21 +809,22 @@ def finish_core_reset(sc):
     before the reset. Its second acknowledge reaches the host side when the handshake is over, with
     the reset value in rdata_hold, which reg_rdata must not take.
     """
+    scenario = scenario or core_reset
     shift = sc.shift
     names = ["ack_level"]
     result = traced(sc, names)
     write = next(o for o in result["ops"] if o["kind"] == "write" and o["addr"] == LOCK_LEVEL)
     access = first_edge(result["columns"], "ack_level", core_cycle(write["start"]))
     second = (access + 2, 2)
-    result = traced(core_reset(shift, [FIRST_CORE_RESET, second]), names)
+    result = traced(scenario(shift, [FIRST_CORE_RESET, second]), names)
     read = next(o for o in result["ops"] if o["kind"] == "read" and o["addr"] == PHASE_OFFSET)
     access = first_edge(result["columns"], "ack_level", core_cycle(read["start"]))
     third = (access + 3, 2)
-    result = traced(core_reset(shift, [FIRST_CORE_RESET, second, third]), names)
+    result = traced(scenario(shift, [FIRST_CORE_RESET, second, third]), names)
     read = next(o for o in result["ops"] if o["kind"] == "read" and o["addr"] == RATE_INC)
     access = first_edge(result["columns"], "ack_level", core_cycle(read["start"]))
     fourth = (access + 2, 2)
-    sc = core_reset(shift, [FIRST_CORE_RESET, second, third, fourth])
+    sc = scenario(shift, [FIRST_CORE_RESET, second, third, fourth])
 
     columns = traced(sc, ["state", "ack_sync", "rdata_hold", "reg_rdata"])["columns"]
     if not any(columns["state"][k] == HOST_IDLE and columns["ack_sync"][k]
@@ -743,6 +842,7 @@ def host_reset(shift, windows=()):
     quiet(sc, shift, length, period, 1)
     sc.calibrate = (700, 900)
     sc.host_reset = list(windows)
+    sc.reset_ops = len(sc.ops)
     sc.write(LOCK_LEVEL, 0x0456, at=1200)
     sc.read(LOCK_LEVEL)
     sc.write(GRID_STEP, TURN // length + 1, at=1800)
@@ -754,15 +854,9 @@ def host_reset(shift, windows=()):
     return sc
 
 
-def finish_host_reset(sc):
-    """Put a host reset on each write: before the core sees it, in its synchronizer, after it.
-
-    The read that follows each write starts at the release edge, which is the first access after
-    the reset.
-    """
-    result = traced(sc, ["req_meta", "ack_level"])
-    columns = result["columns"]
-    writes = [o for o in result["ops"] if o["kind"] == "write"][-3:]
+def reset_windows(columns, writes):
+    """Host reset windows on three writes: before the core sees the first, while the second is
+    in the core's synchronizer, and after the third's access."""
     windows = []
 
     # unseen: the held request is not yet set
@@ -781,8 +875,19 @@ def finish_host_reset(sc):
     edge = next(m for m in range(writes[2]["start"], writes[2]["start"] + 20)
                 if host_fall_time(m) > (access + 1) * PERIOD_PS)
     windows.append((edge, edge + 4))
+    return windows
 
-    sc = host_reset(sc.shift, windows)
+
+def finish_host_reset(sc, scenario=None):
+    """Put a host reset on each write: before the core sees it, in its synchronizer, after it.
+
+    The read that follows each write starts at the release edge, which is the first access after
+    the reset.
+    """
+    result = traced(sc, ["req_meta", "ack_level"])
+    writes = [o for o in result["ops"][sc.reset_ops:] if o["kind"] == "write"][:3]
+    windows = reset_windows(result["columns"], writes)
+    sc = (scenario or host_reset)(sc.shift, windows)
     reads = [o for o in sc.ops if o["kind"] == "read" and o["addr"] in (LOCK_LEVEL, GRID_STEP)]
     for read, (start, stop) in zip(reads, windows):
         read["not_before"] = stop
@@ -956,6 +1061,7 @@ def build(name, verbose=False):
         sc.shift = shift
     case = sc.case()
     result = simulate(case)
+    check_sweep(sc, result)
     folder = os.path.join(CASES_DIR, name)
     if os.path.isdir(folder):
         shutil.rmtree(folder)

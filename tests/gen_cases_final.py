@@ -26,6 +26,11 @@ NORM_WINDOW = 0x48
 NORM_TARGET = 0x4C
 NORM_GAIN = 0x50
 UNUSED = 0x54
+ID_FINAL = 0x43504102
+
+REGISTER_MAP = dict(base.REGISTER_MAP)
+REGISTER_MAP.update({NORM_CONTROL: lambda v: v & 1, NORM_WINDOW: lambda v: v & 0x03FF03FF,
+                     NORM_TARGET: lambda v: v & 0xFFFF})
 
 ENABLE = 1
 NORM_SAT = 1 << 12
@@ -79,11 +84,11 @@ def burst_cycle(sc, after):
 
 
 # HOST SEQUENCE
-def norm_setup(sc, shift, length, runs, window, target, enable=True):
+def norm_setup(sc, shift, length, runs, window, target, enable=True, at=0):
     """Run sequence with an open grid and no tones, the normalizer's settings before the reset."""
     sc.carrier_inc = 0
     sc.rate_inc = increment(1 / length)
-    sc.write(RATE_INC, sc.rate_inc)
+    sc.write(RATE_INC, sc.rate_inc, at=at)
     sc.write(SCALE, 0)
     sc.write(PHASE_OFFSET, shift["offset"])
     sc.write(RECORD_LENGTH, length)
@@ -126,13 +131,32 @@ def saturated_range(runs):
     return 2 * SUM_LIMIT * runs, 2 * (SUM_LIMIT + 1) * runs
 
 
-def expect_pages(sc, result, classes):
+def bench_pages(sc, result):
+    """Beats of each page as the bench counts them. A core reset drops a page not yet finished."""
+    pages, current, previous = [], [], -1
+    for data, last, cycle in result["beats"]:
+        if current and not all(sc.rst_n[previous + 1:cycle + 1]):
+            current = []
+        current.append((data, cycle))
+        previous = cycle
+        if last:
+            pages.append(current)
+            current = []
+    return pages
+
+
+def beat_magnitude(data):
+    return abs(base.signed32(data & 0xFFFFFFFF)) + abs(base.signed32(data >> 32))
+
+
+def expect_pages(sc, result, classes, peaks=None):
     """Turn each page's class into a peak range and require the model to agree with it.
 
     The ranges come from the target, N and the burst amplitude alone. A page on which the model
     falls outside its own class stops the build, because the plan and the model then disagree.
     """
-    peaks = page_peaks(result)
+    if peaks is None:
+        peaks = page_peaks(result)
     sc.peaks = []
     for page, (low, high) in sorted(classes.items()):
         if page >= len(peaks):
@@ -163,6 +187,61 @@ def placed(function, shift, index, probe):
         raise RuntimeError(f"{sc.name}: the burst lands on point {found}, not {index}")
     sc.shift = shift
     return sc
+
+
+def burst_points(sc, index, after):
+    """Core cycles at which F holds point `index`, from core cycle `after` on."""
+    columns = traced(sc, ["f_valid", "f_index"])["columns"]
+    return [k for k in range(after, len(columns["f_valid"]))
+            if columns["f_valid"][k] and columns["f_index"][k] == index]
+
+
+def access_cycles(sc, name, after):
+    """(core cycle, value) of every change of a model register from core cycle `after` on."""
+    column = traced(sc, [name])["columns"][name]
+    return [(k, column[k]) for k in range(max(after, 1), len(column)) if column[k] != column[k - 1]]
+
+
+def in_force(changes, cycle, initial):
+    """The value that a list of (cycle, value) changes gives at a core cycle."""
+    value = initial
+    for when, new in changes:
+        if when <= cycle:
+            value = new
+    return value
+
+
+def ratio_classes(sc, result, bursts, measured, amplitude, first_start):
+    """Peak ranges of normalized pages whose gains may come from an earlier interferogram.
+
+    bursts holds the core cycle at which F carries each burst's centre point, and measured tells
+    whether the interferogram of a burst gives the next gain. Each interferogram of a run then
+    peaks at the target times its burst's amplitude over that of the last measured one before it,
+    and a page at the sum over its run.
+    """
+    def burst_number(cycle):
+        return round((cycle - sc.centre) / sc.period)
+
+    classes = {}
+    for page, start in enumerate(base.run_starts(result)[:len(result["pages"])]):
+        if start < first_start:
+            continue
+        own = [cycle for cycle in bursts if start <= cycle < start + sc.runs * sc.period]
+        if len(own) != sc.runs:
+            raise RuntimeError(f"{sc.name}: the run at {start} holds bursts {own}")
+        ratio = 0.0
+        for cycle in own:
+            source = max(earlier for earlier in bursts if earlier < cycle and measured(earlier))
+            ratio += amplitude(burst_number(cycle)) / amplitude(burst_number(source))
+        classes[page] = normalized_range(sc.target * ratio, 1)
+    return classes
+
+
+def away_from(changes, bursts, margin, name):
+    """Stop if a register changes within `margin` cycles of a burst at F."""
+    for when, _ in changes:
+        if any(abs(when - cycle) < margin for cycle in bursts):
+            raise RuntimeError(f"{name}: a write lands {margin} cycles or less from a burst")
 
 
 @contextlib.contextmanager
@@ -214,7 +293,7 @@ def registers(shift):
     is zero, so the gain moves no LO. ENABLE is written as 0 only, so that the normalizer stays at
     unity gain.
     """
-    sc = base.registers(shift)
+    sc = base.registers(shift, registers=None)
     gain_read = next(i for i, op in enumerate(sc.ops)
                      if op["kind"] == "read" and op["addr"] == CARRIER_GAIN)
     ops, sc.ops = sc.ops[gain_read + 1:], sc.ops[:gain_read + 1]
@@ -240,12 +319,18 @@ def registers(shift):
     sc.write(NORM_GAIN, 0xFFFFFFFF)
     sc.read(NORM_GAIN)
     sc.ops += ops
-    return sc
+    return base.register_sweep(sc, 5200, REGISTER_MAP, ID_FINAL, (NORM_GAIN,))
+
+
+def pages(shift):
+    return base.pages(shift, REGISTER_MAP, ID_FINAL, (NORM_GAIN,))
 
 
 # NORMALIZER SCENARIOS
 LATE_LENGTH = 128
 LATE_MOVE = 56
+# START beyond L with an end past 1,024, and START at L with LENGTH 0
+BEYOND_WINDOWS = ((1000, 100), (LATE_LENGTH, 0))
 
 
 def burst_late(shift, centre=60.0, moved=True):
@@ -255,7 +340,7 @@ def burst_late(shift, centre=60.0, moved=True):
     error with one slip back every third point, so RUN is set again only once it has settled.
     """
     length = LATE_LENGTH
-    sc = burst_scenario("burst_late", 4700, length, centre, 3.0, lambda k: 3000.0, seed=21)
+    sc = burst_scenario("burst_late", 7000, length, centre, 3.0, lambda k: 3000.0, seed=21)
     target = 20000
     norm_setup(sc, shift, length, 2, (length - 24, 32), target)
     sc.calibrate = (700, 1000)
@@ -275,6 +360,20 @@ def burst_late(shift, centre=60.0, moved=True):
         sc.read(STATUS, at=4500)
         sc.read(SLIP_COUNT)
         sc.read(DROPPED_COUNT)
+
+        # windows that start at or beyond L, the first written during a run
+        sc.write(CONTROL, RUN, at=4700)
+        sc.write(NORM_WINDOW, window_word(*BEYOND_WINDOWS[0]), at=5250)
+        sc.read(NORM_WINDOW)
+        sc.read(STATUS, at=5700)
+        sc.read(DROPPED_COUNT)
+        sc.write(STATUS, NORM_REFUSED)
+        sc.write(NORM_WINDOW, window_word(*BEYOND_WINDOWS[1]))
+        sc.read(STATUS, at=5950)
+        sc.write(NORM_WINDOW, window_word(length // 2 - 16, 32), at=6000)
+        sc.write(CONTROL, 0, at=6600)
+        sc.read(STATUS, at=6850)
+        sc.read(DROPPED_COUNT)
     sc.target, sc.runs = target, 2
     return sc
 
@@ -288,6 +387,18 @@ def finish_burst_late(sc):
     window = range(LATE_LENGTH // 2 - 16, LATE_LENGTH // 2 + 16)
     if len(set(centres)) != 1 or centres[0] not in window:
         raise RuntimeError(f"burst_late: the moved burst peaks at {centres}")
+
+    # the run under way keeps its gain, and no run starts until the window is back
+    windows = access_cycles(sc, "norm_start", 4700)
+    bursts = burst_points(sc, centres[0], 4700)
+    away_from(windows, bursts, 30, "burst_late")
+    beyond, back = windows[0][0], windows[-1][0]
+    starts = base.run_starts(result)
+    refused = [event["cycle"] for event in result["runs"]
+               if event["event"] == "refused" and beyond < event["cycle"] < back]
+    if any(beyond + sc.runs * LATE_LENGTH < start < back for start in starts) or len(refused) < 4:
+        raise RuntimeError(f"burst_late: starts {starts} and refusals {refused} around the "
+                           "windows beyond L")
     classes = {page: normalized_range(sc.target, sc.runs) for page in range(len(centres))}
     return expect_pages(sc, result, classes)
 
@@ -345,6 +456,7 @@ def min_window(shift, centre=13.0):
     """
     length = MIN_LENGTH
     sc = burst_scenario("min_window", 5500, length, centre, 1.5, lambda k: 2000.0, seed=23)
+    sc.host_clock(base.LOCKED_HALF_PS, base.LOCKED_OFFSETS_PS[1])
     target = 12000
     norm_setup(sc, shift, length, 2, (MIN_START, length - 16 - MIN_START + 1), target)
     sc.calibrate = (700, 900)
@@ -361,7 +473,7 @@ def min_window(shift, centre=13.0):
     sc.field_check(DROPPED_COUNT, 0xFFFF, 0, reads=len(sc.ops))
     slow_grid(sc, 2800)
     sc.target, sc.runs = target, 2
-    return sc
+    return base.register_sweep(sc, 5500, REGISTER_MAP, ID_FINAL, (NORM_GAIN,))
 
 
 def finish_min_window(sc):
@@ -389,10 +501,23 @@ def finish_min_window(sc):
 DARK_AMPLITUDE = 3000.0
 
 
-def dark(shift, centre=40.0, writes=(1800, 2900)):
-    """A window without signal keeps the gain: unity from reset, then the gain of the burst."""
+DARK_STEP = 5300             # bursts from this cycle on are 1.5 times larger
+EMPTY_WRITES = (4940, 5580, 6220)
+
+
+def dark_amplitude(k, centre=40.0):
+    return np.where(centre + k * 128 < DARK_STEP, DARK_AMPLITUDE, 1.5 * DARK_AMPLITUDE)
+
+
+def dark(shift, centre=40.0, writes=(1800, 2900), empty=EMPTY_WRITES):
+    """A window without signal keeps the gain: unity from reset, then the gain of the burst.
+
+    Then windows of LENGTH 0, at START 28 and at START 0, keep the gain as well, while the bursts
+    grow by half. The window is moved back onto the burst last.
+    """
     length = 128
-    sc = burst_scenario("dark", 4400, length, centre, 3.0, lambda k: DARK_AMPLITUDE, seed=24)
+    sc = burst_scenario("dark", 7000, length, centre, 3.0,
+                        lambda k: dark_amplitude(k, centre), seed=24)
     target = 20000
     lit, unlit = (28, 24), (80, 24)
     norm_setup(sc, shift, length, 2, unlit, target)
@@ -406,7 +531,20 @@ def dark(shift, centre=40.0, writes=(1800, 2900)):
     sc.read(NORM_WINDOW)
     sc.write(CONTROL, 0, at=3900)
     sc.read(STATUS, at=4200)
-    sc.target, sc.runs, sc.writes = target, 2, writes
+
+    # empty windows
+    sc.write(NORM_WINDOW, window_word(*lit), at=4400)
+    sc.write(CONTROL, RUN, at=4450)
+    sc.write(NORM_WINDOW, window_word(lit[0], 0), at=empty[0])
+    sc.read(NORM_WINDOW)
+    sc.write(NORM_WINDOW, window_word(0, 0), at=empty[1])
+    sc.read(NORM_WINDOW)
+    sc.read(STATUS)
+    sc.write(NORM_WINDOW, window_word(*lit), at=empty[2])
+    sc.write(CONTROL, 0, at=6500)
+    sc.read(NORM_WINDOW, at=6800)
+    sc.read(STATUS)
+    sc.target, sc.runs, sc.writes, sc.empty = target, 2, writes, empty
     return sc
 
 
@@ -420,10 +558,25 @@ def finish_dark(sc):
         end = start + sc.runs * sc.period
         if end < sc.writes[0]:
             classes[page] = raw_range(DARK_AMPLITUDE, sc.runs)
-        elif start > sc.writes[0] + sc.period:
+        elif sc.writes[0] + sc.period < start < 3900:
             classes[page] = normalized_range(sc.target, sc.runs)
-    if not any(start > sc.writes[1] + sc.period for start in starts):
+    if not any(sc.writes[1] + sc.period < start < 3900 for start in starts):
         raise RuntimeError("dark: no run after the second dark window")
+
+    # an interferogram gives a gain when the window in force at its burst holds the burst
+    bursts = burst_points(sc, 40, 4400)
+    windows = access_cycles(sc, "norm_length", 4400)
+    starts_of = access_cycles(sc, "norm_start", 4400)
+    away_from(windows + starts_of, bursts, 30, "dark")
+
+    def measured(cycle):
+        start = in_force(starts_of, cycle, 28)
+        return start <= 40 < start + in_force(windows, cycle, 24)
+
+    if sum(1 for cycle in bursts if not measured(cycle)) < 6:
+        raise RuntimeError("dark: fewer than six bursts under empty windows")
+    classes.update(ratio_classes(sc, result, bursts, measured,
+                                 lambda k: dark_amplitude(k, sc.centre), 4450))
     return expect_pages(sc, result, classes)
 
 
@@ -458,6 +611,7 @@ def saturation(shift, centre=40.0, turn_step=EIGHTH_TURN // 8):
     """
     length = 128
     sc = burst_scenario("saturation", 3800, length, centre, 3.0, alternating, seed=25)
+    sc.host_clock(base.LOCKED_HALF_PS, base.LOCKED_OFFSETS_PS[2])
     target = 60000
     norm_setup(sc, shift, length, 1, (28, 24), target)
     sc.calibrate = (250, 400)
@@ -472,7 +626,7 @@ def saturation(shift, centre=40.0, turn_step=EIGHTH_TURN // 8):
     sc.write(CONTROL, 0, at=3400)
     sc.read(STATUS, at=3600)
     sc.target, sc.runs, sc.turn_step = target, 1, turn_step
-    return sc
+    return base.register_sweep(sc, 3800, REGISTER_MAP, ID_FINAL, (NORM_GAIN,))
 
 
 def finish_saturation(sc):
@@ -513,10 +667,25 @@ def finish_saturation(sc):
 TOGGLE_AMPLITUDE = 3000.0
 
 
-def toggle(shift, centre=40.0, writes=()):
-    """ENABLE written mid-run, just before a boundary, and between the grid's take and F's wrap."""
+TOGGLE_STEPS = (4800, 5312)   # bursts between these cycles are 1.5 times larger
+
+
+def toggle_amplitude(k, centre=40.0):
+    time = centre + 128 * k
+    return np.where((time >= TOGGLE_STEPS[0]) & (time < TOGGLE_STEPS[1]),
+                    1.5 * TOGGLE_AMPLITUDE, TOGGLE_AMPLITUDE)
+
+
+def toggle(shift, centre=40.0, writes=(), twice=()):
+    """ENABLE written mid-run, just before a boundary, and between the grid's take and F's wrap.
+
+    Then ENABLE is cleared and set again twice within one interferogram during normalized runs:
+    around the window of the first larger burst, and during the divide of the first smaller one
+    after them.
+    """
     length = 128
-    sc = burst_scenario("toggle", 4100, length, centre, 3.0, lambda k: TOGGLE_AMPLITUDE, seed=26)
+    sc = burst_scenario("toggle", 6700, length, centre, 3.0,
+                        lambda k: toggle_amplitude(k, centre), seed=26)
     target = 20000
     norm_setup(sc, shift, length, 2, (28, 24), target, enable=False)
     sc.calibrate = (700, 900)
@@ -528,8 +697,35 @@ def toggle(shift, centre=40.0, writes=()):
     sc.read(STATUS, at=3900)
     sc.read(DROPPED_COUNT)
     sc.field_check(DROPPED_COUNT, 0xFFFF, 0, reads=2)
+
+    # twice within one interferogram
+    sc.write(CONTROL, RUN, at=4100)
+    for at, value in twice:
+        sc.write(NORM_CONTROL, value, at=at)
+    sc.write(CONTROL, 0, at=6200)
+    sc.read(STATUS, at=6500)
+    sc.read(DROPPED_COUNT)
     sc.target, sc.runs = target, 2
     return sc
+
+
+def aim_writes(build, plan, name):
+    """Move each write of `plan` [(aimed core cycle, value)] until the model's register `name`
+    takes its value at that cycle, give or take one. build(writes) takes [(at, value)]."""
+    writes = []
+    for aim, value in plan:
+        at = aim - 20
+        for _ in range(6):
+            column = traced(build(writes + [(at, value)]), [name])["columns"][name]
+            change = next(k for k in range(at, len(column))
+                          if column[k] == value and column[k - 1] != value)
+            if abs(change - aim) <= 1:
+                break
+            at += aim - change
+        else:
+            raise RuntimeError(f"the write of {name} = {value} misses cycle {aim}")
+        writes.append((at, value))
+    return writes
 
 
 # (ENABLE, boundary to aim at, edge offset from that boundary's grid wrap)
@@ -576,8 +772,20 @@ def finish_toggle(sc):
         else:
             raise RuntimeError(f"toggle: the write of ENABLE = {value} misses edge {aim}")
         writes.append((at, value))
-    sc = toggle(shift, centre, writes)
+    # Around the window of the first larger burst, from F's point 10 to point 80, and during the
+    # divide of the first smaller one after them, from point 56 to point 90.
+    bursts = burst_points(toggle(shift, centre, writes), 40, 4100)
+    larger = next(cycle for cycle in bursts if cycle - 40 > TOGGLE_STEPS[0])
+    smaller = next(cycle for cycle in bursts if cycle - 40 > TOGGLE_STEPS[1])
+    plan = ((larger - 30, 0), (larger + 40, 1), (smaller + 16, 0), (smaller + 50, 1))
+    twice = aim_writes(lambda twice: toggle(shift, centre, writes, twice), plan, "norm_enable")
+    sc = toggle(shift, centre, writes, twice)
     sc.shift = shift
+    bursts = burst_points(sc, 40, 3600)
+    enables = access_cycles(sc, "norm_enable", 4100)
+    away_from(enables, bursts, 14, "toggle")
+    if len(enables) != 4:
+        raise RuntimeError(f"toggle: ENABLE changes at {enables}")
 
     # classes from ENABLE before the grid edge of each run's boundary
     edges, columns = grid_boundaries(sc)
@@ -585,6 +793,8 @@ def finish_toggle(sc):
     starts = base.run_starts(result)
     classes = {}
     for page, start in enumerate(starts[:len(result["pages"])]):
+        if start > 4100:
+            continue
         wrap = max(edge for edge in edges if edge < start)
         normalized = columns["norm_enable"][wrap - 1] == 1
         classes[page] = (normalized_range(sc.target, sc.runs) if normalized
@@ -592,25 +802,39 @@ def finish_toggle(sc):
     waits = [event["cycle"] for event in result["runs"] if event["event"] == "waiting"]
     if len(waits) != 1:
         raise RuntimeError(f"toggle: {len(waits)} starts wait for a measurement, expected one")
+
+    # an interferogram gives a gain when ENABLE is set at its burst, even if a divide pauses
+    def measured(cycle):
+        return in_force(enables, cycle, 1) == 1
+
+    classes.update(ratio_classes(sc, result, bursts, measured,
+                                 lambda k: toggle_amplitude(k, sc.centre), 4100))
     return expect_pages(sc, result, classes)
 
 
 S6_HIGH, S6_LOW = 6400.0, 3200.0
 
 
-def enable_after_off(shift, centre=40.0, writes=(1300, 1880), step=14):
+SLIP_SEGMENT = 3400
+SLIP_POINT = 30           # grid index of each slip, inside the window and before the burst
+
+
+def enable_after_off(shift, centre=40.0, writes=(1300, 1880), step=14, slips=()):
     """A normalized run, one without, then N = 1 runs on a burst half as large as before.
 
     ENABLE is cleared in the middle of the first interferogram of one run, so the next run is not
     normalized. The amplitude halves at that next run's first burst, and ENABLE is set again, with
     N = 1, after the window of that burst has closed. The run's second interferogram then gives
     the gain of the first N = 1 run.
+
+    Then runs at N = 2 see a slip back and later a slip ahead, each in the window of a run's
+    first interferogram, before the burst.
     """
     def amplitudes(k):
         return np.where(k < step, S6_HIGH, S6_LOW)
 
     length = 128
-    sc = burst_scenario("enable_after_off", 3400, length, centre, 3.0, amplitudes, seed=27)
+    sc = burst_scenario("enable_after_off", 5800, length, centre, 3.0, amplitudes, seed=27)
     target = 24000
     norm_setup(sc, shift, length, 2, (28, 24), target)
     sc.calibrate = (700, 900)
@@ -621,6 +845,18 @@ def enable_after_off(shift, centre=40.0, writes=(1300, 1880), step=14):
     sc.write(CONTROL, 0, at=2900)
     sc.read(STATUS, at=3200)
     sc.read(DROPPED_COUNT)
+
+    # slips in the window
+    step_phase = round(TURN / length)
+    sc.write(RUN_LENGTH, 1, at=SLIP_SEGMENT)
+    sc.write(SLIP_COUNT, 0)
+    sc.write(CONTROL, RUN)
+    for at, steps in slips:
+        sc.write(PHASE_OFFSET, shift["offset"] + steps * step_phase, at=at)
+    sc.write(CONTROL, 0, at=5300)
+    sc.read(SLIP_COUNT, at=5600)
+    sc.field_check(SLIP_COUNT, 0xFFFFFFFF, 0x00010001)
+    sc.read(STATUS)
     sc.target, sc.runs = target, 2
     return sc
 
@@ -635,12 +871,38 @@ def finish_enable_after_off(sc):
     step = round((burst_cycle(sc, starts[off]) - centre) / sc.period)
     writes = (starts[off - 1] + sc.period // 2, starts[off] + sc.period // 2 + 16)
     sc = enable_after_off(shift, centre, writes, step)
+
+    # A PHASE_OFFSET two steps higher slips back once and leaves psi_err one step low, and one
+    # step below the calibrated offset then slips ahead once. Each write is aimed three edges
+    # before the grid's point SLIP_POINT of a run's first interferogram.
+    slips = []
+    for after, steps in ((3900, 2), (4600, -1)):
+        columns = traced(enable_after_off(shift, centre, writes, step, slips),
+                         ["pt_valid", "pt_wrap", "active", "remaining"])["columns"]
+        first = next(k for k in range(after, len(columns["pt_valid"]))
+                     if columns["pt_valid"][k] and columns["pt_wrap"][k]
+                     and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0))
+        value = (shift["offset"] + steps * round(TURN / sc.period)) & 0xFFFFFFFF
+        found = aim_writes(lambda more: enable_after_off(
+            shift, centre, writes, step, slips + [(at, steps) for at, _ in more]),
+            [(first + SLIP_POINT - 3, value)], "phase_offset")
+        slips.append((found[0][0], steps))
+    sc = enable_after_off(shift, centre, writes, step, slips)
     sc.shift = shift
     result = simulate(sc.case(), revision=REVISION)
+    columns = traced(sc, ["pt_index", "slip_ahead", "slip_back"])["columns"]
+    points = [columns["pt_index"][k] for k in range(SLIP_SEGMENT, len(columns["pt_index"]))
+              if columns["slip_ahead"][k] + columns["slip_back"][k]
+              > columns["slip_ahead"][k - 1] + columns["slip_back"][k - 1]]
+    if len(points) != 2 or any(not 28 <= point < 40 for point in points):
+        raise RuntimeError(f"enable_after_off: the grid slips at points {points}")
+
     starts = base.run_starts(result)
     classes = {}
     for page, start in enumerate(starts[:len(result["pages"])]):
-        if page < off:
+        if start > SLIP_SEGMENT:
+            classes[page] = normalized_range(sc.target, sc.runs)
+        elif page < off:
             classes[page] = normalized_range(sc.target, sc.runs)
         elif page == off:
             classes[page] = raw_range(S6_LOW, sc.runs)
@@ -649,11 +911,196 @@ def finish_enable_after_off(sc):
     return expect_pages(sc, result, classes)
 
 
+# NORMALIZED SEGMENTS OF THE RESET RUNS
+# Each reset run goes on with normalized runs at L = T = 128 and N = 2 on bursts without noise,
+# once the base run's own steps are done.
+SEGMENT_LENGTH = 128
+SEGMENT_RUNS = 2
+SEGMENT_TARGET = 20000
+SEGMENT_AMPLITUDE = 3000.0
+SEGMENT_INDEX = 40
+SEGMENT_WINDOW = (SEGMENT_INDEX - 12, 24)
+
+
+def segment_bursts(sc, start, centre, amplitude=SEGMENT_AMPLITUDE):
+    """Bursts without noise from core cycle `start` on, in place of the base run's samples."""
+    baseband = burst_train(SEGMENT_LENGTH, centre, 3.0, lambda k: amplitude)
+    for name, offset in (("sample0", 0.0), ("sample1", 0.5)):
+        getattr(sc, name)[start:] = np.real(baseband(sc.time[start:] + offset))
+
+
+def segment_setup(sc, shift, at, window=SEGMENT_WINDOW, target=SEGMENT_TARGET):
+    norm_setup(sc, shift, SEGMENT_LENGTH, SEGMENT_RUNS, window, target, at=at)
+
+
+def centred(build, probe, index=SEGMENT_INDEX):
+    """Move the segment's bursts so that the grid sees them at `index` in the probe window."""
+    sc = build(0.0)
+    found = burst_index(sc, *probe)
+    centre = (index - found) % SEGMENT_LENGTH
+    sc = build(centre)
+    found = burst_index(sc, *probe)
+    if found != index:
+        raise RuntimeError(f"{sc.name}: the segment's burst lands on point {found}, not {index}")
+    return sc, centre
+
+
+def segment_window(sc, probe):
+    """A window of 24 points around the burst that the grid sees in the probe window."""
+    found = burst_index(sc, *probe)
+    if not 12 <= found <= SEGMENT_LENGTH - 28:
+        raise RuntimeError(f"{sc.name}: the burst lands on point {found}, too close to the wrap")
+    return (found - 12, 24)
+
+
+CORE_SEGMENT = 5800           # core cycle of the segment's first write
+CORE_SEGMENT_CYCLES = 3300
+CORE_SEGMENT_RESET = 3        # cycles of the normalized core reset
+CORE_SEGMENT_SETUP = 700      # cycles from the reset to the second setup, after the clear
+
+
+def core_reset(shift, resets=(), centre=0.0, reset_at=None, window=SEGMENT_WINDOW, delay=0):
+    """The base core reset run, then normalized runs with a core reset of their own.
+
+    The reset falls during a normalized run while a page drains. NORM_GAIN is read in the first
+    cycle after it, and then NORM_CONTROL and STATUS, which must show the reset values. The
+    normalizer is set up again, and its first run waits for a measured interferogram.
+    """
+    sc = base.core_reset(shift, resets)
+    start = sc.cycles
+    sc.extend(CORE_SEGMENT_CYCLES)
+    segment_bursts(sc, start, centre)
+    segment_setup(sc, shift, CORE_SEGMENT)
+    sc.segment_start = CORE_SEGMENT
+    if reset_at is not None:
+        sc.rst_n[reset_at:reset_at + CORE_SEGMENT_RESET] = 0
+        sc.read(NORM_GAIN, at=reset_at + CORE_SEGMENT_RESET + 1)
+        sc.read(NORM_CONTROL)
+        sc.read(STATUS)
+        segment_setup(sc, shift, reset_at + CORE_SEGMENT_SETUP + delay, window)
+    sc.write(CONTROL, 0, at=sc.cycles - 500)
+    sc.read(STATUS, at=sc.cycles - 200)
+    return sc
+
+
+def finish_core_reset(sc):
+    """Place the base resets, the bursts, then the normalized reset during a drain."""
+    shift = sc.shift
+    sc = base.finish_core_reset(sc, core_reset)
+    resets = [(first, int(np.argmax(sc.rst_n[first:] == 1)))
+              for first in range(1, len(sc.rst_n)) if sc.rst_n[first] == 0 and sc.rst_n[first - 1]]
+    probe = (CORE_SEGMENT + 700, CORE_SEGMENT + 700 + SEGMENT_LENGTH)
+    sc, centre = centred(lambda centre: core_reset(shift, resets, centre), probe)
+
+    # during a drain of the second normalized page
+    result = simulate(sc.case(), revision=REVISION)
+    drains = [event["cycle"] for event in result["engine"].drain_log
+              if event["cycle"] > CORE_SEGMENT]
+    reset_at = drains[1] + 40
+    after = reset_at + CORE_SEGMENT_SETUP + 800
+    probe = (after, after + SEGMENT_LENGTH)
+    found = burst_index(core_reset(shift, resets, centre, reset_at), *probe)
+    delay = (found - SEGMENT_INDEX) % SEGMENT_LENGTH
+    sc = core_reset(shift, resets, centre, reset_at, delay=delay)
+    window = segment_window(sc, probe)
+    sc = core_reset(shift, resets, centre, reset_at, window, delay)
+    sc.shift = shift
+
+    result = simulate(sc.case(), revision=REVISION)
+    pages = bench_pages(sc, result)
+    if not any(cycle > reset_at for data, cycle in pages[-1]):
+        raise RuntimeError("core_reset: no normalized page after the reset")
+    classes = {number: normalized_range(SEGMENT_TARGET, SEGMENT_RUNS)
+               for number, page in enumerate(pages) if page[0][1] > CORE_SEGMENT}
+    lost = [number for number, page in enumerate(pages) if page[0][1] > CORE_SEGMENT
+            and page[0][1] < reset_at < page[-1][1]]
+    if lost:
+        raise RuntimeError(f"core_reset: pages {lost} span the reset")
+    peaks = [max(beat_magnitude(data) for data, _ in page) for page in pages]
+    return expect_pages(sc, result, classes, peaks)
+
+
+HOST_SEGMENT = 3700
+HOST_SEGMENT_CYCLES = 2700
+HOST_TARGETS = (24000, 16000)
+
+
+def host_reset(shift, windows=(), centre=0.0, more=()):
+    """The base host reset run, then host resets during normalized runs.
+
+    A write of NORM_TARGET caught in the core's synchronizer is performed once, one that the core
+    has not seen is not performed, and a write of NORM_WINDOW after its access stays. Each is
+    followed by a read at the release edge. The pages stay normalized throughout.
+    """
+    sc = base.host_reset(shift, windows)
+    start = sc.cycles
+    sc.extend(HOST_SEGMENT_CYCLES)
+    segment_bursts(sc, start, centre)
+    sc.write(CONTROL, 0, at=HOST_SEGMENT)
+    segment_setup(sc, shift, HOST_SEGMENT + 300)
+    sc.segment_start = HOST_SEGMENT
+    sc.host_reset += list(more)
+    sc.segment_ops = len(sc.ops)
+    sc.write(NORM_TARGET, HOST_TARGETS[0], at=HOST_SEGMENT + 1000)
+    sc.read(NORM_TARGET)
+    sc.write(NORM_TARGET, HOST_TARGETS[1], at=HOST_SEGMENT + 1400)
+    sc.read(NORM_TARGET)
+    sc.write(NORM_WINDOW, window_word(SEGMENT_INDEX - 10, 20), at=HOST_SEGMENT + 1800)
+    sc.read(NORM_WINDOW)
+    sc.write(CONTROL, 0, at=sc.cycles - 450)
+    sc.read(NORM_GAIN, at=sc.cycles - 200)
+    sc.read(STATUS)
+    return sc
+
+
+def finish_host_reset(sc):
+    shift = sc.shift
+    sc = base.finish_host_reset(sc, host_reset)
+    windows = sc.host_reset
+    probe = (HOST_SEGMENT + 700, HOST_SEGMENT + 700 + SEGMENT_LENGTH)
+    sc, centre = centred(lambda centre: host_reset(shift, windows, centre), probe)
+
+    result = base.traced(sc, ["req_meta", "ack_level"])
+    writes = [o for o in result["ops"][sc.segment_ops:] if o["kind"] == "write"][:3]
+    more = base.reset_windows(result["columns"], [writes[1], writes[0], writes[2]])
+    more = [more[1], more[0], more[2]]
+    sc = host_reset(shift, windows, centre, more)
+    reads = [op for op in sc.ops[sc.segment_ops:] if op["kind"] == "read"][:3]
+    for read, (_, stop) in zip(reads, more):
+        read["not_before"] = stop
+    sc.shift = shift
+
+    # the target in force when each interferogram's window closed
+    traces = traced(sc, ["norm_target", "run"])["columns"]
+    columns = traces["norm_target"]
+    change = next(k for k in range(HOST_SEGMENT + 1000, len(columns))
+                  if columns[k] == HOST_TARGETS[0])
+    running = next(k for k in range(HOST_SEGMENT + 300, len(columns)) if traces["run"][k])
+    if columns[-1] != HOST_TARGETS[0]:
+        raise RuntimeError("host_reset: the unseen write of NORM_TARGET was performed")
+    result = simulate(sc.case(), revision=REVISION)
+    pages = bench_pages(sc, result)
+    ends = [event["cycle"] for event in result["runs"] if event["event"] == "end"]
+    classes = {}
+    for number, page in enumerate(pages):
+        end = max((cycle for cycle in ends if cycle < page[0][1]), default=0)
+        start = end - SEGMENT_RUNS * SEGMENT_LENGTH
+        if start < running:
+            continue
+        # the first interferogram's gain comes from a window that closed about 80 cycles
+        # before the run's start, and the second's from one about 50 cycles after it
+        if start > change + 100:
+            classes[number] = normalized_range(HOST_TARGETS[0], SEGMENT_RUNS)
+        elif start < change - 60:
+            classes[number] = normalized_range(SEGMENT_TARGET, SEGMENT_RUNS)
+    peaks = [max(beat_magnitude(data) for data, _ in page) for page in pages]
+    return expect_pages(sc, result, classes, peaks)
+
+
 # name: (scenario, step after calibration)
 CASES = dict(
-    workload=(base.workload, None), pages=(base.pages, None), registers=(registers, None),
-    core_reset=(base.core_reset, base.finish_core_reset),
-    host_reset=(base.host_reset, base.finish_host_reset),
+    workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
+    core_reset=(core_reset, finish_core_reset), host_reset=(host_reset, finish_host_reset),
     burst_late=(burst_late, finish_burst_late), burst_early=(burst_early, finish_burst_early),
     min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
     saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
@@ -665,10 +1112,16 @@ CASES = dict(
 UNCHANGED = ("workload", "pages", "host_reset")
 
 
-def same_as_base(name, case, result):
-    """With the normalizer off, the final revision drains the base beats two edges later."""
+def same_as_base(name, case, result, until=None):
+    """With the normalizer off, the final revision drains the base beats two edges later.
+
+    A run that goes on with normalized runs is compared up to the first write of that part.
+    """
     reference = simulate(case)
     beats = [(data, last, cycle + 2) for data, last, cycle in reference["beats"]]
+    if until is not None:
+        beats = [beat for beat in beats if beat[2] < until]
+        result = dict(result, beats=[beat for beat in result["beats"] if beat[2] < until])
     if result["beats"] != beats[:len(result["beats"])] or len(beats) - len(result["beats"]) > 2:
         raise RuntimeError(f"{name}: the final revision does not repeat the base revision's beats")
 
@@ -682,8 +1135,9 @@ def build(name, verbose=False):
         sc.shift = shift
     case = sc.case()
     result = simulate(case, revision=REVISION)
+    base.check_sweep(sc, result)
     if name in UNCHANGED:
-        same_as_base(name, case, result)
+        same_as_base(name, case, result, getattr(sc, "segment_start", None))
     folder = os.path.join(CASES_DIR, name)
     if os.path.isdir(folder):
         shutil.rmtree(folder)
