@@ -147,32 +147,101 @@ RC_RULES_tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 VIEW_THREADS = 6
 
-views: $(VIEW_DIR)/cpa_engine.gds $(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/func.sdc \
-       $(VIEW_DIR)/shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_engine.$(corner).lib $(VIEW_DIR)/cpa_engine.$(corner).spef)
+VIEW_MODES = func shift
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+HANDOFF_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
+HANDOFF_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(VIEW_DIR)/cpa_engine.$(pair).sdc)
+SLACK_DIR = $(VIEW_DIR)/sdc_slacks
+
+# The final revision takes the base's place in the chip, so its abstract must have the base's outline,
+# pins and supply straps. Its views are made after the base's, and the comparison is one of them.
+LEF_REFERENCE = build/views/cpa_engine.lef
+ifneq ($(abspath $(VIEW_DIR)/cpa_engine.lef),$(abspath $(LEF_REFERENCE)))
+LEF_COMPARISON = $(VIEW_DIR)/lef_compare.txt
+endif
+
+views: $(VIEW_DIR)/cpa_engine.gds $(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/pin_order.csv \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_engine.$(corner).lib $(VIEW_DIR)/cpa_engine.$(corner).spef) \
+       $(HANDOFF_SDCS) $(VIEW_DIR)/sdc_slacks.txt $(VIEW_DIR)/met5_straps.txt $(VIEW_DIR)/notes.rst $(LEF_COMPARISON)
 
 $(VIEW_DIR)/cpa_engine.gds: $(BUILD)/final/cpa_engine.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
+$(VIEW_DIR)/pin_order.csv: flow/pin_order.csv
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/model.sdc: $(SDC)
+$(VIEW_DIR)/model.sdc: $(call stamp,model_constraints,$(SDC),$(SDC))
 	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v set_driving_cell $(SDC) > $@
 	grep -q create_clock $@
 
-$(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/cpa_engine.pg.v &: $(BUILD)/final/cpa_engine.def flow/views.tcl
+$(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/cpa_engine.pg.v &: $(BUILD)/final/cpa_engine.def \
+    $(call stamp,abstract,flow/views.tcl)
 	mkdir -p $(VIEW_DIR)
 	DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
 	  $(call layout_script,flow/views.tcl,$(VIEW_DIR)/views.log)
 
 $(VIEW_DIR)/cpa_engine.%.lib $(VIEW_DIR)/cpa_engine.%.spef: $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/model.sdc \
-    $(SRAM_LIB) flow/timing_view.tcl
+    $(SRAM_LIB) $(call stamp,timing_views,flow/timing_view.tcl)
 	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" RC_RULES=$(RC_RULES_$*) \
 	  DATABASE=$(RESULTS)/6_final.odb MODEL_SDC=$(VIEW_DIR)/model.sdc VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
 	  $(call layout_script,flow/timing_view.tcl,$(VIEW_DIR)/timing_$*.log)
+
+# HAND-OFF CONSTRAINTS
+# The project's constraints take their port budgets from the sign-off helper, which the chip's tools
+# lack. Each mode and corner gets a copy with the budgets resolved into plain delays, and both are
+# timed alike to show that every slack stays the same. They run in OpenROAD, the timer in which
+# sign-off resolves the budgets, because the router's timer picks another reference register.
+
+# $(1) mode.corner, $(2) constraints, $(3) project or handoff, $(4) more settings
+define handoff_timing
+VIEW_THREADS=$(VIEW_THREADS) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+  DEF_FILE=$(BUILD)/final/cpa_engine.def CORNER=$(lastword $(subst ., ,$(1))) SPEF=$(VIEW_DIR)/cpa_engine.$(lastword $(subst ., ,$(1))).spef \
+  LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(lastword $(subst ., ,$(1))).lib $(SRAM_LIB)" CONSTRAINTS_SDC=$(2) \
+  SLACKS=$(SLACK_DIR)/$(1).$(3).tsv $(4) openroad -no_splash -exit flow/handoff_sdc.tcl > $(SLACK_DIR)/$(1).$(3).log 2>&1 \
+  || { tail -20 $(SLACK_DIR)/$(1).$(3).log; exit 1; }
+endef
+
+$(HANDOFF_SDCS): $(VIEW_DIR)/cpa_engine.%.sdc: $(BUILD)/final/cpa_engine.def $(SRAM_LIB) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_engine.$(corner).spef) \
+    $(call stamp,handoff_constraints,$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl)
+	mkdir -p $(SLACK_DIR)
+	$(call handoff_timing,$*,constraints/$(firstword $(subst ., ,$*)).sdc,project,HANDOFF_SDC=$@)
+
+$(SLACK_DIR)/%.handoff.tsv: $(VIEW_DIR)/cpa_engine.%.sdc
+	$(call handoff_timing,$*,$<,handoff)
+
+# The record is kept only when every slack agrees, so that a miss is found again by the next make.
+$(VIEW_DIR)/sdc_slacks.txt: $(foreach pair,$(HANDOFF_PAIRS),$(SLACK_DIR)/$(pair).handoff.tsv) scripts/compare_slacks.py
+	$(PYTHON) scripts/compare_slacks.py $(SLACK_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) > $(SLACK_DIR)/compare.txt; \
+	  status=$$?; cat $(SLACK_DIR)/compare.txt; test $$status -eq 0 && cp $(SLACK_DIR)/compare.txt $@
+
+$(VIEW_DIR)/met5_straps.txt: $(BUILD)/final/cpa_engine.def scripts/met5_straps.py
+	$(PYTHON) scripts/met5_straps.py $< --sram-lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef > $@.new && mv $@.new $@
+
+# Copies of the project's constraints left by earlier builds source the helper, so they are removed
+# to keep them from being handed off.
+$(VIEW_DIR)/notes.rst: $(HANDOFF_SDCS) $(VIEW_DIR)/sdc_slacks.txt $(VIEW_DIR)/met5_straps.txt $(VIEW_DIR)/pin_order.csv \
+    $(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/cpa_engine.gds scripts/view_notes.py
+	rm -f $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+	$(PYTHON) scripts/view_notes.py $(VIEW_DIR) --design $(DESIGN_JSON) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  > $@.new && mv $@.new $@
+
+# ABSTRACTS OF BOTH REVISIONS
+$(VIEW_DIR)/lef_compare.txt: $(VIEW_DIR)/cpa_engine.lef $(LEF_REFERENCE) scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $< > $@.new; status=$$?; cat $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+
+.PHONY: compare-lef compare-slacks
+compare-lef:
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) build/final_rev/views/cpa_engine.lef
+
+# The hand-off constraints as they stand are timed again and compared, with nothing rebuilt.
+compare-slacks:
+	$(foreach pair,$(HANDOFF_PAIRS),$(call handoff_timing,$(pair),$(VIEW_DIR)/cpa_engine.$(pair).sdc,handoff);)
+	$(PYTHON) scripts/compare_slacks.py $(SLACK_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
 
 # PROJECT CHECKS
 # Every check runs, and the target fails at the end if any of them missed.

@@ -3,8 +3,8 @@ cpa_engine integration notes
 
 ``cpa_engine`` is a hard block with all of its pins on the south edge, to sit
 beside the acquisition strip. Both revisions (base, and final with
-centerburst normalization) share the outline and the pin positions, so either
-can be dropped into the same place in the chip.
+centerburst normalization) share the outline, the pin positions and the
+supply straps, so either can be dropped into the same place in the chip.
 
 Outline and pins
 ----------------
@@ -20,72 +20,205 @@ use it unchanged.
   samples, ``clk`` and ``rst_n``, readout, scan. ``clk`` is at the middle of
   the edge, where its tree is rooted. The pin-order file is the single source
   for the pins and is written for the acquisition strip's order.
-- No pin, signal wire or obstruction other than the grid lies above met4.
+- Signals use met1 to met4. Only the supply straps lie on met5.
 
 Power
 -----
 
-- Supplies VDD and VSS. The block's grid ends in horizontal met5 straps,
-  which are its supply pins and are shared with the chip grid. The chip must
-  cross them with its own met5 grid or connect to them from above.
-- met4 straps run vertically over the band and up the channels. Over each
-  macro row a met5 strap lies on each of the SRAM's met4 rails.
-- The block's static drop is counted against the whole 3% of the supply with
-  6 mW per macro, so the chip grid must feed the met5 straps with no drop of
-  its own beyond what the chip's own budget allows for.
+The supplies are VDD and VSS. The block's grid has vertical met4 straps over
+the band and up the channels, and ends in horizontal met5 straps, which are
+its supply pins. All are 1.60 um wide, VDD and VSS 3.40 um apart in each
+pair:
+
+================================= ===== ============================ ================
+where (y in um)                   net   centre y (um)                x extent (um)
+================================= ===== ============================ ================
+band, five pairs, pitch 55.20     VSS   24.68 + n x 55.20, n = 0..4  10.12 to 2144.06
+                                  VDD   28.08 + n x 55.20            10.12 to 2144.06
+SRAM row 1 (325.10 to 1008.20)    VSS   327.33 (row + 2.23)          10.12 to 2144.06
+                                  VDD   1002.57 (row + 677.47)       10.12 to 2144.06
+between the rows                  VDD   1035.30                      78.32 to 2070.52
+                                  VSS   1038.70                      78.32 to 2070.52
+SRAM row 2 (1063.40 to 1746.50)   VSS   1065.63 (row + 2.23)         10.12 to 2144.06
+                                  VDD   1740.87 (row + 677.47)       10.12 to 2144.06
+above row 2                       VDD   1766.30                      78.32 to 2070.52
+                                  VSS   1769.70                      78.32 to 2070.52
+================================= ===== ============================ ================
+
+The band's straps start 13.80 um (VSS) and 17.20 um (VDD) above the core's
+lower edge, as ``flow/pdn.tcl`` sets them. The straps over the rows lie on the
+SRAMs' met4 rails, 2.23 um and 677.47 um above the row's lower edge. The
+table is printed by ``scripts/met5_straps.py`` from the routed DEF, and is the
+same for both revisions. The notes that come with each revision's views carry
+the table of that layout.
+
+met5 is the top metal of the kit, so the chip cannot reach the block's straps
+from above, and no chip wire on met5 can cross them. We therefore join the
+chip grid to the block as follows:
+
+- The chip's met5 grid stays outside the outline, except in line with the
+  fourteen straps that run the full width of the core. There a chip strap of
+  the same net, 1.60 um wide and on the same centre line, continues from the
+  west or the east edge for 10.12 um into the outline and overlaps the
+  block's strap end. This is the only connection to the block's grid.
+- The chip must not put any other met5 over the block. The abstract
+  obstructs met5 over the whole outline, and a chip strap running across the
+  block on the tracks of the block's straps would add nothing to them.
+- The four shorter straps, between and above the SRAM rows, end 78.32 um and
+  83.66 um inside the edges. They are reached only through the block's own
+  met4.
+- The chip's met4 and the layers below stay outside the outline. A vertical
+  met4 or met5 ring beside the west and east edges can gather the joins.
+
+Static IR drop is limited to 3% per rail, 54.0 mV of 1.80 V, for the block and
+the chip grid together, because their drops add. The figures below are the
+only place in the project's documents that gives them, and they will be renewed
+by the release run:
+
+====================================================== ================ ================
+static drop, worst rail                                base             final revision
+====================================================== ================ ================
+block, fed along every met5 strap (run 005)            1.63 mV, 0.09%   1.45 mV, 0.08%
+left to the chip grid at that feed                     52.37 mV, 2.91%  52.55 mV, 2.92%
+block, fed only at the 28 full-width strap ends (009)  50.6 mV, 2.81%   50.5 mV, 2.81%
+left to the chip grid at that feed                     3.4 mV, 0.19%    3.5 mV, 0.19%
+====================================================== ================ ================
+
+Run 005 fed each rail over the whole length of its met5 pins, which the chip
+can't do from above. Run 009 fed it only at the strap ends on the west and east
+edges, as the chip must. A 1.60 um met5 strap across the core is about 1,330
+squares (38 ohm end to end), so the drop along the straps to the middle of the
+upper SRAM row takes almost all of the budget. That leaves the chip grid a few
+millivolts to reach the strap ends, which is open: either the chip grid meets
+it, or the block needs wider or more met5 straps in a new layout. All four
+figures rest on the specification's 6 mW per SRAM and on the SRAMs'
+typical-only Liberty, so they are estimates.
 
 Clocks and resets
 -----------------
 
-============ ========= ===============================================================
-port         period    notes
-============ ========= ===============================================================
-clk          13.333 ns core, all datapath registers and the sixteen macro clock pins
-host_clk     20 ns     register port only, asynchronous to clk
-both (shift) 40 ns     scan shift
-============ ========= ===============================================================
+============ ============== ============== ============================================
+port         functional     shift          drives
+============ ============== ============== ============================================
+clk          13.333 ns      40 ns          every datapath register, the sixteen macro
+                                           clock pins and scan chains 0 to 7
+host_clk     20 ns          40 ns          the register port and scan chain 8
+============ ============== ============== ============================================
+
+The two clocks are asynchronous to each other. Every path between them runs
+through a two-stage synchronizer or is held stable until a synchronized
+handshake has been seen, and is bounded to one functional period of the
+capturing clock with no hold check, in both modes. The shift constraints take
+both clocks at 40 ns with their rising edges together and time ``scan_en``
+against both (Test, below), so the tester drives them in phase.
 
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released inside
-the block through two-stage synchronizers, so the chip needs no reset
-synchronization of its own. ``host_rst_n`` must stay low for at least one
-``host_clk`` cycle (:doc:`interface`, Resets).
+the block through two-stage synchronizers in their own domain, so the chip
+needs no reset synchronization of its own. Each reset port is timed to its
+synchronizer within one period of its clock, with no hold check.
+``host_rst_n`` must stay low for at least one ``host_clk`` cycle
+(:doc:`interface`, Resets). In shift mode both resets are held high.
 
 Port timing
 -----------
 
-The budgets are input and output delays against the port's own clock, counted
-from the mean clock arrival at the block's port registers. Inputs are assumed
-driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF.
+Each port is timed against its own clock, and the budget counts from the
+clock's mean arrival at the block's registers. Inputs are assumed driven by
+``sky130_fd_sc_hd__buf_4``, and outputs load 10 fF. Every minimum delay is 0 ns.
 
-====================================== ====== ================ ================
-ports                                  clock  input delay      output delay
-====================================== ====== ================ ================
-tone_a, tone_b, adc_sample0/1          clk    5.3 ns
-rd_ready                               clk    6.0 ns
-rd_data, rd_valid, rd_last             clk                     6.0 ns
-reg_req, reg_we, reg_addr, reg_wdata   host   8.0 ns
-reg_ack, reg_rdata                     host                    9.0 ns
-scan_in, scan_out                      both   5.0 ns           5.0 ns
-====================================== ====== ================ ================
+====================================== ========= ========== ================ ================
+ports                                  clock     modes      input delay, max output delay, max
+====================================== ========= ========== ================ ================
+tone_a, tone_b, adc_sample0/1          clk       both       5.3 ns
+rd_ready                               clk       both       6.0 ns
+rd_data, rd_valid, rd_last             clk       both                        6.0 ns
+reg_req, reg_we, reg_addr, reg_wdata   host_clk  both       8.0 ns
+reg_ack, reg_rdata                     host_clk  both                        9.0 ns
+scan_in, scan_out [0..7]               clk       both       5.0 ns           5.0 ns
+scan_in, scan_out [8]                  host_clk  both       5.0 ns           5.0 ns
+scan_en                                both      shift      10.0 ns
+====================================== ========= ========== ================ ================
+
+The project's constraints take the mean arrival from the sign-off
+installation's helper, which the chip's tools do not have. The hand-off
+constraints carry the same budgets as plain delays against the clock at its
+port: the budget plus the arrival at the register nearest the mean for inputs,
+and the budget less it for outputs, late for the maximum and early for the
+minimum. The arrival differs between corners, so there is one file for each
+mode and corner. Each file states the register and its arrivals in the comment
+above the budgets. Every slack of the block, of the paths through the SRAMs and
+of each port is the same under both sets of constraints at every mode and
+corner (run 009).
 
 Test
 ----
 
-- ``scan_mode`` high bypasses the reset synchronizers. ``scan_en`` high
-  shifts. In shift mode, ``scan_mode``, ``scan_en``, ``rst_n`` and
-  ``host_rst_n`` are held at 1.
+- ``scan_mode`` is a static test-mode pin. It is set high before the first
+  shift and held there through the whole test, where it bypasses both reset
+  synchronizers. It is low in functional mode. It is never timed: each mode
+  holds it by case analysis.
+- ``scan_en`` high shifts and low captures. In functional mode it is held low.
+  In shift mode it is timed as an input against ``clk`` and ``host_clk``: it
+  may change from 0 ns to 10 ns after the clock's mean arrival at the
+  registers, so that the change between shift and capture is timed at every
+  scan cell and clock gate.
+- In shift mode ``rst_n`` and ``host_rst_n`` are held high.
 - Nine chains: ``scan_in[0..7]`` to ``scan_out[0..7]`` on ``clk``, and
-  ``scan_in[8]`` to ``scan_out[8]`` on ``host_clk``. Their lengths are printed
-  by the stitch step and checked by the scan shift simulation of
-  ``make checks``.
+  ``scan_in[8]`` to ``scan_out[8]`` on ``host_clk``. Every chain shifts at
+  40 ns in the gate-level scan shift simulation of ``make checks``. Their
+  lengths, from the stitch step and that simulation:
+
+  ========== ========= ========== ================
+  chain      clock     base       final revision
+  ========== ========= ========== ================
+  0 to 6     clk       460 each   489 each
+  7          clk       461        490
+  8          host_clk  80         80
+  all        both      3,761      3,993
+  ========== ========= ========== ================
+
 - The SRAMs are not in the chains and have no built-in test here.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from the
-routed block: GDS, LEF abstract, gate netlist with and without supplies,
-SPEF and a Liberty timing model for ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95 (each corner in its own session), and the constraints of both
-modes. The SRAM has a typical-corner Liberty only, so every timing figure
-through a macro is an estimate at the other corners.
+``make views`` writes the hand-off views of the base revision into
+``build/views/``, and the same target with the final revision's settings
+(see the README) into ``build/final_rev/views/``. ``make signoff`` builds both
+sets. Each set holds:
+
+========================== ===========================================================
+file                       contents
+========================== ===========================================================
+cpa_engine.gds             layout, with the SRAMs' GDS merged
+cpa_engine.lef             abstract: outline, pins, met5 supply straps, obstructions
+cpa_engine.v               scan-inserted gate netlist, without fill, tap and decap cells
+cpa_engine.pg.v            the same with every cell and its supply connections
+cpa_engine.CORNER.lib      timing model, one session for each corner
+cpa_engine.CORNER.spef     extracted parasitics
+cpa_engine.MODE.CORNER.sdc hand-off constraints of ``func`` and ``shift``
+pin_order.csv              the south edge's pins, west to east
+met5_straps.txt            the table of supply straps above
+sdc_slacks.txt             slacks under the project's and the hand-off constraints
+notes.rst                  the files, the clock arrivals and the estimates
+========================== ===========================================================
+
+The corners are ss_100C_1v60 (extracted with maximum RC), tt_025C_1v80
+(nominal) and ff_n40C_1v95 (minimum). The final revision's set also holds
+``lef_compare.txt``: its abstract has the base's outline, signal pins and
+supply pins, shape for shape, which ``scripts/compare_lef.py`` checks when the
+views are made. The antenna figures of the pins differ, because they follow
+each revision's own wiring, so each revision's LEF must be used for the chip's
+antenna check.
+
+The SRAM has a Liberty view at tt_025C_1v80 only, which the other corners use
+with a 10% derate. These figures rest on it and are estimates:
+
+- at ss_100C_1v60 and ff_n40C_1v95, every slack of a path through an SRAM pin.
+  At ff_n40C_1v95 the block's worst setup path is one of them;
+- the timing models' clock arrivals and arcs, only through the SRAMs' typical
+  pin capacitance, since no port's worst path passes through an SRAM;
+- power and static IR drop (Power, above), which also take the
+  specification's 6 mW per SRAM.
+
+The notes that come with each set list these figures for its own layout.

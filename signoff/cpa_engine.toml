@@ -178,3 +178,10 @@ build = "python3 tests/faults/damage_def.py build/final/cpa_engine.def strap VDD
 command = "make own-targets"
 says = "FAIL  supply_straps"
 needs = ["build/final/cpa_engine.def", "build/views/cpa_engine.v", "build/synth/cpa_engine.v"]
+
+[[fault]]
+name = "handoff_budget_moved"
+build = "python3 tests/faults/damage_sdc.py build/views/cpa_engine.func.ss_100C_1v60.sdc sample_inputs 0.05"
+command = "make compare-slacks VIEW_MODES=func VIEW_CORNERS=ss_100C_1v60"
+says = "FAIL  hand-off constraints give the project's slacks"
+needs = ["build/views/cpa_engine.func.ss_100C_1v60.sdc", "build/views/sdc_slacks/func.ss_100C_1v60.project.tsv", "build/views/cpa_engine.ss_100C_1v60.spef", "build/final/cpa_engine.def", "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]

@@ -120,3 +120,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after the floorplan and the chains are stitched after global placement"
+
+# FAULTS
+# Each fault damages a copy of the final revision's abstract, which must then differ from the base's.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/damage_lef.py build/final_rev/views/cpa_engine.lef rd_valid 0.46 0"
+command = "make compare-lef"
+says = "FAIL  signal pins"
+needs = ["build/views/cpa_engine.lef", "build/final_rev/views/cpa_engine.lef"]
+
+[[fault]]
+name = "abstract_strap_moved"
+build = "python3 tests/faults/damage_lef.py build/final_rev/views/cpa_engine.lef VSS 0 6.9"
+command = "make compare-lef"
+says = "FAIL  supply pins"
+needs = ["build/views/cpa_engine.lef", "build/final_rev/views/cpa_engine.lef"]
