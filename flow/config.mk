@@ -47,7 +47,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+# clk has one tree from its pin in the middle of the south edge, built of clock cells alone, whose
+# rise and fall match, because the macros give read data after the falling edge. Leaves take the
+# builder's own clustering at its slew aim. Every macro clock pin has its own driver, and nets
+# between tree cells form the trunk, with its own layers and rule.
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 \
+                      sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TRUNK_LAYERS = met3-met4
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15

@@ -10,3 +10,5 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,overflow 335 tracks after the incremental passes; band 57.9%
 005,2026-12-22,ff4648c,base,sign-off,0.72,0.00,0.132,,0,424742,42.5,SIGNOFF PASS; recorded in runs/signoff.csv
 005,2026-12-22,ff4648c,final,sign-off,0.56,0.00,0.132,,0,444892,45.3,SIGNOFF PASS; recorded in runs/signoff.csv
+008,2026-12-22,4b33b25,base,sign-off,0.81,0.00,0.125,,0,423760,42.5,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.74 ns skew 0.19 ns at ss
+008,2026-12-22,4b33b25,final,sign-off,0.67,0.00,0.134,,0,446442,45.3,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.76 ns skew 0.27 ns at ss
