@@ -31,18 +31,24 @@ set macro_bottoms [lsort -real -unique $macro_bottoms]
 set band_top [lindex $macro_bottoms 0]
 set band_pitch 55.2
 set band_straps [expr {int(($band_top - $core_y0 - 20.0) / $band_pitch)}]
-add_pdn_stripe -grid core -layer met5 -width 1.6 -spacing 1.8 -pitch $band_pitch -offset 13.8 \
-    -number_of_straps $band_straps
+# The chip joins met5 only at the strap ends on the west and east edges, so every strap carries its
+# current over up to half the core's width. They are 20 um wide, for about 55 squares to the middle.
+set band_width 20.0
+add_pdn_stripe -grid core -layer met5 -width $band_width -spacing 1.8 -pitch $band_pitch \
+    -offset [expr {13.8 + $band_width / 2.0}] -number_of_straps $band_straps
 
 # MET5 OVER THE SRAM RAILS
-# Rotated by 90 degrees the SRAM has its met4 rails along the short edges: VSS 2.23 um and VDD 5.63 um
-# from the lower edge, VDD 677.47 um and VSS 680.87 um from it at the top. One met5 strap lies on
-# each rail, across the whole core, so the macro rows join the channel straps.
-set rails {VSS 2.23 VDD 5.63 VDD 677.47 VSS 680.87}
+# Rotated by 90 degrees the SRAM has its met4 rails along the short edges, VSS from 1.36 to 3.10 um
+# above the lower edge and VDD from 676.60 to 678.34 um, each with a rail of the other net beside
+# it. A 20 um met5 strap covers each of these two rails and runs across the whole core, so the macro
+# rows join the channel straps. The VSS strap reaches down into the gap below the row and the VDD
+# strap down over the macro, which has no met5.
+set rail_width 20.0
+set rails [list VSS [expr {2.90 - $rail_width / 2.0}] VDD [expr {678.30 - $rail_width / 2.0}]]
 foreach bottom $macro_bottoms {
     foreach {net center} $rails {
         set offset [expr {$bottom + $center - $core_y0}]
-        add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 100 -offset $offset \
+        add_pdn_stripe -grid core -layer met5 -width $rail_width -pitch 100 -offset $offset \
             -number_of_straps 1 -nets $net
     }
 }

@@ -56,10 +56,30 @@ def macro_height(lef, orient):
     return width if orient in ("W", "E", "FW", "FE") else height
 
 
+def print_sources(straps):
+    # The chip reaches the block's met5 only where a strap meets the west or east edge of the core.
+    west = min(min(x0, x1) for _, _, x0, _, x1, _ in straps)
+    east = max(max(x0, x1) for _, _, x0, _, x1, _ in straps)
+    points = {}
+    for net, _, x0, y, x1, _ in straps:
+        for end, inside in ((west, west + 1.0), (east, east - 1.0)):
+            if min(x0, x1) <= end <= max(x0, x1):
+                points.setdefault(net, set()).add((round(inside, 2), round(y, 2)))
+    if not points:
+        print("no met5 strap reaches the core edges", file=sys.stderr)
+        return 1
+    for net in sorted(points):
+        listed = ", ".join(f'["met5", {x:.2f}, {y:.2f}]' for x, y in sorted(points[net], key=lambda p: (p[1], p[0])))
+        print(f"sources.{net} = [{listed}]")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--sources", action="store_true",
+                        help="print the feed points at the strap ends on the west and east edges, as TOML")
     args = parser.parse_args()
 
     die, core_y, macros, straps = read_def(args.def_file)
@@ -69,6 +89,8 @@ def main():
     if any(y0 != y1 for _, _, _, y0, _, y1 in straps):
         print("a met5 strap is not horizontal", file=sys.stderr)
         return 1
+    if args.sources:
+        return print_sources(straps)
     rows = sorted({(round(y, 3), round(y + macro_height(args.sram_lef, orient), 3)) for _, _, y, orient in macros})
 
     def place(y):

@@ -60,6 +60,14 @@ output_ns = [0.0, 9.0]
 name = ["u_accumulator.u_sram_*.u_macro/addr0", "u_accumulator.u_sram_*.u_macro/addr1"]
 reason = "The SRAM Liberty sets 40 ps on the address pins. At the slow corner no buffer meets it even into the bare pin (buf_12 gives 42 ps), and only the largest inverters right at the pin come under it. Each pin has its own driver within about 50 um and is held to the design set_max_transition."
 
+# POWER FEED
+# met5 is the kit's top metal, so the chip joins the block's met5 straps only at their ends on the
+# west and east edges of the core. The feed points are those ends, as scripts/met5_straps.py
+# --sources prints them from the routed DEF.
+[power]
+sources.VDD = [["met5", 11.12, 56.48], ["met5", 2143.06, 56.48], ["met5", 11.12, 111.68], ["met5", 2143.06, 111.68], ["met5", 11.12, 166.88], ["met5", 2143.06, 166.88], ["met5", 11.12, 222.08], ["met5", 2143.06, 222.08], ["met5", 11.12, 277.28], ["met5", 2143.06, 277.28], ["met5", 11.12, 993.40], ["met5", 2143.06, 993.40], ["met5", 11.12, 1731.70], ["met5", 2143.06, 1731.70]]
+sources.VSS = [["met5", 11.12, 34.68], ["met5", 2143.06, 34.68], ["met5", 11.12, 89.88], ["met5", 2143.06, 89.88], ["met5", 11.12, 145.08], ["met5", 2143.06, 145.08], ["met5", 11.12, 200.28], ["met5", 2143.06, 200.28], ["met5", 11.12, 255.48], ["met5", 2143.06, 255.48], ["met5", 11.12, 318.00], ["met5", 2143.06, 318.00], ["met5", 11.12, 1056.30], ["met5", 2143.06, 1056.30]]
+
 # SRAM VIEWS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
