@@ -287,15 +287,36 @@ FINAL = BUILD=build/final_rev DESIGN_JSON=designs/cpa_engine_norm.json SIGNOFF_C
         MAX_UTILIZATION=48
 
 # SIGN-OFF
-# Both revisions are built and judged, and the target fails if either does.
+# Both layouts are built side by side. The final revision's views are compared with the base's
+# abstract, so that is written first. The two sign-off runs go one after the other, because each
+# takes most of the machine. Every step runs, and the target fails if any of them missed.
+SIGNOFF_FLAGS ?=
+
+.PHONY: layout-base layout-final checks-base checks-final
+
 signoff:
+	$(MAKE) -j 2 layout-base layout-final
+	$(MAKE) $(VIEW_DIR)/cpa_engine.lef
 	status=0; \
-	$(MAKE) signoff-revision || status=1; \
-	$(MAKE) $(FINAL) signoff-revision || status=1; \
+	$(MAKE) -j 2 -k checks-base checks-final || status=1; \
+	signoff run signoff/cpa_engine.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cpa_engine_norm.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
+layout-base:
+	$(MAKE) -j 1 gds
+
+layout-final:
+	$(MAKE) -j 1 $(FINAL) gds
+
+checks-base:
+	$(MAKE) -j 1 checks
+
+checks-final:
+	$(MAKE) -j 1 $(FINAL) checks
+
 signoff-revision: gds checks
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 ci:
