@@ -12,6 +12,7 @@ SYNTH_NETLIST = $(BUILD)/synth/cpa_engine.v
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 RESULTS = $(BUILD)/orfs/results/sky130hd/cpa_engine/base
 LOGS = $(BUILD)/orfs/logs/sky130hd/cpa_engine/base
+REPORTS = $(BUILD)/orfs/reports/sky130hd/cpa_engine/base
 
 include tools/tools.mk
 include tools/sim.mk
@@ -41,7 +42,8 @@ PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.
               flow/padding.tcl
 ROUTE_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
 
-.PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan picture equivalence ci
+.PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan picture congestion-picture \
+        equivalence ci
 
 # SRAM VIEWS
 $(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
@@ -112,8 +114,9 @@ $(BUILD)/equivalence/pass: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) $(call stamp,
 # CLOCK TREE AND ROUTING
 route: $(BUILD)/route/cpa_engine.def
 
+# The router writes a congestion report only while overflow is left, so old reports go first.
 $(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb $(call stamp,route,$(ROUTE_FILES))
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_*
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(REPORTS)/congestion*.rpt
 	$(ORFS) do-cts do-route
 
 $(BUILD)/route/cpa_engine.def: $(RESULTS)/5_route.odb
@@ -387,3 +390,14 @@ doc/images/band_base.png: build/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 
 doc/images/band_final.png: build/final_rev/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 	$(UNIT_PICTURE) --title "final revision, routed" $< $@
+
+# CONGESTION PICTURE
+# The global router's overflow after its incremental passes, as markers on the routed layout.
+congestion-picture: $(BUILD)/flow/congestion.png
+
+$(BUILD)/flow/congestion.png: $(BUILD)/route/cpa_engine.def $(call stamp,congestion_picture,flow/congestion_picture.tcl)
+	DEF_FILE=$(abspath $<) REPORT=$(abspath $(REPORTS))/congestion_post_recover_power.rpt IMAGE=$(abspath $@) \
+	  SRAM_LEF=$(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/congestion_picture.tcl > $(BUILD)/flow/congestion_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/flow/congestion_picture.log; exit 1; }
+	grep "Congestion markers" $(BUILD)/flow/congestion_picture.log

@@ -45,6 +45,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export TNS_END_PERCENT = 100
+# Repair leaves 10% of the slew limit in hand, because extraction read up to 7 ps over 0.5 ns on
+# short nets that the estimates had under it.
+export SLEW_MARGIN = 10
 
 # CLOCK TREE
 # clk has one tree from its pin in the middle of the south edge, built of clock cells alone, whose

@@ -79,3 +79,15 @@ foreach {left right} $edges {
     set blockage [odb::dbBlockage_create $block $left $channel_bottom $right [$core yMax]]
     $blockage setSoft
 }
+
+# GAP BLOCKAGES
+# The row gap and the north gap are the only east-west routes above the band. Without a blockage the
+# placer put 260 to 880 cells in each column of them, whose own nets left no tracks for the nets
+# that pass.
+set lower_row_top [expr {round($lower_top * $dbu)}]
+set upper_row_bottom [expr {round([dict get $rows hi] * $dbu)}]
+set upper_row_top [expr {round($upper_top * $dbu)}]
+foreach {bottom top} [list $lower_row_top $upper_row_bottom $upper_row_top [$core yMax]] {
+    set blockage [odb::dbBlockage_create $block [$core xMin] $bottom [$core xMax] $top]
+    $blockage setSoft
+}

@@ -10,5 +10,11 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,overflow 335 tracks after the incremental passes; band 57.9%
 005,2026-12-22,ff4648c,base,sign-off,0.72,0.00,0.132,,0,424742,42.5,SIGNOFF PASS; recorded in runs/signoff.csv
 005,2026-12-22,ff4648c,final,sign-off,0.56,0.00,0.132,,0,444892,45.3,SIGNOFF PASS; recorded in runs/signoff.csv
+007,2026-12-22,4b33b25,base,routed,0.63,0.00,0.13,3620,0,446898,42.5,today's build before run 007; 3580 tracks after the incremental passes; flow's final report; area less the SRAMs
+007,2026-12-22,4b33b25,final,routed,0.44,0.00,0.13,3564,0,467048,45.3,today's build before run 007; 3480 tracks after the incremental passes
+007,2026-12-22,4b33b25,base,routed,0.71,0.00,0.13,9,0,417605,42.5,gaps blocked; adjustments 0.25/0.2/0.2/0.2; slew margin 10%; 8 tracks after the incremental passes; band 59.8%
+007,2026-12-22,4b33b25,final,routed,0.54,0.00,0.12,27,0,456389,45.3,same settings; 23 tracks after the incremental passes; band 63.4%
+007,2026-12-22,4b33b25,base,slack and electrical,0.79,0.00,0.130,,,,42.5,signoff --only slack electrical on the run 007 layout; PASS
+007,2026-12-22,4b33b25,final,slack and electrical,0.60,0.00,0.124,,,,45.3,signoff --only slack electrical on the run 007 layout; PASS
 008,2026-12-22,4b33b25,base,sign-off,0.81,0.00,0.125,,0,423760,42.5,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.74 ns skew 0.19 ns at ss
 008,2026-12-22,4b33b25,final,sign-off,0.67,0.00,0.134,,0,446442,45.3,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.76 ns skew 0.27 ns at ss
