@@ -54,12 +54,13 @@ set_output_delay {*}$host_outside -max 5.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # SCAN ENABLE
-# The tester changes scan_en within 10 ns of the shift clock's edge. Chain 8
-# shifts on host_clk, so the port is timed against both clocks.
+# The tester changes scan_en within 10 ns of the shift clock's edge. Both clocks
+# shift in phase, so the port is timed against clk alone, which also reaches the
+# host_clk registers of chain 8 with their own clock. A second reference on
+# host_clk would put a hold check from the short host tree onto every core
+# register, which the tester's in-phase clocks never present.
 set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$host_outside -max 10.0 [get_ports scan_en] -add_delay
-set_input_delay {*}$host_outside -min 0.0 [get_ports scan_en] -add_delay
 
 # FUNCTIONAL PORTS
 # The scan cells check their functional inputs in shift too, and the outputs

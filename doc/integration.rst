@@ -109,8 +109,8 @@ The two clocks are asynchronous to each other. Every path between them runs
 through a two-stage synchronizer or is held stable until a synchronized
 handshake has been seen, and is bounded to one functional period of the
 capturing clock with no hold check, in both modes. The shift constraints take
-both clocks at 40 ns with their rising edges together and time ``scan_en``
-against both (Test, below), so the tester drives them in phase.
+both clocks at 40 ns with their rising edges together, so the tester drives
+them in phase.
 
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released inside
 the block through two-stage synchronizers in their own domain, so the chip
@@ -136,7 +136,7 @@ reg_req, reg_we, reg_addr, reg_wdata   host_clk  both       8.0 ns
 reg_ack, reg_rdata                     host_clk  both                        9.0 ns
 scan_in, scan_out [0..7]               clk       both       5.0 ns           5.0 ns
 scan_in, scan_out [8]                  host_clk  both       5.0 ns           5.0 ns
-scan_en                                both      shift      10.0 ns
+scan_en                                clk       shift      10.0 ns
 ====================================== ========= ========== ================ ================
 
 The project's constraints take the mean arrival from the sign-off
@@ -158,10 +158,11 @@ Test
   synchronizers. It is low in functional mode. It is never timed: each mode
   holds it by case analysis.
 - ``scan_en`` high shifts and low captures. In functional mode it is held low.
-  In shift mode it is timed as an input against ``clk`` and ``host_clk``: it
-  may change from 0 ns to 10 ns after the clock's mean arrival at the
-  registers, so that the change between shift and capture is timed at every
-  scan cell and clock gate.
+  In shift mode it is timed as an input against ``clk``. It may change from
+  0 ns to 10 ns after the mean arrival of ``clk`` at the registers, so that
+  the change between shift and capture is timed at every scan cell and clock
+  gate. The registers of chain 8 see it against their own ``host_clk``,
+  which shifts in phase with ``clk`` and reaches them earlier.
 - In shift mode ``rst_n`` and ``host_rst_n`` are held high.
 - Nine chains: ``scan_in[0..7]`` to ``scan_out[0..7]`` on ``clk``, and
   ``scan_in[8]`` to ``scan_out[8]`` on ``host_clk``. Every chain shifts at
