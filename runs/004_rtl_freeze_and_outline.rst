@@ -46,6 +46,7 @@ figure                         base           final revision
 ============================== ============== =================
 synthesized cells              28,212         29,968
 utilization, plan's definition 42.5%          45.3%
+utilization, usual definition  18.4%          19.6%
 band density, placed / routed  54.4% / 55.0%  57.5% / 57.9%
 worst slack after placement    -0.79 ns       -0.26 ns
 worst slack, routed (flow)     +0.53 ns       +0.28 ns

@@ -145,6 +145,7 @@ worst setup slack (ns)       +0.63      +0.71      +0.44      +0.54
 worst hold slack (ns)        +0.13      +0.13      +0.13      +0.12
 cell area (um2)              446,898    417,605    467,048    456,389
 utilization (plan's)         42.5%      42.5%      45.3%      45.3%
+utilization (usual)          18.4%      18.4%      19.6%      19.6%
 band density, placed         54.4%      59.8%      57.5%      63.4%
 router DRC violations        0          0          0          0
 ============================ ========== ========== ========== ==========

@@ -1,20 +1,20 @@
-run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cell_area_um2,utilization_pct,note
-001,2026-12-22,976a5da,base,synthesis,-2.82,-384.95,,,,277666,,ORDER = 3: 28212 cells; slacks before repair with fan-out wires
-001,2026-12-22,976a5da,base (ORDER = 2),synthesis,-2.98,-410.92,,,,251906,,ORDER = 2: 25840 cells; not taken
-002,2026-12-22,976a5da,base,global placement,-0.12,-0.15,,273,,277666,24.6,first outline 2340.48 x 1961.12; band density 33.7%
-003,2026-12-22,8661ee8,base,routed,0.70,0.00,,610,0,,24.6,flow's final report; global route overflow before the incremental passes; detailed route 0 violations
-003,2026-12-22,8661ee8,base,sign-off,0.78,0.00,0.108,,0,387250,24.6,whole sign-off run (configuration of 1cd96ed); electrical failed on scan enable slew; DRC and LVS clean
-004,2026-12-22,88650e0,base,global placement,-0.79,,,,,277666,42.5,frozen outline 2154.18 x 1795.20; band density 54.4%
-004,2026-12-22,88650e0,base,routed,0.53,0.00,,3625,0,277666,42.5,overflow 1 track after the incremental passes; band 55.0%
-004,2026-12-22,88650e0,final,global placement,-0.26,,,,,295792,45.3,frozen outline; band density 57.5%
-004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,overflow 335 tracks after the incremental passes; band 57.9%
-005,2026-12-22,ff4648c,base,sign-off,0.72,0.00,0.132,,0,424742,42.5,SIGNOFF PASS; recorded in runs/signoff.csv
-005,2026-12-22,ff4648c,final,sign-off,0.56,0.00,0.132,,0,444892,45.3,SIGNOFF PASS; recorded in runs/signoff.csv
-007,2026-12-22,4b33b25,base,routed,0.63,0.00,0.13,3620,0,446898,42.5,today's build before run 007; 3580 tracks after the incremental passes; flow's final report; area less the SRAMs
-007,2026-12-22,4b33b25,final,routed,0.44,0.00,0.13,3564,0,467048,45.3,today's build before run 007; 3480 tracks after the incremental passes
-007,2026-12-22,4b33b25,base,routed,0.71,0.00,0.13,9,0,417605,42.5,gaps blocked; adjustments 0.25/0.2/0.2/0.2; slew margin 10%; 8 tracks after the incremental passes; band 59.8%
-007,2026-12-22,4b33b25,final,routed,0.54,0.00,0.12,27,0,456389,45.3,same settings; 23 tracks after the incremental passes; band 63.4%
-007,2026-12-22,4b33b25,base,slack and electrical,0.79,0.00,0.130,,,,42.5,signoff --only slack electrical on the run 007 layout; PASS
-007,2026-12-22,4b33b25,final,slack and electrical,0.60,0.00,0.124,,,,45.3,signoff --only slack electrical on the run 007 layout; PASS
-008,2026-12-22,4b33b25,base,sign-off,0.81,0.00,0.125,,0,423760,42.5,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.74 ns skew 0.19 ns at ss
-008,2026-12-22,4b33b25,final,sign-off,0.67,0.00,0.134,,0,446442,45.3,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.76 ns skew 0.27 ns at ss
+run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cell_area_um2,utilization_pct,core_utilization_pct,note
+001,2026-12-22,976a5da,base,synthesis,-2.82,-384.95,,,,277666,,,ORDER = 3: 28212 cells; slacks before repair with fan-out wires
+001,2026-12-22,976a5da,base (ORDER = 2),synthesis,-2.98,-410.92,,,,251906,,,ORDER = 2: 25840 cells; not taken
+002,2026-12-22,976a5da,base,global placement,-0.12,-0.15,,273,,277666,24.6,,first outline 2340.48 x 1961.12; band density 33.7%
+003,2026-12-22,8661ee8,base,routed,0.70,0.00,,610,0,,24.6,,flow's final report; global route overflow before the incremental passes; detailed route 0 violations
+003,2026-12-22,8661ee8,base,sign-off,0.78,0.00,0.108,,0,387250,24.6,,whole sign-off run (configuration of 1cd96ed); electrical failed on scan enable slew; DRC and LVS clean
+004,2026-12-22,88650e0,base,global placement,-0.79,,,,,277666,42.5,18.4,frozen outline 2154.18 x 1795.20; band density 54.4%
+004,2026-12-22,88650e0,base,routed,0.53,0.00,,3625,0,277666,42.5,18.4,overflow 1 track after the incremental passes; band 55.0%
+004,2026-12-22,88650e0,final,global placement,-0.26,,,,,295792,45.3,19.6,frozen outline; band density 57.5%
+004,2026-12-22,88650e0,final,routed,0.28,0.00,,5815,0,295792,45.3,19.6,overflow 335 tracks after the incremental passes; band 57.9%
+005,2026-12-22,ff4648c,base,sign-off,0.72,0.00,0.132,,0,424742,42.5,18.4,SIGNOFF PASS; recorded in runs/signoff.csv
+005,2026-12-22,ff4648c,final,sign-off,0.56,0.00,0.132,,0,444892,45.3,19.6,SIGNOFF PASS; recorded in runs/signoff.csv
+007,2026-12-22,4b33b25,base,routed,0.63,0.00,0.13,3620,0,446898,42.5,18.4,today's build before run 007; 3580 tracks after the incremental passes; flow's final report; area less the SRAMs
+007,2026-12-22,4b33b25,final,routed,0.44,0.00,0.13,3564,0,467048,45.3,19.6,today's build before run 007; 3480 tracks after the incremental passes
+007,2026-12-22,4b33b25,base,routed,0.71,0.00,0.13,9,0,417605,42.5,18.4,gaps blocked; adjustments 0.25/0.2/0.2/0.2; slew margin 10%; 8 tracks after the incremental passes; band 59.8%
+007,2026-12-22,4b33b25,final,routed,0.54,0.00,0.12,27,0,456389,45.3,19.6,same settings; 23 tracks after the incremental passes; band 63.4%
+007,2026-12-22,4b33b25,base,slack and electrical,0.79,0.00,0.130,,,,42.5,18.4,signoff --only slack electrical on the run 007 layout; PASS
+007,2026-12-22,4b33b25,final,slack and electrical,0.60,0.00,0.124,,,,45.3,19.6,signoff --only slack electrical on the run 007 layout; PASS
+008,2026-12-22,4b33b25,base,sign-off,0.81,0.00,0.125,,0,423760,42.5,18.4,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.74 ns skew 0.19 ns at ss
+008,2026-12-22,4b33b25,final,sign-off,0.67,0.00,0.134,,0,446442,45.3,19.6,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.76 ns skew 0.27 ns at ss
