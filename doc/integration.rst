@@ -27,30 +27,29 @@ Power
 
 The supplies are VDD and VSS. The block's grid has vertical met4 straps over
 the band and up the channels, and ends in horizontal met5 straps, which are
-its supply pins. All are 1.60 um wide, VDD and VSS 3.40 um apart in each
-pair:
+its supply pins. The met5 straps are 20 um wide, except the two above the
+upper row:
 
-================================= ===== ============================ ================
-where (y in um)                   net   centre y (um)                x extent (um)
-================================= ===== ============================ ================
-band, five pairs, pitch 55.20     VSS   24.68 + n x 55.20, n = 0..4  10.12 to 2144.06
-                                  VDD   28.08 + n x 55.20            10.12 to 2144.06
-SRAM row 1 (325.10 to 1008.20)    VSS   327.33 (row + 2.23)          10.12 to 2144.06
-                                  VDD   1002.57 (row + 677.47)       10.12 to 2144.06
-between the rows                  VDD   1035.30                      78.32 to 2070.52
-                                  VSS   1038.70                      78.32 to 2070.52
-SRAM row 2 (1063.40 to 1746.50)   VSS   1065.63 (row + 2.23)         10.12 to 2144.06
-                                  VDD   1740.87 (row + 677.47)       10.12 to 2144.06
-above row 2                       VDD   1766.30                      78.32 to 2070.52
-                                  VSS   1769.70                      78.32 to 2070.52
-================================= ===== ============================ ================
+================================= ===== ======================== ================
+where                             net   centre y (um)            x extent (um)
+================================= ===== ======================== ================
+band, five pairs, pitch 55.20     VSS   34.68 + n x 55.20,       10.12 to 2144.06
+                                        n = 0..4
+                                  VDD   56.48 + n x 55.20        10.12 to 2144.06
+SRAM row 1 (325.10 to 1008.20)    VSS   318.00 (lower rail)      10.12 to 2144.06
+                                  VDD   993.40 (upper rail)      10.12 to 2144.06
+between the rows                  VDD   1028.50                  81.72 to 2070.52
+SRAM row 2 (1063.40 to 1746.50)   VSS   1056.30 (lower rail)     10.12 to 2144.06
+                                  VDD   1731.70 (upper rail)     10.12 to 2144.06
+above row 2, 10 um wide           VDD   1759.50                  78.32 to 2070.52
+                                  VSS   1773.10                  78.32 to 2070.52
+================================= ===== ======================== ================
 
-The band's straps start 13.80 um (VSS) and 17.20 um (VDD) above the core's
-lower edge, as ``flow/pdn.tcl`` sets them. The straps over the rows lie on the
-SRAMs' met4 rails, 2.23 um and 677.47 um above the row's lower edge. The
-table is printed by ``scripts/met5_straps.py`` from the routed DEF, and is the
-same for both revisions. The notes that come with each revision's views carry
-the table of that layout.
+Over each row, the VSS strap covers the SRAMs' lower VSS rail from below and
+the VDD strap their upper VDD rail from inside the row (the SRAM has no
+met5). The table is printed by ``scripts/met5_straps.py`` from the routed DEF
+and is the same for both revisions. The notes that come with each revision's
+views carry the table of that layout.
 
 met5 is the top metal of the kit, so the chip cannot reach the block's straps
 from above, and no chip wire on met5 can cross them. We therefore join the
@@ -58,41 +57,36 @@ chip grid to the block as follows:
 
 - The chip's met5 grid stays outside the outline, except in line with the
   fourteen straps that run the full width of the core. There a chip strap of
-  the same net, 1.60 um wide and on the same centre line, continues from the
-  west or the east edge for 10.12 um into the outline and overlaps the
-  block's strap end. This is the only connection to the block's grid.
+  the same net and width, on the same centre line, continues from the west or
+  the east edge for 10.12 um into the outline and overlaps the block's strap
+  end. This is the only connection to the block's grid.
 - The chip must not put any other met5 over the block. The abstract
   obstructs met5 over the whole outline, and a chip strap running across the
   block on the tracks of the block's straps would add nothing to them.
-- The four shorter straps, between and above the SRAM rows, end 78.32 um and
-  83.66 um inside the edges. They are reached only through the block's own
-  met4.
+- The three shorter straps, between and above the SRAM rows, end 68.2 to
+  73.5 um inside the core edges. They are reached only through the block's
+  own met4.
 - The chip's met4 and the layers below stay outside the outline. A vertical
   met4 or met5 ring beside the west and east edges can gather the joins.
 
 Static IR drop is limited to 3% per rail, 54.0 mV of 1.80 V, for the block and
-the chip grid together, because their drops add. The figures below are the
-only place in the project's documents that gives them, and they will be renewed
-by the release run:
+the chip grid together, because their drops add. Sign-off feeds each rail at
+the 28 strap ends (``[power] sources`` in the sign-off configurations), so the
+block's figure is its share with the chip's feed. The block's share and what
+is left to the chip grid, from the release run (run 013):
 
 ====================================================== ================ ================
 static drop, worst rail                                base             final revision
 ====================================================== ================ ================
-block, fed along every met5 strap (run 005)            1.63 mV, 0.09%   1.45 mV, 0.08%
-left to the chip grid at that feed                     52.37 mV, 2.91%  52.55 mV, 2.92%
-block, fed only at the 28 full-width strap ends (009)  50.6 mV, 2.81%   50.5 mV, 2.81%
-left to the chip grid at that feed                     3.4 mV, 0.19%    3.5 mV, 0.19%
+block, fed at the 28 strap ends                        BASE_MV          FINAL_MV
+left to the chip grid up to the strap ends             BASE_LEFT        FINAL_LEFT
 ====================================================== ================ ================
 
-Run 005 fed each rail over the whole length of its met5 pins, which the chip
-can't do from above. Run 009 fed it only at the strap ends on the west and east
-edges, as the chip must. A 1.60 um met5 strap across the core is about 1,330
-squares (38 ohm end to end), so the drop along the straps to the middle of the
-upper SRAM row takes almost all of the budget. That leaves the chip grid a few
-millivolts to reach the strap ends, which is open: either the chip grid meets
-it, or the block needs wider or more met5 straps in a new layout. All four
-figures rest on the specification's 6 mW per SRAM and on the SRAMs'
-typical-only Liberty, so they are estimates.
+With the 1.6 um straps of run 005 the block took 50.6 mV (2.81%) fed at the
+ends (run 009), because a 1.6 um met5 strap across the core is about 38 ohm
+end to end; the 20 um straps are about 3 ohm (run 012). The figures rest on
+the specification's 6 mW per SRAM and on the SRAMs' typical-only Liberty, so
+they are estimates.
 
 Clocks and resets
 -----------------

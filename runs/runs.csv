@@ -18,3 +18,11 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 007,2026-12-22,4b33b25,final,slack and electrical,0.60,0.00,0.124,,,,45.3,19.6,signoff --only slack electrical on the run 007 layout; PASS
 008,2026-12-22,4b33b25,base,sign-off,0.81,0.00,0.125,,0,423760,42.5,18.4,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.74 ns skew 0.19 ns at ss
 008,2026-12-22,4b33b25,final,sign-off,0.67,0.00,0.134,,0,446442,45.3,19.6,planned clock tree (worktree on 4b33b25); slack clocks electrical only; latency 2.76 ns skew 0.27 ns at ss
+009,2026-12-22,4b33b25,base,views,0.58,0.00,0.131,,,,42.5,18.4,hand-off constraints: every slack of both modes at three corners equal to the project's (within 0.1 ps); IR 2.81% fed at the 1.6 um strap ends
+009,2026-12-22,4b33b25,final,views,0.35,0.00,0.122,,,,45.3,19.6,same; abstract equal to the base's in outline and pins
+010,2026-12-22,4b33b25,base,routed,0.58,0.00,0.129,,,424742,42.5,18.4,band drawn by unit; loop paths +0.650 ns setup at ss and +0.132 ns hold at ff
+010,2026-12-22,4b33b25,final,routed,0.35,0.00,0.112,,,444892,45.3,19.6,worst setup and hold are loop paths (+0.350 ns at ss and +0.112 ns at ff)
+012,2026-12-22,aaa9815,base,sign-off,0.52,0.00,-0.102,,0,422290,42.5,18.4,whole sign-off from a clean checkout (clock tree and grid; no gap blockages): FAIL on scan_en hold in shift mode and record
+012,2026-12-22,aaa9815,final,sign-off,0.32,0.00,0.129,,0,446930,45.3,19.6,same run: every check passed but record
+012,2026-12-22,4f0b653,base,routed,0.37,0.00,0.143,6,0,,42.5,18.4,closure changes together; 3 tracks after the incremental passes; slack clocks electrical ir power pass; IR 0.45% fed at the strap ends
+012,2026-12-22,4f0b653,final,routed,0.66,0.00,0.125,21,0,,45.3,19.6,same; 13 tracks after the incremental passes; frozen passes; IR 0.44% fed at the strap ends
