@@ -78,8 +78,8 @@ is left to the chip grid, from the release run (run 013):
 ====================================================== ================ ================
 static drop, worst rail                                base             final revision
 ====================================================== ================ ================
-block, fed at the 28 strap ends                        BASE_MV          FINAL_MV
-left to the chip grid up to the strap ends             BASE_LEFT        FINAL_LEFT
+block, fed at the 28 strap ends                        8.02 mV, 0.45%   7.99 mV, 0.44%
+left to the chip grid up to the strap ends             45.98 mV, 2.55%  46.01 mV, 2.56%
 ====================================================== ================ ================
 
 With the 1.6 um straps of run 005 the block took 50.6 mV (2.81%) fed at the

@@ -26,3 +26,5 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 012,2026-12-22,aaa9815,final,sign-off,0.32,0.00,0.129,,0,446930,45.3,19.6,same run: every check passed but record
 012,2026-12-22,4f0b653,base,routed,0.37,0.00,0.143,6,0,,42.5,18.4,closure changes together; 3 tracks after the incremental passes; slack clocks electrical ir power pass; IR 0.45% fed at the strap ends
 012,2026-12-22,4f0b653,final,routed,0.66,0.00,0.125,21,0,,45.3,19.6,same; 13 tracks after the incremental passes; frozen passes; IR 0.44% fed at the strap ends
+013,2026-12-22,c0a8829,base,sign-off,0.37,0.00,0.143,6,0,393326,42.5,18.4,release 1.0: whole run with --record then --release; SIGNOFF PASS both; 3 tracks after the incremental passes
+013,2026-12-22,c0a8829,final,sign-off,0.66,0.00,0.125,21,0,421577,45.3,19.6,release 1.0: SIGNOFF PASS both runs; frozen passes; 13 tracks after the incremental passes
