@@ -35,6 +35,14 @@ and the release runs, each with its figures within 2% of that record::
     SIGNOFF PASS cpa_engine: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS cpa_engine-final: 32 passed; not applicable: rebuilt, levels
 
+The same build, brought to commit 07f7d77 (which adds only documents and the
+record), was then judged by ``make signoff`` with no flags. Nothing was
+rebuilt but the checks, which passed again, and both runs compared their
+figures with the record::
+
+    SIGNOFF PASS cpa_engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS cpa_engine-final: 32 passed; not applicable: rebuilt, levels
+
 Figures
 -------
 
