@@ -4,14 +4,16 @@ PYTHON ?= python3
 
 # REVISIONS
 # Each revision has its own build folder, design, sign-off configuration and utilization limit: the
-# base in build/, the final one, with the normalizer, in build/final_rev/, and the final one with
-# its first ECO in build/final_eco/. REVISION picks all four. A make given only some of them would
+# base in build/, the final one, with the normalizer, in build/final_rev/, the final one with its
+# first ECO in build/final_eco/, and the low-power revision of the final one in build/final_lp/.
+# REVISION picks all four. A make given only some of them would
 # write one revision's stamps from another's inputs, so a set that is no revision's stops it.
-REVISIONS = base final final_eco
+REVISIONS = base final final_eco final_lp
 REVISION ?= base
 REVISION_base = build design.json signoff/cpa_engine.toml 43
 REVISION_final = build/final_rev designs/cpa_engine_norm.json signoff/cpa_engine_norm.toml 48
 REVISION_final_eco = build/final_eco eco/norm_peak/design.json signoff/cpa_engine_norm_eco1.toml 48
+REVISION_final_lp = build/final_lp designs/cpa_engine_lp.json signoff/cpa_engine_lp.toml 48
 
 BUILD ?= $(word 1,$(REVISION_$(REVISION)))
 DESIGN_JSON ?= $(word 2,$(REVISION_$(REVISION)))
@@ -23,8 +25,12 @@ THIS_REVISION := $(firstword $(foreach revision,$(REVISIONS),$(if $(call same_wo
                  $(SIGNOFF_CONFIG) $(MAX_UTILIZATION),$(REVISION_$(revision))),$(revision))))
 ifeq ($(THIS_REVISION),)
 $(error BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) MAX_UTILIZATION=$(MAX_UTILIZATION) \
-  are not one revision's settings; give REVISION=base, final or final_eco instead)
+  are not one revision's settings; give REVISION=base, final, final_eco or final_lp instead)
 endif
+
+# The low-power revision's layout settings add to the others' and leave them as they are.
+FLOW_CONFIG = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk,flow/config.mk)
+LOW_POWER_FILES = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk $(wildcard flow/*_lp.tcl))
 
 STAMPS = $(BUILD)/flow/stamps
 VIEWS = $(BUILD)/flow/views
@@ -43,7 +49,7 @@ include tools/checks.mk
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(abspath $(BUILD))/orfs PROJECT_BUILD=$(abspath $(BUILD)) SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOLS)
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CONSTRAINTS_SDC=$(abspath $(SDC)) \
              SLOW_LIB_FILES="$(SLOW_CELL_LIB) $(abspath $(SRAM_LIB))"
@@ -58,7 +64,7 @@ $(shell mkdir -p $(STAMPS) && new=$(STAMPS)/$(1).new.$$$$ && { echo '$(3)'; sha2
 endef
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-FLOORPLAN_FILES = flow/config.mk flow/pin_order.csv flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+FLOORPLAN_FILES = flow/config.mk $(LOW_POWER_FILES) flow/pin_order.csv flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
                   flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(SDC)
 PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
               flow/reset_tree.tcl flow/spare_cells.tcl flow/padding.tcl
