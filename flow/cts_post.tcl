@@ -89,11 +89,12 @@ keep_nets_on_layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $trunk]
 puts "Clock trunk: [llength $trunk] nets on $::env(CLOCK_TRUNK_LAYERS) with CLOCK_TRUNK"
 
 # SPARE FLOPS
-# The tree builder cannot connect a dont_touch register, so the spare flops are marked only now,
-# before timing repair. The other spare cells were marked when they were inserted.
+# The tree builder cannot connect a dont_touch register or clock gate, so the spare flops and their
+# gates are marked only now, before timing repair. The other spare cells were marked when they were
+# inserted.
 set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[string match spare_* [$inst getName]] && ([[$inst getMaster] isSequential] || [string match *_clock_gate [$inst getName]])} {
         lappend spare_flops [$inst getName]
     }
 }

@@ -33,7 +33,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
 
     # BYPASS MUX
     # The second stage reaches the registers through the scan bypass mux, whose output is the reset
-    # net.
+    # net. Synthesis may put the stage on either data input, with the select inverted.
     set stage [lindex [get_cells -quiet $synchronizer.sync_q*] 0]
     if {$stage eq ""} {
         utl::error FLW 970 "No second stage found in $synchronizer"
@@ -42,7 +42,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     set mux NULL
     foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[string match *__mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+        if {[string match *__mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
             set mux $inst
         }
     }
@@ -56,6 +56,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     # their loads collected with the polarity that reaches them. A tree built before is taken out
     # the same way, so its marks are lifted.
     set loads {}
+    set inverted_loads {}
     set old_cells {}
     set others 0
     set pending [list $reset_net 0]
@@ -76,14 +77,19 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
                 }
                 continue
             }
-            if {$inverted} {
-                utl::error FLW 972 "[$inst getName]/[[$iterm getMTerm] getName] takes the $domain reset inverted"
+            set pin [[$iterm getMTerm] getName]
+            if {$inverted && $pin in {RESET_B SET_B}} {
+                utl::error FLW 972 "[$inst getName]/$pin takes the $domain reset inverted"
             }
-            if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+            if {$pin ni {RESET_B SET_B}} {
                 incr others
             }
             lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
+            if {$inverted} {
+                lappend inverted_loads [list $iterm $x $y]
+            } else {
+                lappend loads [list $iterm $x $y]
+            }
         }
     }
     foreach inst $old_cells {
@@ -98,7 +104,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
         }
         odb::dbInst_destroy $inst
     }
-    foreach load $loads {
+    foreach load [concat $loads $inverted_loads] {
         [lindex $load 0] disconnect
     }
 
@@ -135,12 +141,33 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     # halves of the band.
     lassign [$mux getLocation] x y
     set index 0
+    set roots {}
     foreach load $loads {
         set root [reset_tree_buffer reset_${domain}_root_$index $x $y]
         [$root findITerm A] connect $reset_net
         [lindex $load 0] connect [[$root findITerm X] getNet]
+        lappend roots $root
         incr index
     }
+    # INVERTED LOADS
+    # Logic that takes the reset inverted, such as a clock gate held open in reset, gets one
+    # inverter at its centroid, behind the first root so that the mux keeps its light load. Its net
+    # is left to repair, because no register's reset is on it.
+    if {[llength $inverted_loads]} {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $inverted_loads {lindex $load 1}]] / double([llength $inverted_loads]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $inverted_loads {lindex $load 2}]] / double([llength $inverted_loads]))}]
+        set block [ord::get_db_block]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4] reset_${domain}_inverted]
+        set net [odb::dbNet_create $block reset_${domain}_inverted_net]
+        [$inverter findITerm A] connect [[[lindex $roots 0] findITerm X] getNet]
+        [$inverter findITerm Y] connect $net
+        foreach load $inverted_loads {
+            [lindex $load 0] connect $net
+        }
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+    }
+
     lappend ::reset_tree_nets [$reset_net getName]
     puts "Reset tree $domain: $pins loads ($others not reset pins); [llength $loads] roots, then by level\
           [join [lreverse $counts] {, }] loads; [llength $old_cells] earlier cells removed"

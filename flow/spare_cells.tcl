@@ -268,6 +268,13 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # registers. The flops stay free of dont_touch until the tree is built (cts_post.tcl), because the
 # tree builder cannot connect a dont_touch register.
 set row_width [expr {30 * $dbu}]
+
+# In the low-power revision each group's flops sit behind a clock gate that is held shut, so they
+# draw no clock power. An ECO opens it in metal by moving GATE to the tie cell's high output.
+set spare_gate_master NULL
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+    set spare_gate_master [$db findMaster $::env(SPARE_CLOCK_GATE)]
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fixed_cells {}
 set fixed_nets {}
@@ -284,6 +291,18 @@ foreach site $sites {
     lappend fixed_nets ${prefix}_lo
 
     set members [list $tie]
+    set flop_clock $clock_net
+    if {$spare_gate_master ne "NULL"} {
+        set gate [odb::dbInst_create $block $spare_gate_master ${prefix}_clock_gate]
+        set flop_clock [odb::dbNet_create $block ${prefix}_clk]
+        $flop_clock setSigType CLOCK
+        [$gate findITerm CLK] connect $clock_net
+        [$gate findITerm GATE] connect $low
+        [$gate findITerm SCE] connect $low
+        [$gate findITerm GCLK] connect $flop_clock
+        dict incr inserted [$spare_gate_master getName]
+        lappend members $gate
+    }
     foreach {kind master count} $group_cells {
         for {set member 0} {$member < $count} {incr member} {
             set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$member]
@@ -292,7 +311,7 @@ foreach site $sites {
                     continue
                 }
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-                    $iterm connect $clock_net
+                    $iterm connect $flop_clock
                 } else {
                     $iterm connect $low
                 }
