@@ -31,14 +31,26 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
+def read_exports(path):
+    # A revision's settings include the shared file by its folder and then add to it.
     settings = {}
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
-        for line in text.splitlines():
-            match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for line in text.splitlines():
+        included = re.match(r"^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_exports(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            raise Unreadable(f"{path} includes a file that is not beside it: {line.strip()}")
+        match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_settings(path):
+    settings = read_exports(path)
     for key in ("DIE_AREA", "CORE_AREA", "SRAM_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if key not in settings:
             raise Unreadable(f"{path} does not set {key}")

@@ -99,6 +99,10 @@ def check_spares(design, settings, inputs, report, used=frozenset()):
         for instance, pin in net["pins"]:
             connections.setdefault(instance, {})[pin] = net_name
 
+    gate_master = settings.get("SPARE_CLOCK_GATE")
+    if gate_master and gate_master not in inputs:
+        raise check_floorplan.Unreadable(f"no LEF gives the pins of {gate_master}")
+
     groups = sorted({int(match.group(1)) for match in map(re.compile(r"spare_g(\d+)_").match, components) if match})
     broken = []
     for group in groups:
@@ -106,6 +110,12 @@ def check_spares(design, settings, inputs, report, used=frozenset()):
         wanted = {f"{prefix}tie": settings["SPARE_TIE_CELL"]}
         for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3]):
             wanted.update({f"{prefix}{kind}{index}": master for index in range(int(count))})
+        # With a spare clock gate, the group's flops take their clock from it and nothing else does
+        gate = f"{prefix}clock_gate"
+        gated_clock = None
+        if gate_master:
+            wanted[gate] = gate_master
+            gated_clock = connections.get(gate, {}).get("GCLK")
         found = {name: component["master"] for name, component in components.items() if name.startswith(prefix)}
         problems = [f"{name} is {found.get(name, 'missing')}" for name, master in wanted.items()
                     if found.get(name) != master]
@@ -120,9 +130,18 @@ def check_spares(design, settings, inputs, report, used=frozenset()):
             if found.get(name) != master or name in used:
                 continue
             for pin, net in connections.get(name, {}).items():
-                if pin == "CLK":
+                if pin == "CLK" and gated_clock and name != gate:
+                    if net != gated_clock:
+                        problems.append(f"{name}/CLK is not behind {gate}")
+                elif pin == "CLK":
                     if net == tie_net or len(nets[net]["pins"]) < 2:
                         problems.append(f"{name}/CLK is not on a clock net")
+                elif name == gate and pin == "GCLK":
+                    strangers = [f"{instance}/{load}" for instance, load in nets[net]["pins"]
+                                 if (instance, load) != (gate, "GCLK")
+                                 and not (instance.startswith(prefix) and load == "CLK")]
+                    if strangers:
+                        problems.append(f"{gate}/GCLK drives {strangers[0]}")
                 elif pin in inputs[master]:
                     if net != tie_net:
                         problems.append(f"{name}/{pin} is on {net}, not its tie cell")

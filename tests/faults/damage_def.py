@@ -67,6 +67,29 @@ def move(text, instance, dx_um, dy_um):
     return text[:start] + components + text[end:]
 
 
+def net_with(nets, instance, pin):
+    match = re.search(rf"^\s*-\s+(\S+)\s[^;]*?\(\s*{re.escape(instance)}\s+{pin}\s*\)", nets, re.S | re.M)
+    if not match:
+        sys.exit(f"no net on {instance}/{pin}")
+    return match.group(1)
+
+
+def spare_clock(text, group):
+    # The group's first flop is taken off its gate and put on the free-running clock
+    start, end = section_span(text, "NETS")
+    nets = text[start:end]
+    flop = f"spare_g{group}_ff0"
+    free_running = net_with(nets, f"spare_g{group}_clock_gate", "CLK")
+    pin = f"( {flop} CLK )"
+    if pin not in nets:
+        sys.exit(f"no pin {flop}/CLK")
+    nets = nets.replace(f" {pin}", "", 1)
+    statement = re.search(rf"^\s*-\s+{re.escape(free_running)}\s", nets, re.M)
+    nets = nets[:statement.end()] + f"{pin} " + nets[statement.end():]
+    print(f"moved {flop}/CLK to {free_running}")
+    return text[:start] + nets + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -80,6 +103,8 @@ def main():
     shift.add_argument("instance")
     shift.add_argument("dx_um", type=float)
     shift.add_argument("dy_um", type=float)
+    clock = damages.add_parser("spare-clock")
+    clock.add_argument("group", type=int)
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -88,6 +113,8 @@ def main():
         text = pin_north(text, args.pin)
     elif args.damage == "strap":
         text = strap(text, args.net, args.layer)
+    elif args.damage == "spare-clock":
+        text = spare_clock(text, args.group)
     else:
         text = move(text, args.instance, args.dx_um, args.dy_um)
     replace_file(args.def_file, text)
