@@ -30,6 +30,7 @@ endif
 
 # The low-power revision's layout settings add to the others' and leave them as they are.
 FLOW_CONFIG = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk,flow/config.mk)
+SETTINGS_FLAGS = $(if $(filter final_lp,$(THIS_REVISION)),--settings $(FLOW_CONFIG))
 LOW_POWER_FILES = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk $(wildcard flow/*_lp.tcl))
 
 STAMPS = $(BUILD)/flow/stamps
@@ -131,7 +132,7 @@ $(BUILD)/place/checks.pass: $(RESULTS)/3_place.odb $(call stamp,checks,flow/plac
 	touch $@
 
 check-floorplan: $(BUILD)/place/cpa_engine.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def --netlist $(SYNTH_NETLIST) $(SETTINGS_FLAGS) --lef $(CELL_LEF) \
 	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --max-utilization $(MAX_UTILIZATION)
 
 # EQUIVALENCE
@@ -316,8 +317,9 @@ $(VIEW_DIR)/lef_compare.txt: $(VIEW_DIR)/cpa_engine.lef $(LEF_REFERENCE) scripts
 	  test $$status -eq 0 && mv $@.new $@
 
 .PHONY: compare-lef compare-slacks
+COMPARED_LEF ?= build/final_rev/views/cpa_engine.lef
 compare-lef:
-	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) build/final_rev/views/cpa_engine.lef
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(COMPARED_LEF)
 
 # The hand-off constraints as they stand are timed again and compared, with nothing rebuilt.
 compare-slacks:
@@ -351,7 +353,7 @@ checks: views
 	$(call run_check,clocks_ss_100C_1v60,$(call clock_check,ss_100C_1v60))
 	$(call run_check,clocks_ff_n40C_1v95,$(call clock_check,ff_n40C_1v95))
 	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v \
-	  --netlist $(SYNTH_NETLIST) --max-utilization $(MAX_UTILIZATION) $(TARGET_FLAGS))
+	  --netlist $(SYNTH_NETLIST) --max-utilization $(MAX_UTILIZATION) $(TARGET_FLAGS) $(SETTINGS_FLAGS))
 	@{ echo "Views in $(VIEW_DIR):"; ls -l $(VIEW_DIR) | awk 'NR > 1 && $$9 !~ /\.log$$/ { print "  " $$5 "  " $$9 }'; echo; \
 	  for name in $(CHECK_NAMES); do \
 	    echo "$$name: exit $$(cat $(CHECKS)/$$name.status)"; \
@@ -364,25 +366,26 @@ checks: views
 FINAL = REVISION=final
 
 # SIGN-OFF
-# The two revisions are laid out side by side, and the ECO follows on the final one. The final
-# revision's views are compared with the base's abstract, so that is written first. The two
-# revisions' sign-off runs share the machine, and the ECO's follows. Every step runs, and the target
-# fails if any of them missed.
+# The base, final and low-power revisions are laid out side by side, and the ECO follows on the final
+# one. The other revisions' views are compared with the base's abstract, so that is written first.
+# Sign-off runs two at a time. Every step runs, and the target fails if any of them missed.
 SIGNOFF_FLAGS ?=
 
-.PHONY: layout-base layout-final layout-eco checks-base checks-final checks-eco
+.PHONY: layout-base layout-final layout-eco layout-lp checks-base checks-final checks-eco checks-lp
 
 signoff:
-	$(MAKE) -j 2 layout-base layout-final
+	$(MAKE) -j 3 layout-base layout-final layout-lp
 	$(MAKE) layout-eco
 	$(MAKE) REVISION=base build/views/cpa_engine.lef
 	status=0; \
-	$(MAKE) -j 3 -k checks-base checks-final checks-eco || status=1; \
-	signoff run signoff/cpa_engine.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) -j 4 -k checks-base checks-final checks-eco checks-lp || status=1; \
+	signoff run signoff/cpa_engine.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_norm.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_final.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	signoff run signoff/cpa_engine_norm_eco1.toml -j 14 $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 || status=1; \
-	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log; \
+	wait $$first || status=1; \
+	signoff run signoff/cpa_engine_norm_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & first=$$!; \
+	signoff run signoff/cpa_engine_lp.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp.log 2>&1 || status=1; \
+	wait $$first || status=1; \
+	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log; \
 	exit $$status
 
 layout-base:
@@ -394,6 +397,9 @@ layout-final:
 layout-eco:
 	$(MAKE) -j 1 REVISION=final_eco synth gds
 
+layout-lp:
+	$(MAKE) -j 1 REVISION=final_lp gds
+
 checks-base:
 	$(MAKE) -j 1 REVISION=base checks
 
@@ -402,6 +408,9 @@ checks-final:
 
 checks-eco:
 	$(MAKE) -j 1 REVISION=final_eco checks
+
+checks-lp:
+	$(MAKE) -j 1 REVISION=final_lp checks
 
 signoff-revision: gds checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
@@ -417,6 +426,7 @@ ci:
 	signoff run signoff/cpa_engine_norm.toml --early build/final_rev/synth/cpa_engine.v
 	$(MAKE) REVISION=final_eco eco-source
 	signoff run signoff/cpa_engine_norm_eco1.toml --only lock,design,bench
+	signoff run signoff/cpa_engine_lp.toml --only lock,design,bench
 
 # PICTURE
 # The routed layout, as the README shows it.
@@ -468,7 +478,7 @@ own-placed-def:
 	  $(call layout_script,flow/write_def.tcl,$(OWN_CHECKS)/place/write_def.log)
 
 own-check-floorplan: own-placed-def
-	$(PYTHON) scripts/check_floorplan.py $(OWN_PLACED_DEF) --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) \
+	$(PYTHON) scripts/check_floorplan.py $(OWN_PLACED_DEF) --netlist $(SYNTH_NETLIST) $(SETTINGS_FLAGS) --lef $(CELL_LEF) \
 	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --max-utilization $(MAX_UTILIZATION)
 
 own-scan-shift:
@@ -484,7 +494,7 @@ own-clock-check:
 
 own-targets:
 	$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v --netlist $(SYNTH_NETLIST) \
-	  --max-utilization $(MAX_UTILIZATION)
+	  --max-utilization $(MAX_UTILIZATION) $(SETTINGS_FLAGS)
 
 # PICTURES
 # The band of each revision coloured by unit, from its routed layout, for the specification

@@ -134,17 +134,25 @@ reason = "scan cells are swapped in after the floorplan and the chains are stitc
 [[fault]]
 name = "abstract_pin_moved"
 build = "python3 tests/faults/damage_lef.py build/final_lp/views/cpa_engine.lef rd_valid 0.46 0"
-command = "make compare-lef"
+command = "make compare-lef COMPARED_LEF=build/final_lp/views/cpa_engine.lef"
 says = "FAIL  signal pins"
 needs = ["build/views/cpa_engine.lef", "build/final_lp/views/cpa_engine.lef"]
 
 [[fault]]
 name = "abstract_strap_moved"
 build = "python3 tests/faults/damage_lef.py build/final_lp/views/cpa_engine.lef VSS 0 6.9"
-command = "make compare-lef"
+command = "make compare-lef COMPARED_LEF=build/final_lp/views/cpa_engine.lef"
 says = "FAIL  supply pins"
 needs = ["build/views/cpa_engine.lef", "build/final_lp/views/cpa_engine.lef"]
 
 [[fault]]
 patch = "tests/faults/sram_gate_shut.patch"
 fails = "bench"
+
+# The group's first spare flop is put back on the free-running clock, which the target check must see.
+[[fault]]
+name = "spare_flop_off_its_gate"
+build = "python3 tests/faults/damage_def.py build/final_lp/final/cpa_engine.def spare-clock 0"
+command = "make own-targets REVISION=final_lp"
+says = "FAIL  spare_groups"
+needs = ["build/final_lp/final/cpa_engine.def", "build/final_lp/views/cpa_engine.v", "build/final_lp/synth/cpa_engine.v"]
