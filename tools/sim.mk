@@ -53,3 +53,13 @@ bench-case: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	@test -n "$(CASE)" || { echo "give CASE=<folder of tests/cases>"; exit 1; }
 	$(BENCH_DIR)/verilator/$(BENCH_TOP) +case=$(CASE) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$(CASE).log 2>&1; \
 	  grep -v '^- ' $(BENCH_DIR)/verilator/$(CASE).log | tail -n 25; grep -q '^BENCH PASS' $(BENCH_DIR)/verilator/$(CASE).log
+
+# WORKLOAD PORT ACTIVITY
+# $(1) harness top, $(2) harness file, $(3) plusargs of the run, $(4) output folder, $(5) dump file
+define dump_workload_ports
+mkdir -p $(4)
+verilator --binary --timing --trace -Wno-fatal -j $(BENCH_THREADS) --top-module $(1) --Mdir $(4)/obj -o ../$(1) \
+  $(KIT_MODELS) $(BENCH_FILES) $(2) > $(4)/build.log 2>&1 || { tail -30 $(4)/build.log; exit 1; }
+$(4)/$(1) $(3) +period_ns=$(BENCH_PERIOD_NS) +dump=$(5) > $(4)/run.log 2>&1 || { tail -30 $(4)/run.log; exit 1; }
+grep -q '^BENCH PASS' $(4)/run.log
+endef

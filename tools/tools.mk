@@ -22,6 +22,9 @@ export CLOCK_TREE_TOOL_TCL = $(abspath tools/clock_tree.tcl)
 # The ECO's detailed route, with the router's own options
 export ECO_ROUTE_TCL = $(abspath tools/eco_route.tcl)
 
+# The router's own command for pricing the workload's power
+export POWER_TEST_TOOL_TCL = $(abspath tools/power_test.tcl)
+
 # $(1) script, $(2) log; the script reads its files from the environment
 define layout_script
 $(LAYPNR) -exit -no_splash -threads 8 $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
