@@ -98,6 +98,18 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(SDC) $(SYNTH_SCRIPT),$(DE
 	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	$(call synthesize,$(DESIGN_JSON),$(SDC),$(SRAM_LIB),$(BUILD)/synth)
 
+# WORKLOAD PORT ACTIVITY
+# The low-power revision's placement and repairs price the power of the bench's workload run, from
+# a dump of the engine's ports. The dump's date is dropped, so that the file changes only with the run.
+WORKLOAD_RUN = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print([p for p in d["bench"]["plusargs"] if "workload" in p][0])' 2>/dev/null)
+WORKLOAD_VCD = $(BUILD)/activity/workload_ports.vcd
+
+$(WORKLOAD_VCD): $(call stamp,workload_ports,$(BENCH_FILES) scripts/workload_ports_tb.sv $(DESIGN_JSON) $(wildcard tests/cases/final/workload/*))
+	test -n "$(WORKLOAD_RUN)" || { echo "$(DESIGN_JSON) names no workload run"; exit 1; }
+	$(call dump_workload_ports,workload_ports_tb,scripts/workload_ports_tb.sv,$(WORKLOAD_RUN),$(@D),$(@D)/dump.vcd)
+	sed '/^\$$date/,/\$$end/d' $(@D)/dump.vcd > $@.new && mv $@.new $@
+	rm -f $(@D)/dump.vcd
+
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan/cpa_engine.def
 
@@ -113,7 +125,7 @@ $(BUILD)/floorplan/cpa_engine.def: $(RESULTS)/2_floorplan.odb
 # PLACEMENT
 place: $(BUILD)/place/cpa_engine.def $(BUILD)/place/checks.pass
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_FILES))
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_FILES)) $(if $(LOW_POWER_FILES),$(WORKLOAD_VCD))
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-place
 
@@ -459,6 +471,24 @@ $(BUILD)/reset_tree_%.txt: $(BUILD)/final/cpa_engine.def scripts/reset_tree_repo
 	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" RC_RULES=$(RC_RULES_$*) \
 	  DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS_SDC=$(SDC) $(call layout_script,scripts/reset_tree_report.tcl,$@.log)
 	grep -A14 "^RESET" $@.log > $@
+
+# Setup and hold at every clock gate's enable in both modes, and the macros' clock arrival against
+# their registers in functional mode. They read the routed database and its views as they stand, so
+# they have no build steps as prerequisites and are made again on every call.
+GATING_REPORTS = $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD)/gating_$(mode)_$(corner).txt))
+gating_mode = $(firstword $(subst _, ,$*))
+gating_corner = $(patsubst $(gating_mode)_%,%,$*)
+
+.PHONY: gating-report $(GATING_REPORTS)
+gating-report: $(GATING_REPORTS)
+
+$(GATING_REPORTS): $(BUILD)/gating_%.txt:
+	( MODE=$(gating_mode) CORNER=$(gating_corner) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEW_DIR)/cpa_engine.$(gating_corner).spef \
+	  NETLIST=$(VIEW_DIR)/cpa_engine.v LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(gating_corner).lib $(abspath $(SRAM_LIB))" \
+	  CONSTRAINTS_SDC=constraints/$(gating_mode).sdc LAYOUT_THREADS=$(VIEW_THREADS) \
+	  $(call layout_script,scripts/gating_report.tcl,$@.log) ); status=$$?; \
+	  sed -n '/^CLOCK GATES\|^GATING REPORT ERROR/,$$p' $@.log | grep -v '^\[' > $@; \
+	  grep "^CLOCK GATES [PF]\|^GATING REPORT ERROR" $@; exit $$status
 
 # OWN CHECKS ON BUILT FILES
 # These run the project's checks on files that are already built and have no build steps as

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] power_test_lp.tcl]
+source [file join [file dirname [info script]] cts_pre.tcl]
