@@ -8,16 +8,16 @@
     "rtl/lp/sram_512x32.sv",
     "rtl/sincos.sv",
     "rtl/nco.sv",
-    "rtl/carrier_loop.sv",
+    "rtl/lp/carrier_loop.sv",
     "rtl/mixer.sv",
     "rtl/halfband.sv",
-    "rtl/rate_loop.sv",
-    "rtl/farrow.sv",
-    "rtl/normalizer.sv",
+    "rtl/lp/rate_loop.sv",
+    "rtl/lp/farrow.sv",
+    "rtl/lp/normalizer.sv",
     "rtl/lp/accumulator.sv",
-    "rtl/drain.sv",
-    "rtl/reg_port.sv",
-    "rtl/reg_bank.sv",
+    "rtl/lp/drain.sv",
+    "rtl/lp/reg_port.sv",
+    "rtl/lp/reg_bank.sv",
     "rtl/lp/cpa_engine.sv"
   ],
   "inc": [],

@@ -111,6 +111,7 @@ module accumulator (
     logic [1:0][1:0]            accumulator_write;
     logic [1:0][1:0]            drain_write;
     logic [1:0][1:0]            read_enable;
+    logic [1:0][1:0]            read_enable_q;
     logic [1:0][1:0][8:0]       read_address;
     logic [1:0][1:0]            write_enable;
     logic [1:0][1:0][8:0]       write_address;
@@ -229,8 +230,37 @@ module accumulator (
     end
 
     // READ DATA REGISTERS
-    always_ff @(posedge clk) begin
-        read_data <= macro_data;
+    // A macro's output changes only after a read, so each pair's register loads in the cycle after
+    // its read and its clock stops otherwise.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable_q <= '0;
+        end else begin
+            read_enable_q <= read_enable;
+        end
+    end
+
+    for (genvar page = 0; page < 2; page++) begin : g_read_page
+        for (genvar half = 0; half < 2; half++) begin : g_read_half
+            logic        read_clk;
+            logic [31:0] data_i;
+            logic [31:0] data_q;
+
+            clock_gate u_read_data_gate (
+                .clk         (clk),
+                .enable      (read_enable_q[page][half]),
+                .test_enable (scan_en),
+                .gated_clk   (read_clk)
+            );
+
+            always_ff @(posedge read_clk) begin
+                data_i <= macro_data[page][0][half];
+                data_q <= macro_data[page][1][half];
+            end
+
+            assign read_data[page][0][half] = data_i;
+            assign read_data[page][1][half] = data_q;
+        end
     end
 
     // FORWARDING
@@ -277,13 +307,9 @@ module accumulator (
             a5_write <= 1'b0;
             a5_page  <= 1'b0;
             a5_index <= '0;
-            a5_sum_i <= '0;
-            a5_sum_q <= '0;
             a6_write <= 1'b0;
             a6_page  <= 1'b0;
             a6_index <= '0;
-            a6_sum_i <= '0;
-            a6_sum_q <= '0;
         end else begin
             a4_write <= a3_valid;
             a4_clear <= clearing;
@@ -294,11 +320,56 @@ module accumulator (
             a5_write <= a4_write;
             a5_page  <= a4_page;
             a5_index <= a4_index;
-            a5_sum_i <= a4_sum_i;
-            a5_sum_q <= a4_sum_q;
             a6_write <= a5_write;
             a6_page  <= a5_page;
             a6_index <= a5_index;
+        end
+    end
+
+    // FORWARDED SUMS
+    // The A5 and A6 sums are read only by the forwarding, so each loads only when the point it is about
+    // to meet in A3 has its page and index: A2 or A1 for A5 (A1 for the later copy into A6), A2 for A6.
+    // The gates also open during reset, because a two-state simulation that starts with the reset low sees
+    // no falling edge and would otherwise never load the reset values.
+    logic a5_enable;
+    logic a5_clk;
+    logic a6_enable;
+    logic a6_clk;
+
+    assign a5_enable = (a4_write && (((a4_page == a2_page) && (a4_index == a2_index))
+                                     || ((a4_page == a1_page) && (a4_index == a1_index))))
+                       || !rst_n;
+    assign a6_enable = (a5_write && (a5_page == a2_page) && (a5_index == a2_index)) || !rst_n;
+
+    clock_gate u_a5_gate (
+        .clk         (clk),
+        .enable      (a5_enable),
+        .test_enable (scan_en),
+        .gated_clk   (a5_clk)
+    );
+
+    clock_gate u_a6_gate (
+        .clk         (clk),
+        .enable      (a6_enable),
+        .test_enable (scan_en),
+        .gated_clk   (a6_clk)
+    );
+
+    always_ff @(posedge a5_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a5_sum_i <= '0;
+            a5_sum_q <= '0;
+        end else begin
+            a5_sum_i <= a4_sum_i;
+            a5_sum_q <= a4_sum_q;
+        end
+    end
+
+    always_ff @(posedge a6_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a6_sum_i <= '0;
+            a6_sum_q <= '0;
+        end else begin
             a6_sum_i <= a5_sum_i;
             a6_sum_q <= a5_sum_q;
         end
@@ -306,6 +377,8 @@ module accumulator (
 
     // PORT SHARING
     // Port 1 reads for A1 or the drain, port 0 writes for A4, the clear or the drain's zero write.
+    // The address and data of a port that is not selected are held at zero, so that the long nets
+    // to the idle macros stay quiet.
     always_comb begin
         for (int page = 0; page < 2; page++) begin
             for (int half = 0; half < 2; half++) begin
@@ -314,11 +387,13 @@ module accumulator (
                 accumulator_write[page][half] = a4_clear || (a4_write && (a4_page == page[0]) && (a4_index[9] == half[0]));
                 drain_write[page][half]       = dz_valid && (dz_page == page[0]) && (dz_addr[9] == half[0]);
                 read_enable[page][half]       = accumulator_read[page][half] || drain_read[page][half];
-                read_address[page][half]      = drain_read[page][half] ? dr_addr[8:0] : a1_index[8:0];
+                read_address[page][half]      = drain_read[page][half] ? dr_addr[8:0] :
+                                                accumulator_read[page][half] ? a1_index[8:0] : 9'd0;
                 write_enable[page][half]      = accumulator_write[page][half] || drain_write[page][half];
-                write_address[page][half]     = drain_write[page][half] ? dz_addr[8:0] : a4_index[8:0];
-                write_data[page][0][half]     = drain_write[page][half] ? 32'd0 : a4_sum_i;
-                write_data[page][1][half]     = drain_write[page][half] ? 32'd0 : a4_sum_q;
+                write_address[page][half]     = drain_write[page][half] ? dz_addr[8:0] :
+                                                accumulator_write[page][half] ? a4_index[8:0] : 9'd0;
+                write_data[page][0][half]     = accumulator_write[page][half] ? a4_sum_i : 32'd0;
+                write_data[page][1][half]     = accumulator_write[page][half] ? a4_sum_q : 32'd0;
             end
         end
     end
@@ -332,6 +407,7 @@ module accumulator (
     // MEMORIES
     sram_512x32 u_sram_p0_i_lo (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[0][0]),
         .read_addr  (read_address[0][0]),
@@ -343,6 +419,7 @@ module accumulator (
 
     sram_512x32 u_sram_p0_i_hi (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[0][1]),
         .read_addr  (read_address[0][1]),
@@ -354,6 +431,7 @@ module accumulator (
 
     sram_512x32 u_sram_p0_q_lo (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[0][0]),
         .read_addr  (read_address[0][0]),
@@ -365,6 +443,7 @@ module accumulator (
 
     sram_512x32 u_sram_p0_q_hi (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[0][1]),
         .read_addr  (read_address[0][1]),
@@ -376,6 +455,7 @@ module accumulator (
 
     sram_512x32 u_sram_p1_i_lo (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[1][0]),
         .read_addr  (read_address[1][0]),
@@ -387,6 +467,7 @@ module accumulator (
 
     sram_512x32 u_sram_p1_i_hi (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[1][1]),
         .read_addr  (read_address[1][1]),
@@ -398,6 +479,7 @@ module accumulator (
 
     sram_512x32 u_sram_p1_q_lo (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[1][0]),
         .read_addr  (read_address[1][0]),
@@ -409,6 +491,7 @@ module accumulator (
 
     sram_512x32 u_sram_p1_q_hi (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .read_en    (read_enable[1][1]),
         .read_addr  (read_address[1][1]),

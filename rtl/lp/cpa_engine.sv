@@ -91,6 +91,7 @@ module cpa_engine (
 
     // GRID AND RESAMPLER
     logic [15:0]        mu;
+    logic               mu_live;
     logic               pt_valid;
     logic [9:0]         pt_index;
     logic               pt_wrap;
@@ -146,6 +147,7 @@ module cpa_engine (
     reg_port u_reg_port (
         .host_clk   (host_clk),
         .host_rst_n (host_reset_n),
+        .scan_en    (scan_en),
         .reg_req    (reg_req),
         .reg_we     (reg_we),
         .reg_addr   (reg_addr),
@@ -227,6 +229,7 @@ module cpa_engine (
     carrier_loop u_carrier_loop (
         .clk            (clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .tone_a         (tone_a),
         .lo_c0          (lo_c0),
         .lo_s0          (lo_s0),
@@ -269,6 +272,7 @@ module cpa_engine (
     rate_loop u_rate_loop (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .tone_b             (tone_b),
         .c_step             (c_step),
         .rate_inc           (rate_inc),
@@ -287,6 +291,7 @@ module cpa_engine (
         .run_remaining_zero (run_remaining_zero),
         .norm_enable        (norm_enable),
         .mu                 (mu),
+        .mu_live            (mu_live),
         .pt_valid           (pt_valid),
         .pt_index           (pt_index),
         .pt_wrap            (pt_wrap),
@@ -305,9 +310,11 @@ module cpa_engine (
     ) u_farrow (
         .clk      (clk),
         .rst_n    (core_reset_n),
+        .scan_en  (scan_en),
         .y_i      (y_i),
         .y_q      (y_q),
         .mu       (mu),
+        .mu_live  (mu_live),
         .pt_valid (pt_valid),
         .pt_index (pt_index),
         .pt_wrap  (pt_wrap),
