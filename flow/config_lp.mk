@@ -5,7 +5,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # the engine's ports, which the Makefile writes before placement.
 export WORKLOAD_VCD = $(PROJECT_BUILD)/activity/workload_ports.vcd
 export WORKLOAD_SCOPE = workload_ports_tb/bench/dut
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/power_test_lp.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre_lp.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/power_test_lp.tcl
 
 # PLACEMENT

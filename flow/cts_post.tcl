@@ -10,7 +10,7 @@ balance_clock_tree
 # from the band into the gap between the macro rows, over 1 mm from the scan enable buffer that
 # placement gave it (0.65 ns of slew at SCE). Every scan enable buffer carries scan_en, so each gate
 # takes its test enable from the nearest one instead. The scan enable nets are dont_touch, so that
-# mark is lifted for the move.
+# mark is lifted for the move. Spare clock gates keep their test enable on the tie cell.
 set block [ord::get_db_block]
 set enable_drivers {}
 foreach inst [$block getInsts] {
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set enable [$inst findITerm SCE]

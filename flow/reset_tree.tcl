@@ -33,7 +33,8 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
 
     # BYPASS MUX
     # The second stage reaches the registers through the scan bypass mux, whose output is the reset
-    # net. Synthesis may put the stage on either data input, with the select inverted.
+    # net. Synthesis may put the stage on either data input, with the select inverted, and may use
+    # an inverting mux, whose output is the reset inverted.
     set stage [lindex [get_cells -quiet $synchronizer.sync_q*] 0]
     if {$stage eq ""} {
         utl::error FLW 970 "No second stage found in $synchronizer"
@@ -42,14 +43,15 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     set mux NULL
     foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[string match *__mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
+        if {[regexp {__mux2i?_[0-9]+$} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
             set mux $inst
         }
     }
     if {$mux eq "NULL"} {
         utl::error FLW 971 "No bypass mux found behind [$stage getName]"
     }
-    set reset_net [[$mux findITerm X] getNet]
+    set mux_inverts [string match *__mux2i_* [[$mux getMaster] getName]]
+    set reset_net [[$mux findITerm [expr {$mux_inverts ? "Y" : "X"}]] getNet]
 
     # EARLIER BUFFERS
     # Buffers and inverter pairs that synthesis and repair put on the reset net are taken out, and
@@ -59,7 +61,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     set inverted_loads {}
     set old_cells {}
     set others 0
-    set pending [list $reset_net 0]
+    set pending [list $reset_net $mux_inverts]
     while {[llength $pending]} {
         set pending [lassign $pending net inverted]
         $net setDoNotTouch 0
@@ -140,6 +142,18 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     # Each buffer of the top level has a root of its own beside the mux, so that no net spans both
     # halves of the band.
     lassign [$mux getLocation] x y
+    if {$mux_inverts} {
+        set polarity [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16] \
+            reset_${domain}_polarity]
+        set true_net [odb::dbNet_create $block reset_${domain}_polarity_net]
+        [$polarity findITerm A] connect $reset_net
+        [$polarity findITerm Y] connect $true_net
+        $polarity setLocation $x $y
+        $polarity setPlacementStatus PLACED
+        lappend ::reset_tree_cells reset_${domain}_polarity
+        lappend ::reset_tree_nets [$reset_net getName]
+        set reset_net $true_net
+    }
     set index 0
     set roots {}
     foreach load $loads {

@@ -117,6 +117,11 @@ def check_spares(design, settings, inputs, report, used=frozenset()):
             wanted[gate] = gate_master
             gated_clock = connections.get(gate, {}).get("GCLK")
         found = {name: component["master"] for name, component in components.items() if name.startswith(prefix)}
+        # The tree builder sizes the spare clock gate with the clock cells, so any drive of it will do
+        if gate_master and re.sub(r"_\d+$", "", found.get(gate, "")) == re.sub(r"_\d+$", "", gate_master):
+            wanted[gate] = found[gate]
+            if found[gate] not in inputs:
+                raise check_floorplan.Unreadable(f"no LEF gives the pins of {found[gate]}")
         problems = [f"{name} is {found.get(name, 'missing')}" for name, master in wanted.items()
                     if found.get(name) != master]
         problems += [f"{name} is not in the mix" for name in found if name not in wanted]
