@@ -533,13 +533,20 @@ UNIT_PICTURE_STAMP = $(call stamp,unit_picture,scripts/unit_picture.py scripts/c
 
 .PHONY: pictures
 
-pictures: doc/images/band_base.png doc/images/band_final.png
+pictures: doc/images/band_base.png doc/images/band_final.png doc/images/band_lp.png doc/images/layout_lp.png
 
 doc/images/band_base.png: build/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 	$(UNIT_PICTURE) --title "base revision, routed" $< $@
 
 doc/images/band_final.png: build/final_rev/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 	$(UNIT_PICTURE) --title "final revision, routed" $< $@
+
+doc/images/band_lp.png: build/final_lp/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
+	$(UNIT_PICTURE) --title "low-power revision, routed" $< $@
+
+doc/images/layout_lp.png: build/final_lp/final/cpa_engine.def
+	$(MAKE) --no-print-directory REVISION=final_lp picture
+	cp build/final_lp/flow/layout.png $@
 
 # CONGESTION PICTURE
 # The global router's overflow after its incremental passes, as markers on the routed layout.

@@ -19,3 +19,9 @@ export SPARE_CLOCK_GATE = sky130_fd_sc_hd__sdlclkp_1
 # CLOCK TREE AND ROUTING
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre_lp.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre_lp.tcl
+
+# DOWNSIZING
+# After the repairs on global routes, cells with setup slack to spare get a smaller drive. The
+# margin sits on top of the constraints' 0.4 ns of uncertainty.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post_lp.tcl
+export DOWNSIZE_SETUP_MARGIN = 0.5

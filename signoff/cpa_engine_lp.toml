@@ -156,3 +156,7 @@ build = "python3 tests/faults/damage_def.py build/final_lp/final/cpa_engine.def 
 command = "make own-targets REVISION=final_lp"
 says = "FAIL  spare_groups"
 needs = ["build/final_lp/final/cpa_engine.def", "build/final_lp/views/cpa_engine.v", "build/final_lp/synth/cpa_engine.v"]
+
+[[fault]]
+patch = "tests/faults/sram_deselect_missing.patch"
+fails = "bench"
