@@ -25,3 +25,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre_lp.tcl
 # margin sits on top of the constraints' 0.4 ns of uncertainty.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post_lp.tcl
 export DOWNSIZE_SETUP_MARGIN = 0.5
+export DOWNSIZE_SLEW_MARGIN = 30

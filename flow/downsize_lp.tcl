@@ -1,9 +1,10 @@
 # DOWNSIZING
 # A cell gets a smaller drive only where DOWNSIZE_SETUP_MARGIN of setup slack stays through it, on top
 # of the constraints' uncertainty, for what extraction adds to the global routes' estimate. Its nets
-# keep the flow's SLEW_MARGIN and CAP_MARGIN in hand, as repair does.
+# keep DOWNSIZE_SLEW_MARGIN percent of the slew limit and the flow's CAP_MARGIN in hand. With the
+# repair's 10% of slew margin, 145 pins came out of extraction over the limit, up to 0.61 ns.
 set setup_margin $::env(DOWNSIZE_SETUP_MARGIN)
-set slew_share [expr {1.0 - ([info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0) / 100.0}]
+set slew_share [expr {1.0 - $::env(DOWNSIZE_SLEW_MARGIN) / 100.0}]
 set cap_share [expr {1.0 - ([info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0) / 100.0}]
 set block [ord::get_db_block]
 set started [clock seconds]
