@@ -2,15 +2,18 @@ source [file join [file dirname [info script]] power_test_lp.tcl]
 
 # RESET BYPASS MUX
 # Power-priced repair rebuilt the bypass mux behind the core reset synchronizer into other gates,
-# where the reset tree no longer finds it, so the mux stays as synthesized.
+# where the reset tree no longer finds it, so the mux keeps its function and stays dont_touch. It
+# takes drive 4 first, because repair can then no longer size it for the tree's roots.
 set block [ord::get_db_block]
 foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     set stage [$block findInst [get_full_name [lindex [get_cells $synchronizer.sync_q*] 0]]]
     foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
         set inst [$iterm getInst]
         if {[regexp {__mux2i?_[0-9]+$} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
+            regsub {_[0-9]+$} [[$inst getMaster] getName] {_4} strong
+            $inst swapMaster [[ord::get_db] findMaster $strong]
             set_dont_touch [get_cells [$inst getName]]
-            puts "Reset bypass mux [$inst getName] kept as synthesized"
+            puts "Reset bypass mux [$inst getName] kept as [[$inst getMaster] getName]"
         }
     }
 }

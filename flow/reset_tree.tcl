@@ -143,7 +143,7 @@ foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     # halves of the band.
     lassign [$mux getLocation] x y
     if {$mux_inverts} {
-        set polarity [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16] \
+        set polarity [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4] \
             reset_${domain}_polarity]
         set true_net [odb::dbNet_create $block reset_${domain}_polarity_net]
         [$polarity findITerm A] connect $reset_net
