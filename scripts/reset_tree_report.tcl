@@ -35,7 +35,9 @@ proc reset_pins {sync} {
                     continue
                 }
                 if {[string match *mux2* $master]} {
-                    lappend pending [[[$it getInst] findITerm X] getNet]
+                    set out [[$it getInst] findITerm X]
+                    if {$out eq "NULL"} { set out [[$it getInst] findITerm Y] }
+                    lappend pending [$out getNet]
                 } elseif {[regexp {__(clk)?(buf|dlygate[a-z0-9]*)_[0-9]+$} $master]} {
                     lappend next [[[$it getInst] findITerm X] getNet]
                 }
