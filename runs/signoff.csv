@@ -41,3 +41,17 @@ cpa_engine-final-eco1,setup_slack_ns,0.725827
 cpa_engine-final-eco1,synth_cells,30222
 cpa_engine-final-eco1,timed_endpoints,25222
 cpa_engine-final-eco1,wire_length_um,2.13499e+06
+cpa_engine-final-lp,bench_points_per_kcycle,1000
+cpa_engine-final-lp,cell_area_um2,446892
+cpa_engine-final-lp,core_area_um2,3.78441e+06
+cpa_engine-final-lp,die_area_um2,3.86718e+06
+cpa_engine-final-lp,excepted_endpoints,1850
+cpa_engine-final-lp,exceptions,25
+cpa_engine-final-lp,hold_slack_ns,0.128951
+cpa_engine-final-lp,max_delays_ns,33.333
+cpa_engine-final-lp,period_ns,13.333
+cpa_engine-final-lp,power_mw,93.3254
+cpa_engine-final-lp,setup_slack_ns,0.53546
+cpa_engine-final-lp,synth_cells,30736
+cpa_engine-final-lp,timed_endpoints,25121
+cpa_engine-final-lp,wire_length_um,2.22566e+06
