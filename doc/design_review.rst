@@ -278,3 +278,163 @@ NORM_PEAK as {16'd0, peak}, with a read procedure of three transfers.
        its bench in the final revision's twelve runs.
      - whole sign-off run of the ECO configuration
 
+
+Review of the low-power revision
+--------------------------------
+
+The low-power revision (:doc:`specification`, Power) changes the clocking of
+the SRAMs and of many register groups, so its plan was reviewed the same way,
+by a reviewer who had only the requirements, the Power section and the
+sections that it changes (Memories, Clocks, Resets, Scan, Clock tree, Spare
+cells). The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The read gate has no deselect edge. After the read of word 511 the lo
+       macro's port 1 stops, still selected, while the write-back of word 511
+       reaches port 0.
+     - medium
+     - No fix. The macro reads only on an edge of its own port clock, so a
+       stale port 1 select with the clock stopped reads nothing. The
+       collision that the model reports is a read of a word written in the
+       same cycle, and a port 1 edge always registers a fresh select first.
+       The write side is the one that needs the extra edge.
+     - the bench's 16 runs on RTL and netlist
+   * - P2
+     - The workload never needs the write deselect edge. At L = 513 a hi
+       macro's word 0 is written once and read 513 cycles later with no write
+       in between.
+     - medium
+     - The bench is the final revision's and cannot change in this job. Its
+       ``final/registers`` run does fail without the edge, which is how the
+       need was found (run 019). A planted fault that removes the edge is in
+       the configuration.
+     - fault ``sram_deselect_missing``, caught by the bench
+   * - P3
+     - Gated sinks arrive a gate delay late, and ``sdlclkp_4`` in the macro
+       clock path has unequal rise and fall delays, though the macros act on
+       both edges.
+     - medium
+     - The tree builder balances through every gate. Sign-off times the
+       macros' falling-edge paths and pulse widths with the gate's own
+       delays, and the clock check holds every macro within 500 ps of its own
+       registers. ``make gating-report`` lists each macro pin's arrival
+       against the registers that feed and read it (run 020).
+     - ``slack`` (setup, hold, pulse width) at ss and ff; the clock check;
+       the gating report
+   * - P4
+     - None of the new gates would be opened in reset, so registers behind
+       them would not take their reset values in a simulation that starts
+       with the reset low.
+     - medium
+     - Every new gate in front of registers with a reset has the reset in
+       its enable, as the existing ones do. The read data registers have no
+       reset, and the SRAM port gates need none, because a macro acts only on
+       its clock edges and the clear clocks each macro before any read.
+     - the four-state reset check on the netlist; the bench
+   * - P5
+     - Holding idle ports at zero would split 73 shared nets into 328 nets up
+       to 1.2 mm long.
+     - medium
+     - No fix. The accumulator already had a multiplexer for each page half
+       on every address and data bit, so the nets are as many as before; the
+       change is in their select. Global-route overflow is given in run 020.
+     - global-route overflow of run 020
+   * - P6
+     - The port gates are named as library cells placed in the wrapper, and
+       the name ``u_read_data_gate`` stands for gates on both clocks.
+     - low
+     - The port gates are instances of the ``clock_gate`` wrapper. The gate
+       names are per module, each under its own clock, and the Power section
+       names each gate with its module.
+     - the ``crossings`` check; the gating report
+   * - P7
+     - The rate and carrier gates look only at the products, not at loads or
+       products in flight. A loop reset that reloads g_int, or a gain written
+       to zero while a product is in flight, would be lost.
+     - high, if so
+     - No fault in the design: the filter gate's enable holds the loop reset,
+       the length take, either product register nonzero and g_int below one,
+       and the integral gate's holds c_inc nonzero and the loop reset. The
+       Power section now lists the enables. Writes of the gains to and from
+       zero while running are not among the bench's cases, which cannot
+       change in this job, so that case rests on the enables' reading and on
+       the runs with nonzero gains (``final/registers``).
+     - the bench's runs with nonzero gains and mu; mutants; listed open
+   * - P8
+     - ``mu_live`` is not defined, and a flag that followed the period alone
+       would freeze the coefficients while a point still needs them.
+     - high, if so
+     - The Power section defines it: it is registered from the fraction
+       gate's own condition or the filter gate's enable, so it is set one
+       edge before mu can become nonzero. k0 stays on the free-running clock.
+     - the bench's ``final/registers`` run, where the Horner gate opens 974
+       times in 1,000 cycles
+   * - P9
+     - A mutant that ties a new enable high changes nothing at the ports, and
+       equivalence proves each netlist against its own RTL only.
+     - high
+     - Partly. Sign-off's mutant check passes (26 of 30 and 20 of 20 caught),
+       and the mutants that changed nothing at the ports were proved
+       equivalent and replaced. The function of the low-power RTL against
+       the final revision's is held by the bench alone, not by a proof.
+     - mutants; listed open
+   * - P10
+     - Gating the spare flops breaks the ECO plan: a fix must also open the
+       gate, its flops then arrive about 0.3 ns late, and no chain flop
+       shares the gate's output.
+     - medium
+     - The Spare cells section states the low-power revision's groups: the
+       gate is part of the group, an ECO moves ``GATE`` to the tie cell's
+       high output in metal, and the flops' late arrival is part of the
+       fix's timing. The target check holds the gate as inserted (its drive
+       may change) and was seen to fail on a gate whose test enable had
+       been moved. No ECO was tried on the low-power revision.
+     - the target check; listed open (no trial ECO)
+   * - P11
+     - The 129.1 mW counts the SRAMs twice, once by their Liberty and once by
+       the specification's 6 mW each.
+     - high, if so
+     - No fix. The figure is sign-off's, which adds the specification's 6 mW
+       to each macro's own Liberty power, and the goal is set on that figure.
+       The Liberty's share is what the port gates act on. Both rest on the
+       SRAM's typical-only view and are marked as estimates.
+     - ``power`` in run 020
+   * - P12
+     - The budget holds only at the workload's setting (L = T, mu zero, grid
+       gains and C_KI zero, one point a cycle), which the plan did not list.
+     - medium
+     - The Power section lists the setting and gives a second figure for
+       both revisions at the ``final/registers`` run, where mu and the gains
+       move (run 020).
+     - sign-off ``power`` with that run as the workload, run 020
+   * - P13
+     - The estimates add to 39.0 mW, not about 31, and some counts disagree.
+     - medium
+     - Corrected in the Power section.
+     - run 019's table against the estimates
+   * - P14
+     - No scan flop observes the port gates' enables, so their stuck-at
+       faults are untestable.
+     - medium
+     - No fix. Like the macros' select pins, the enables reach only the
+       macros, which scan does not observe. Every new gate but the spares
+       takes ``scan_en`` as its test enable, and the shift-mode timing of
+       ``SCE`` is in the gating report.
+     - the scan shift check; listed open
+   * - P15
+     - The plan did not state the checks that the revision must pass, and
+       some figures named no run.
+     - medium
+     - The low-power revision has its own configuration and passes the whole
+       sign-off in the release run, with its own planted faults; figures name
+       their runs.
+     - run 020

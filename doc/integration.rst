@@ -2,9 +2,10 @@ cpa_engine integration notes
 ============================
 
 ``cpa_engine`` is a hard block with all of its pins on the south edge, to sit
-beside the acquisition strip. Both revisions (base, and final with
-centerburst normalization) share the outline, the pin positions and the
-supply straps, so either can be dropped into the same place in the chip.
+beside the acquisition strip. Its revisions (base, final with centerburst
+normalization, and the final one's low-power revision) share the outline, the
+pin positions and the supply straps, so any of them can be dropped into the
+same place in the chip.
 
 Outline and pins
 ----------------
@@ -208,6 +209,45 @@ stays unlisted there.
   ``build/final_eco/src``) and ``change.tcl`` (the spare-cell logic, which
   ``flow/eco.tcl`` makes on the final revision's routed database). Its sign-off
   configuration is ``signoff/cpa_engine_norm_eco1.toml``.
+
+Low-power revision
+------------------
+
+The low-power revision has the final revision's function at its ports, its
+outline, pins, pin order and supply straps, and draws 93.3 mW at the
+bench's workload against the final revision's 129.1 mW (run 020;
+:doc:`specification`, Power). It takes the final revision's place in the
+chip with its own views (``make REVISION=final_lp views``, in
+``build/final_lp/views/``), whose ``lef_compare.txt`` shows the base's
+outline, pins and straps. Its sign-off configuration is
+``signoff/cpa_engine_lp.toml``.
+
+- SRAM clocks. Each macro port's clock passes a clock gate beside the macro
+  and runs only in cycles that select the port, and for one cycle after a
+  write. Nothing changes at the block's ports. In shift mode ``scan_en``
+  opens every gate, so the macros are clocked during shift as before. The
+  macro clock pins' arrivals against the registers that feed and read them
+  are in ``make gating-report``: at ff they lie within 89 ps of those
+  registers, inside the clock plan's 200 ps (run 020).
+- Clock gates. The revision has 35 integrated gates, against 3 in the final
+  revision, on the SRAM ports, the read data and holding registers and the
+  idle datapath stages, each with ``scan_en`` as its test enable, and one
+  shut gate in each spare group. All of them are inside the block and
+  timed by its sign-off.
+- Power. The figure is sign-off's at the typical corner, from the bench's
+  workload, which runs at the throughput target's operating point (one point
+  a cycle, mu zero, grid gains and C_KI zero). At other settings the idle
+  stages run, and at the ``final/registers`` run the low-power revision
+  draws 86.2 mW against the final revision's 118.4 mW (run 020).
+  Every figure adds the specification's 6 mW for each SRAM and rests on the
+  SRAM's typical-only view, so it is an estimate.
+- IR drop. With the new current distribution the block's static drop is
+  5.07 mV (0.28%) on the worst rail, fed at the 34 strap ends as before,
+  which leaves 48.9 mV of the 54.0 mV to the chip grid.
+- Spare cells. The spare groups are as in the final revision, but each
+  group's flops sit behind a gate held shut. An ECO that uses one opens the
+  gate in metal, and the flop then arrives about 0.3 ns after its leaf.
+- Release 1.1's ECO of NORM_PEAK is not in this revision.
 
 Views
 -----

@@ -33,3 +33,22 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 015,2026-12-23,4bd7aa1,final,sign-off,0.77,0.00,0.114,2,0,444865,45.3,19.6,same; 56 spare groups; 6233 tracks on the first routes; band density 67.0%
 016,2026-12-23,4bd7aa1,final ECO,sign-off,0.73,0.00,0.114,,0,444865,45.6,19.7,NORM_PEAK ECO: 170 spares; 0 cells added moved or resized; 456 nets rerouted; SIGNOFF PASS
 017,2026-12-23,4bd7aa1,all three,sign-off,,,,,0,,,,release 1.1: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all three
+018,2026-12-23,4bd7aa1,base and final,clock tree trace,,,,,,,,,release 1.1 skew at ss 0.302 / 0.325 ns traced to the spare flops beside the upper macros' clock drivers; 0.185 / 0.089 ns without them
+019a,2026-12-23,trial,low-power,"power, slack, electrical",0.728,,0.106,,,440696,,,SRAM port clock gates; power 108.19 mW at the workload; slew and capacitance fail
+019b,2026-12-23,trial,low-power,"power, slack, electrical",0.735,,0.107,,,449823,,,placement's repair left to the post-placement repair; power 109.20 mW at the workload; slew and capacitance fail
+019e,2026-12-23,trial,low-power,"power, slack, electrical",0.798,,0.109,,,456836,,,port gates placed by their macros and spare flops behind shut gates; power 108.46 mW at the workload; slew and capacitance pass
+019f,2026-12-23,trial,low-power,"power, slack, electrical",0.609,,0.138,,,451034,,,idle SRAM ports held at zero; power 106.16 mW at the workload; slew and capacitance fail
+019g,2026-12-23,trial,low-power,"power, slack, electrical",0.513,,0.125,,,448778,,,write deselect cycle and read data and holding registers gated; power 104.79 mW at the workload; slew and capacitance fail
+019i,2026-12-23,trial,low-power,"power, slack, electrical",0.657,,0.112,,,448352,,,placement's repair on again; power 103.12 mW at the workload; slew and capacitance fail
+019m,2026-12-23,trial,low-power,"power, slack, electrical",0.567,,0.120,,,446597,,,reset tree kept whole (four threads); power 103.37 mW at the workload; slew and capacitance pass
+019p,2026-12-23,trial,low-power,"power, slack, electrical",0.585,,0.145,,,450411,,,router prices the workload's power; power 101.52 mW at the workload; slew and capacitance pass
+019s,2026-12-23,trial,low-power,"power, slack, electrical",0.286,,0.125,,,454044,,,idle datapath stages gated; power 93.55 mW at the workload; slew and capacitance fail
+019t,2026-12-23,trial,low-power,"power, slack, electrical",0.535,,0.129,,,446844,,,reset bypass mux at drive 4 and downsizing after global routing; power 93.33 mW at the workload; slew and capacitance pass
+019h,2026-12-23,trial,low-power,"power, slack, electrical",0.461,,0.108,,,450919,,,side trial on 019g: placement density 0.65; power 105.74 mW at the workload; slew and capacitance fail
+019j,2026-12-23,trial,low-power,"power, slack, electrical",0.127,,0.135,,,461638,,,side trial on 019g: router prices the workload's power; power 104.17 mW at the workload; slew and capacitance fail
+019k,2026-12-23,trial,low-power,"power, slack, electrical",0.721,,0.148,,,446595,,,side trial on 019i: router's power recovery after global routing; power 103.47 mW at the workload; slew and capacitance fail
+019l,2026-12-23,trial,low-power,"power, slack, electrical",0.569,,0.132,,,447907,,,side trial on 019i: clock tree of clkbuf_8 and clkbuf_4; power 103.76 mW at the workload; slew and capacitance fail
+019n,2026-12-23,trial,low-power,"power, slack, electrical",0.187,,0.137,,,456626,,,side trial on 019m: repairs spend slack for area and power; power 103.98 mW at the workload; slew and capacitance fail
+019o,2026-12-23,trial,low-power,"power, slack, electrical",0.420,,0.107,,,448172,,,side trial on 019m: registers placed by their clock; power 103.22 mW at the workload; slew and capacitance fail
+019q,2026-12-23,trial,low-power,"power, slack, electrical",0.248,,0.123,,,439385,,,side trial on 019m: no repair on global routes; power 102.77 mW at the workload; slew and capacitance fail
+020,2026-12-23,e594a26,all four,sign-off,,,,,0,,,,release 1.2: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all four; low-power revision 93.33 mW at the workload
