@@ -423,6 +423,48 @@ Not covered
   page's last read, and since its entry a run could have started only on
   that other page, which was busy until that read.
 
+Low-power revision
+------------------
+
+The low-power revision (:doc:`specification`, Power) keeps the final
+revision's function at its ports, so the final revision's bench judges it
+unchanged: the same testbench, cases and twelve runs, with the workload run
+giving the power figure. Its RTL is the final revision's with copies of the
+changed modules in ``rtl/lp/``, listed in ``designs/cpa_engine_lp.json``.
+
+The new clock gates are covered as follows:
+
+- The SRAM port gates. A planted fault that keeps one read gate shut for a
+  single read of one word fails the workload run on the sums, and one that
+  removes the write gate's deselect cycle fails the ``final/registers`` run,
+  where a read of a word written earlier meets a stale select. Both are
+  faults of the sign-off configuration.
+- The idle datapath stages. The workload holds mu and the gains at zero, so
+  their gates stay shut there. The ``final/registers`` run moves mu and the
+  gains, and in it the Horner gate opens 974 times and the filter gate 985
+  times in 1,000 cycles. Writes of the gains or of PERIOD_NOM to and from
+  zero while a run is going are in no case of the bench, which cannot change
+  in this revision, so the exactness of those enables rests on the runs
+  above, the mutation check and their reading (design review, P7 to P9).
+- The four-state reset check, the scan shift check through every chain and
+  the gating report run on the netlist and layout.
+
+Sign-off's coverage reaches every line of the revision's RTL and 323 of 325
+branches: the two missed are the accumulator's SUM_SAT clamps, as in the
+other revisions. The mutation check catches 26 of 30 mutants and 20 of 20 in
+control logic (run 020). Four survive:
+
+- the drain queue's page select and the accumulator's saturation sign, as in
+  the final revision;
+- ``rst_n`` inverted in the rate loop's filter gate enable, and g_prop
+  without its reset. Both act only on values held from power-up, and the
+  bench sees nothing of them at the ports. The bench cannot change in this
+  revision, so they stay.
+
+Equivalence proves each netlist against the revision's own RTL. That the
+revision's RTL matches the final revision's at the ports rests on the bench,
+not on a proof.
+
 Final revision
 --------------
 
@@ -691,45 +733,3 @@ Not covered in the final revision
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
 (about 60 s), and ``python3 -m model.case check tests/cases/final/<run>``
 compares one with the current model.
-
-Low-power revision
-------------------
-
-The low-power revision (:doc:`specification`, Power) keeps the final
-revision's function at its ports, so the final revision's bench judges it
-unchanged: the same testbench, cases and twelve runs, with the workload run
-giving the power figure. Its RTL is the final revision's with copies of the
-changed modules in ``rtl/lp/``, listed in ``designs/cpa_engine_lp.json``.
-
-The new clock gates are covered as follows:
-
-- The SRAM port gates. A planted fault that keeps one read gate shut for a
-  single read of one word fails the workload run on the sums, and one that
-  removes the write gate's deselect cycle fails the ``final/registers`` run,
-  where a read of a word written earlier meets a stale select. Both are
-  faults of the sign-off configuration.
-- The idle datapath stages. The workload holds mu and the gains at zero, so
-  their gates stay shut there. The ``final/registers`` run moves mu and the
-  gains, and in it the Horner gate opens 974 times and the filter gate 985
-  times in 1,000 cycles. Writes of the gains or of PERIOD_NOM to and from
-  zero while a run is going are in no case of the bench, which cannot change
-  in this revision, so the exactness of those enables rests on the runs
-  above, the mutation check and their reading (design review, P7 to P9).
-- The four-state reset check, the scan shift check through every chain and
-  the gating report run on the netlist and layout.
-
-Sign-off's coverage reaches every line of the revision's RTL and 323 of 325
-branches: the two missed are the accumulator's SUM_SAT clamps, as in the
-other revisions. The mutation check catches 26 of 30 mutants and 20 of 20 in
-control logic (run 020). Four survive:
-
-- the drain queue's page select and the accumulator's saturation sign, as in
-  the final revision;
-- ``rst_n`` inverted in the rate loop's filter gate enable, and g_prop
-  without its reset. Both act only on values held from power-up, and the
-  bench sees nothing of them at the ports. The bench cannot change in this
-  revision, so they stay.
-
-Equivalence proves each netlist against the revision's own RTL. That the
-revision's RTL matches the final revision's at the ports rests on the bench,
-not on a proof.
