@@ -46,6 +46,7 @@ flip-flops (mW)                     15.58             11.13
 spare flip-flops (mW)               0.79              0.00
 clock tree, gates included (mW)     8.14              6.59
 repair buffers (mW)                 13.10             7.57
+repair buffers (cells, um2)         12,630, 75,138    11,913, 65,323
 other logic (mW)                    10.05             8.05
 flops behind a clock gate           681 of 3,993      1,938 of 4,006
 clock gates (spare groups aside)    3                 35
