@@ -5,15 +5,17 @@ PYTHON ?= python3
 # REVISIONS
 # Each revision has its own build folder, design, sign-off configuration and utilization limit: the
 # base in build/, the final one, with the normalizer, in build/final_rev/, the final one with its
-# first ECO in build/final_eco/, and the low-power revision of the final one in build/final_lp/.
-# REVISION picks all four. A make given only some of them would
-# write one revision's stamps from another's inputs, so a set that is no revision's stops it.
-REVISIONS = base final final_eco final_lp
+# first ECO in build/final_eco/, the low-power revision of the final one in build/final_lp/, and the
+# low-power revision with its functional ECO in build/final_lp_eco/. REVISION picks all four. A make
+# given only some of them would write one revision's stamps from another's inputs, so a set that is
+# no revision's stops it.
+REVISIONS = base final final_eco final_lp final_lp_eco
 REVISION ?= base
 REVISION_base = build design.json signoff/cpa_engine.toml 43
 REVISION_final = build/final_rev designs/cpa_engine_norm.json signoff/cpa_engine_norm.toml 48
 REVISION_final_eco = build/final_eco eco/norm_peak/design.json signoff/cpa_engine_norm_eco1.toml 48
 REVISION_final_lp = build/final_lp designs/cpa_engine_lp.json signoff/cpa_engine_lp.toml 48
+REVISION_final_lp_eco = build/final_lp_eco eco/norm_pair/design.json signoff/cpa_engine_lp_eco1.toml 48
 
 BUILD ?= $(word 1,$(REVISION_$(REVISION)))
 DESIGN_JSON ?= $(word 2,$(REVISION_$(REVISION)))
@@ -25,13 +27,15 @@ THIS_REVISION := $(firstword $(foreach revision,$(REVISIONS),$(if $(call same_wo
                  $(SIGNOFF_CONFIG) $(MAX_UTILIZATION),$(REVISION_$(revision))),$(revision))))
 ifeq ($(THIS_REVISION),)
 $(error BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) MAX_UTILIZATION=$(MAX_UTILIZATION) \
-  are not one revision's settings; give REVISION=base, final, final_eco or final_lp instead)
+  are not one revision's settings; give REVISION=base, final, final_eco, final_lp or final_lp_eco instead)
 endif
 
-# The low-power revision's layout settings add to the others' and leave them as they are.
-FLOW_CONFIG = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk,flow/config.mk)
-SETTINGS_FLAGS = $(if $(filter final_lp,$(THIS_REVISION)),--settings $(FLOW_CONFIG))
-LOW_POWER_FILES = $(if $(filter final_lp,$(THIS_REVISION)),flow/config_lp.mk $(wildcard flow/*_lp.tcl))
+# The low-power revision's layout settings add to the others' and leave them as they are. Its ECO
+# keeps them.
+LOW_POWER = $(filter final_lp final_lp_eco,$(THIS_REVISION))
+FLOW_CONFIG = $(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk)
+SETTINGS_FLAGS = $(if $(LOW_POWER),--settings $(FLOW_CONFIG))
+LOW_POWER_FILES = $(if $(LOW_POWER),flow/config_lp.mk $(wildcard flow/*_lp.tcl))
 
 STAMPS = $(BUILD)/flow/stamps
 VIEWS = $(BUILD)/flow/views
@@ -81,17 +85,23 @@ $(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-# The ECO revision's RTL is a patched copy, made from the repository's files and the patch.
-ECO = eco/norm_peak
-ECO_SOURCE = build/final_eco/src
+# An ECO revision's RTL is a patched copy, made from the repository's files and the patch.
+ECO_final_eco = eco/norm_peak
+ECO_final_lp_eco = eco/norm_pair
+ECO = $(ECO_$(THIS_REVISION))
+ECO_SOURCE = $(BUILD)/src
 FINAL_RESULTS = build/final_rev/orfs/results/sky130hd/cpa_engine/base
-ifeq ($(THIS_REVISION),final_eco)
-ECO_INPUTS = $(ECO)/change.patch $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py doc/*.rst) designs/cpa_engine_norm.json
+LP_RESULTS = build/final_lp/orfs/results/sky130hd/cpa_engine/base
+ifneq ($(ECO),)
+ECO_INPUTS = $(ECO)/change.patch $(wildcard rtl/*.sv rtl/lp/*.sv tb/*.sv model/*.py tests/*.py doc/*.rst) \
+             designs/cpa_engine_norm.json designs/cpa_engine_lp.json
 ECO_SOURCE_DONE = $(ECO_SOURCE)/patched
-TARGET_FLAGS = --eco-used $(BUILD)/eco/spares_used.csv
 SYNTH_INPUTS = $(DESIGN_JSON) $(ECO_INPUTS)
 else
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
+endif
+ifeq ($(THIS_REVISION),final_eco)
+TARGET_FLAGS = --eco-used $(BUILD)/eco/spares_used.csv
 endif
 
 $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(SDC) $(SYNTH_SCRIPT),$(DESIGN_JSON) $(SDC)) $(SRAM_LIB) $(ECO_SOURCE_DONE)
@@ -180,7 +190,7 @@ $(BUILD)/route/cpa_engine.def: $(RESULTS)/5_route.odb
 # FINAL LAYOUT
 gds: $(BUILD)/final/cpa_engine.def $(BUILD)/final/cpa_engine.gds
 
-ifneq ($(THIS_REVISION),final_eco)
+ifeq ($(ECO),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
@@ -199,8 +209,8 @@ $(BUILD)/final/cpa_engine.gds: $(RESULTS)/6_final.odb
 # database. An ECO has two files in its folder: a patch of the RTL, model, interface and bench,
 # which is applied to a copy, and a change file of spare-cell logic, which flow/eco.tcl makes on
 # the final revision's routed database with metal alone. The next ECO needs only a new folder.
-ifeq ($(THIS_REVISION),final_eco)
-# The final revision's cases are made again by the patched model.
+ifneq ($(ECO),)
+# The revision's cases are made again by the patched model.
 $(ECO_SOURCE_DONE): $(call stamp,eco_source,$(ECO_INPUTS))
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/doc
@@ -211,8 +221,12 @@ $(ECO_SOURCE_DONE): $(call stamp,eco_source,$(ECO_INPUTS))
 	cd $(ECO_SOURCE) && $(PYTHON) tests/gen_cases_final.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	touch $@
 
-.PHONY: eco-source final-layout
+.PHONY: eco-source
 eco-source: $(ECO_SOURCE_DONE)
+endif
+
+ifeq ($(THIS_REVISION),final_eco)
+.PHONY: final-layout
 
 # The start is the final revision's routed database, which its own make brings up to date first.
 $(FINAL_RESULTS)/6_final.odb: final-layout
@@ -225,6 +239,27 @@ $(RESULTS)/6_final.odb: $(FINAL_RESULTS)/6_final.odb $(call stamp,eco_layout,flo
 	START_DATABASE=$< CHANGE=$(ECO)/change.tcl ECO_REPORTS=$(BUILD)/eco DATABASE=$(RESULTS)/6_eco.odb \
 	  DEF_FILE=$(RESULTS)/6_final.def $(call layout_script,flow/eco.tcl,$(BUILD)/eco/eco.log)
 	grep "^Free spares\|^Scan:\|^ECO:" $(BUILD)/eco/eco.log
+	$(ORFS) do-gds
+	mv $(RESULTS)/6_eco.odb $@
+endif
+
+# FUNCTIONAL ECO ON THE LOW-POWER REVISION
+# The patched RTL is synthesized, and its changed registers' fan-in cones are copied into the
+# low-power revision's routed database, with every unchanged cell kept in place. Only the nets whose
+# pins change are routed again.
+ifeq ($(THIS_REVISION),final_lp_eco)
+.PHONY: lp-layout
+$(LP_RESULTS)/6_final.odb: lp-layout
+lp-layout:
+	$(MAKE) --no-print-directory REVISION=final_lp gds
+
+$(RESULTS)/6_final.odb: $(LP_RESULTS)/6_final.odb $(SYNTH_NETLIST) $(SRAM_LIB) \
+    $(call stamp,eco_layout,$(wildcard $(ECO)/*.tcl) tools/eco_route.tcl)
+	rm -rf $(RESULTS) $(LOGS) $(BUILD)/eco
+	mkdir -p $(RESULTS) $(LOGS) $(BUILD)/eco
+	START_DATABASE=$< ECO_NETLIST=$(SYNTH_NETLIST) ECO_REPORTS=$(BUILD)/eco DATABASE=$(RESULTS)/6_eco.odb \
+	  DEF_FILE=$(RESULTS)/6_final.def $(LAYOUT_ENV) $(call layout_script,$(ECO)/eco.tcl,$(BUILD)/eco/eco.log)
+	grep "^ECO:" $(BUILD)/eco/eco.log
 	$(ORFS) do-gds
 	mv $(RESULTS)/6_eco.odb $@
 endif
