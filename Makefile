@@ -413,26 +413,30 @@ checks: views
 FINAL = REVISION=final
 
 # SIGN-OFF
-# The base, final and low-power revisions are laid out side by side, and the ECO follows on the final
-# one. The other revisions' views are compared with the base's abstract, so that is written first.
-# Sign-off runs two at a time. Every step runs, and the target fails if any of them missed.
+# The base, final and low-power revisions are laid out side by side, and the ECOs follow on the final
+# and low-power ones. The other revisions' views are compared with the base's abstract, so that is
+# written first. Sign-off runs two at a time. Every step runs, and the target fails if any of them
+# missed.
 SIGNOFF_FLAGS ?=
 
-.PHONY: layout-base layout-final layout-eco layout-lp checks-base checks-final checks-eco checks-lp
+.PHONY: layout-base layout-final layout-eco layout-lp layout-lp-eco checks-base checks-final checks-eco checks-lp \
+        checks-lp-eco
 
 signoff:
 	$(MAKE) -j 3 layout-base layout-final layout-lp
-	$(MAKE) layout-eco
+	$(MAKE) -j 2 layout-eco layout-lp-eco
 	$(MAKE) REVISION=base build/views/cpa_engine.lef
 	status=0; \
-	$(MAKE) -j 4 -k checks-base checks-final checks-eco checks-lp || status=1; \
+	$(MAKE) -j 5 -k checks-base checks-final checks-eco checks-lp checks-lp-eco || status=1; \
 	signoff run signoff/cpa_engine.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_norm.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_final.log 2>&1 || status=1; \
 	wait $$first || status=1; \
 	signoff run signoff/cpa_engine_norm_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_lp.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp.log 2>&1 || status=1; \
 	wait $$first || status=1; \
-	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log; \
+	signoff run signoff/cpa_engine_lp_eco1.toml -j 14 $(SIGNOFF_FLAGS) > build/signoff_lp_eco.log 2>&1 || status=1; \
+	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log \
+	  build/signoff_lp_eco.log; \
 	exit $$status
 
 layout-base:
@@ -447,6 +451,9 @@ layout-eco:
 layout-lp:
 	$(MAKE) -j 1 REVISION=final_lp gds
 
+layout-lp-eco:
+	$(MAKE) -j 1 REVISION=final_lp_eco synth gds
+
 checks-base:
 	$(MAKE) -j 1 REVISION=base checks
 
@@ -458,6 +465,9 @@ checks-eco:
 
 checks-lp:
 	$(MAKE) -j 1 REVISION=final_lp checks
+
+checks-lp-eco:
+	$(MAKE) -j 1 REVISION=final_lp_eco checks
 
 signoff-revision: gds checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
@@ -593,3 +603,20 @@ $(BUILD)/flow/congestion.png: $(BUILD)/route/cpa_engine.def $(call stamp,congest
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/congestion_picture.tcl > $(BUILD)/flow/congestion_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/flow/congestion_picture.log; exit 1; }
 	grep "Congestion markers" $(BUILD)/flow/congestion_picture.log
+
+# POWER AT OTHER RUNS
+# Sign-off's power on bench runs other than the workload, each from a configuration in signoff/power/
+# that names the run. The layouts and views must be built first.
+POWER_CONFIGS = $(sort $(wildcard signoff/power/*.toml))
+
+.PHONY: power-figures
+power-figures:
+	@mkdir -p build/power
+	@status=0; for config in $(POWER_CONFIGS); do name=$$(basename $$config .toml); \
+	  signoff run $$config --only power -j 4 --out build/power/$$name > build/power/$$name.log 2>&1 || status=1; \
+	  line=$$($(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    print([i["text"] for i in r["checks"]["power"]["items"] if i["name"] == "total"][0])' \
+	    build/power/$$name/report.json 2>/dev/null); \
+	  printf '%-32s %s\n' "$$name" "$${line:-no power figure, see build/power/$$name.log}"; \
+	  test -n "$$line" || status=1; \
+	done; exit $$status

@@ -1,0 +1,5 @@
+# The low-power revision's power on the bench's final/registers run, which moves mu and the loop gains.
+include = "signoff/cpa_engine_lp.toml"
+
+[power]
+workload = "+case=final/registers"
