@@ -52,20 +52,21 @@
     ],
     "inc": [],
     "data": [
-      "build/final_lp_eco/src/tests/cases"
+      "build/final_lp_eco/src/tests/cases",
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/workload",
+      "+case=final/workload",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/pages",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/registers",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/core_reset",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/host_reset",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_late",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_early",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_early +then=final/tracking",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/min_window",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off"
     ]
