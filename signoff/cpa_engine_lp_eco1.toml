@@ -13,13 +13,32 @@ gds = "build/final_lp_eco/final/cpa_engine.gds"
 [frozen]
 start = "build/final_lp/final/cpa_engine.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "the ECO adds the NORM_PEAK pair to the routed low-power layout and leaves every other cell in place"
+# The 33 new flops are new sinks of the two gated clocks, and the two leaf buffers are copies of the
+# nearest leaf drivers, which feed new flops that stand more than 50 um from any leaf.
+except = ["g_normalizer.u_normalizer.g_next_peak*", "g_normalizer.u_normalizer.gain_peak*", "eco_np_clock_leaf*"]
+reason = "the ECO adds the NORM_PEAK pair to the routed low-power layout and leaves every other cell in place; the except list holds the flops that it adds and the two clock leaf buffers that clock some of them"
 
 # ECO TARGETS
+# The specification's estimate of the ECO, with about a fifth in hand.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 220
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # MODES
 [[mode]]
