@@ -48,6 +48,7 @@ LOGS = $(BUILD)/orfs/logs/sky130hd/cpa_engine/base
 REPORTS = $(BUILD)/orfs/reports/sky130hd/cpa_engine/base
 
 include tools/tools.mk
+include tools/sequential.mk
 include tools/sim.mk
 include tools/checks.mk
 
@@ -254,14 +255,27 @@ lp-layout:
 	$(MAKE) --no-print-directory REVISION=final_lp gds
 
 $(RESULTS)/6_final.odb: $(LP_RESULTS)/6_final.odb $(SYNTH_NETLIST) $(SRAM_LIB) \
-    $(call stamp,eco_layout,$(wildcard $(ECO)/*.tcl) tools/eco_route.tcl)
+    $(call stamp,eco_layout,$(wildcard $(ECO)/*.tcl $(ECO)/*.py) tools/eco_route.tcl)
 	rm -rf $(RESULTS) $(LOGS) $(BUILD)/eco
 	mkdir -p $(RESULTS) $(LOGS) $(BUILD)/eco
 	START_DATABASE=$< ECO_NETLIST=$(SYNTH_NETLIST) ECO_REPORTS=$(BUILD)/eco DATABASE=$(RESULTS)/6_eco.odb \
-	  DEF_FILE=$(RESULTS)/6_final.def $(LAYOUT_ENV) $(call layout_script,$(ECO)/eco.tcl,$(BUILD)/eco/eco.log)
+	  DEF_FILE=$(RESULTS)/6_final.def RC_RULES=$(RC_RULES_ss_100C_1v60) \
+	  SRAM_HALO=$(shell sed -n 's/^export SRAM_HALO *= *//p' flow/config.mk) \
+	  $(LAYOUT_ENV) $(call layout_script,$(ECO)/eco.tcl,$(BUILD)/eco/eco.log)
 	grep "^ECO:" $(BUILD)/eco/eco.log
 	$(ORFS) do-gds
 	mv $(RESULTS)/6_eco.odb $@
+
+# The added cells and the changed nets, on the ECO'd layout
+.PHONY: eco-picture-lp
+eco-picture-lp: $(BUILD)/eco/eco.png
+
+$(BUILD)/eco/eco.png: $(BUILD)/final/cpa_engine.def $(ECO)/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) CELLS_ADDED=$(abspath $(BUILD)/eco/cells_added.txt) \
+	  NETS_CHANGED=$(abspath $(BUILD)/eco/nets_changed.txt) SRAM_LEF=$(abspath $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash $(ECO)/picture.tcl > $(BUILD)/eco/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/picture.log; exit 1; }
 endif
 
 # HAND-OFF VIEWS
@@ -484,6 +498,9 @@ ci:
 	$(MAKE) REVISION=final_eco eco-source
 	signoff run signoff/cpa_engine_norm_eco1.toml --only lock,design,bench
 	signoff run signoff/cpa_engine_lp.toml --only lock,design,bench
+	$(MAKE) REVISION=final_lp_eco eco-source
+	signoff run signoff/cpa_engine_lp_eco1.toml --only lock,design,bench
+	$(MAKE) lockstep lockstep-fault
 
 # PICTURE
 # The routed layout, as the README shows it.
@@ -620,3 +637,65 @@ power-figures:
 	  printf '%-32s %s\n' "$$name" "$${line:-no power figure, see build/power/$$name.log}"; \
 	  test -n "$$line" || status=1; \
 	done; exit $$status
+
+# LOCKSTEP TEST
+# The low-power RTL runs beside the final revision's from one random stimulus, and every output port
+# is compared before every edge of either clock. Both revisions define the same module names, so each
+# is copied with a prefix on its names before the build. Every unknown value reads 0 in the short
+# runs. The long runs add seeds on a build in which it reads 1, without the RTL's assertions, because
+# in two states those fail at time 0, before the first reset edge has cleared their inputs.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_CYCLES ?= 1500000
+LOCKSTEP_LONG_SEEDS ?= $(shell seq 101 132)
+LOCKSTEP_ONES_SEEDS ?= $(shell seq 201 208)
+LOCKSTEP_LONG_CYCLES ?= 10000000
+LOCKSTEP_THREADS ?= 4
+LOCKSTEP_FAULT = tests/faults/lockstep_gate_enable.patch
+LOCKSTEP_INPUTS = scripts/lockstep_tb.sv scripts/lockstep_build.py designs/cpa_engine_norm.json designs/cpa_engine_lp.json \
+                  $(wildcard rtl/*.sv rtl/lp/*.sv) $(SRAM_MODEL)
+LOCKSTEP_RUN = $(PYTHON) scripts/lockstep_run.py --threads $(LOCKSTEP_THREADS)
+
+# $(1) folder, $(2) folder that the low-power revision's file paths start from, $(3) simulator options
+define lockstep_build
+rm -rf $(1)/final $(1)/lp $(1)/obj
+mkdir -p $(1)
+$(PYTHON) scripts/lockstep_build.py designs/cpa_engine_norm.json final_ $(1)/final
+$(PYTHON) scripts/lockstep_build.py $(2)/designs/cpa_engine_lp.json lp_ $(1)/lp --root $(2)
+verilator --binary --timing -Wno-fatal $(3) -j $(LOCKSTEP_THREADS) --top-module lockstep_tb --Mdir $(1)/obj \
+  -o ../lockstep_tb $(KIT_MODELS) scripts/lockstep_tb.sv $(SRAM_MODEL) -f $(1)/final/files.f -f $(1)/lp/files.f \
+  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: lockstep lockstep-long lockstep-fault
+
+$(LOCKSTEP_DIR)/zeros/lockstep_tb: $(LOCKSTEP_INPUTS)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/zeros,.,--x-assign 0 --x-initial 0)
+
+$(LOCKSTEP_DIR)/ones/lockstep_tb: $(LOCKSTEP_INPUTS)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/ones,.,--x-assign 1 --x-initial unique --no-assert)
+
+# The fault is planted in a copy of the RTL, which the repository's files never see.
+$(LOCKSTEP_DIR)/fault/lockstep_tb: $(LOCKSTEP_INPUTS) $(LOCKSTEP_FAULT)
+	rm -rf $(LOCKSTEP_DIR)/fault/source
+	mkdir -p $(LOCKSTEP_DIR)/fault/source
+	cp -r rtl designs $(LOCKSTEP_DIR)/fault/source/
+	patch -p1 -d $(LOCKSTEP_DIR)/fault/source --no-backup-if-mismatch < $(LOCKSTEP_FAULT)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/fault,$(LOCKSTEP_DIR)/fault/source,--x-assign 0 --x-initial 0)
+
+lockstep: $(LOCKSTEP_DIR)/zeros/lockstep_tb
+	$(LOCKSTEP_RUN) $< $(LOCKSTEP_DIR)/short --seeds $(LOCKSTEP_SEEDS) --cycles $(LOCKSTEP_CYCLES)
+
+lockstep-long: $(LOCKSTEP_DIR)/zeros/lockstep_tb $(LOCKSTEP_DIR)/ones/lockstep_tb
+	status=0; \
+	$(LOCKSTEP_RUN) $(LOCKSTEP_DIR)/zeros/lockstep_tb $(LOCKSTEP_DIR)/long --seeds $(LOCKSTEP_LONG_SEEDS) \
+	  --cycles $(LOCKSTEP_LONG_CYCLES) > $(LOCKSTEP_DIR)/long.txt || status=1; \
+	$(LOCKSTEP_RUN) $(LOCKSTEP_DIR)/ones/lockstep_tb $(LOCKSTEP_DIR)/long_ones --seeds $(LOCKSTEP_ONES_SEEDS) \
+	  --cycles $(LOCKSTEP_LONG_CYCLES) --plusarg +verilator+rand+reset+1 --label "LOCKSTEP ONES" \
+	  > $(LOCKSTEP_DIR)/long_ones.txt || status=1; \
+	cat $(LOCKSTEP_DIR)/long.txt $(LOCKSTEP_DIR)/long_ones.txt; exit $$status
+
+# This target passes only if the test fails on the planted fault, with a mismatch in some seed and a
+# report from every seed.
+lockstep-fault: $(LOCKSTEP_DIR)/fault/lockstep_tb
+	$(LOCKSTEP_RUN) $< $(LOCKSTEP_DIR)/fault/runs --seeds $(LOCKSTEP_SEEDS) --cycles $(LOCKSTEP_CYCLES) --expect-mismatch
