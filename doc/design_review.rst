@@ -365,10 +365,12 @@ cells). The findings and what became of them:
        the length take, either product register nonzero and g_int below one,
        and the integral gate's holds c_inc nonzero and the loop reset. The
        Power section now lists the enables. Writes of the gains to and from
-       zero while running are not among the bench's cases, which cannot
-       change in this job, so that case rests on the enables' reading and on
-       the runs with nonzero gains (``final/registers``).
-     - the bench's runs with nonzero gains and mu; mutants; listed open
+       zero while running are not among the low-power bench's cases, which
+       cannot change. The ECO's bench writes each grid gain, C_KI and
+       PERIOD_NOM to and from zero while a product is in flight, and the
+       lockstep test and the loops' sequential proofs cover them too.
+     - ECO bench ``final/tracking`` (seen to fail on a filter gate enable
+       without its ``g_inc`` term); ``make lockstep``; run 021
    * - P8
      - ``mu_live`` is not defined, and a flag that followed the period alone
        would freeze the coefficients while a point still needs them.
@@ -384,9 +386,12 @@ cells). The findings and what became of them:
      - high
      - Partly. Sign-off's mutant check passes (26 of 30 and 20 of 20 caught),
        and the mutants that changed nothing at the ports were proved
-       equivalent and replaced. The function of the low-power RTL against
-       the final revision's is held by the bench alone, not by a proof.
-     - mutants; listed open
+       equivalent and replaced. The lockstep test now compares the low-power
+       RTL with the final RTL at every port in every cycle, and the
+       sequential proof covers six units (run 021). The resampler, the
+       accumulator and the top have no proof.
+     - mutants; ``make lockstep`` (seen to fail on a planted gate fault);
+       run 021; listed open
    * - P10
      - Gating the spare flops breaks the ECO plan: a fix must also open the
        gate, its flops then arrive about 0.3 ns late, and no chain flop
@@ -438,3 +443,96 @@ cells). The findings and what became of them:
        sign-off in the release run, with its own planted faults; figures name
        their runs.
      - run 020
+
+Review of the NORM_PEAK pair
+----------------------------
+
+The functional ECO of the low-power revision (:doc:`integration`, NORM_PEAK
+pair) reads the gain in use in NORM_PEAK's [27:16] beside its peak in
+[15:0], loaded at one wrap edge. A reviewer who had no part in the plan got
+the requirements and the changed sections of the interface and the
+specification, with the ECO's estimate, and reported Q1 to Q8. E2 is closed
+for this revision by one-read pairs in the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - The three-read pair of the final revision's ECO, as above.
+     - medium
+     - Closed in the low-power revision's ECO. One read of NORM_PEAK takes
+       both fields at one core edge.
+     - ECO bench: E2's case (peaks of 16,384, 16,000 and 16,384 at a target
+       of 16,384) and a read at a wrap; model test of E2's case
+   * - Q1
+     - Costed from the plan's own cell sizes, the change does not fit the
+       band: 68% of 649,145 um2 leaves 1,551 um2, and 33 flops of 31.3 um2,
+       16 crossings with buf_8 repeaters and six gates that no spare covers
+       come to 1,562 um2 (68.002%).
+     - high
+     - The flops and the gates that feed only them go into free rows of the
+       channel just north of the band, above the normalizer. Only the read
+       terms, their decode and the repeaters go into the band, and no spare
+       is used. The band ends at 67.87%.
+     - the floorplan check's band density on the ECO's layout; ECO record
+   * - Q2
+     - The plan assumed that no neighbouring net is routed again, but the
+       final revision's ECO moved 172 neighbours (run 016), which would put
+       the rerouted nets above the plan's target.
+     - medium
+     - The targets were set from a routing trial on the low-power
+       revision's database, as proposed: 332 nets rerouted in the trial,
+       184 of them with changed pins, and a target of at most 400.
+     - ``frozen`` figures of the ECO's sign-off; ECO record
+   * - Q3
+     - A host cannot tell from ID whether 0x54 has the gain field. On the
+       final revision's 1.1 ECO a read of 0x00003A98 decodes as a gain of 0.
+     - medium
+     - Not fixed in the RTL: the ECO adds the fields that were asked for and
+       leaves ID as it is. The interface states which layouts have the
+       fields, and that the host must know its chip's layout.
+     - listed open
+   * - Q4
+     - A NORM_TARGET write while the divide runs had no stated outcome.
+     - medium
+     - The divide takes NORM_TARGET at the window's close, as the RTL
+       always did; the specification states it, and the interface's table
+       of where requests meet has the row.
+     - bench ``final/registers`` target writes against the model
+   * - Q5
+     - At a peak of 65,536 and a target of 65,535 the gain is 1,023, but the
+       peak field reads 65,535, whose gain would be 1,024.
+     - low
+     - The interface states that a host checking a pair must accept the gain
+       of either peak. The bench's pair check does so.
+     - bench ``final/saturation`` pair reads
+   * - Q6
+     - The new flops add 16 sinks to the wrap clock gate's net and 17 to the
+       measure clock gate's, with no resize or new branch in the plan.
+     - low
+     - A new flop more than 50 um from any leaf of its clock shares a new
+       leaf buffer, a copy of the nearest leaf driver. On the wrap clock
+       that buffer hangs behind the existing leaf, so the clock gate keeps
+       one branch.
+     - sign-off ``clocks``, ``electrical`` and ``slack`` of the ECO revision
+   * - Q7
+     - One read shows neither the target behind the gain nor whether the
+       last window held a signal, so a pair can stay the same while the
+       signal is gone.
+     - low
+     - The interface states what one read does not show.
+     - none needed; documentation
+   * - Q8
+     - The estimate's counts disagreed with each other (16 load muxes for
+       17 bits, 55 gates against 49 spares, a sum of 284 given as 285).
+     - low
+     - The estimate was made again from the matched cones and the routing
+       trial, and the specification's table gives each figure with its
+       derivation.
+     - the ECO stage's report against the estimate (ECO record)

@@ -443,9 +443,9 @@ The new clock gates are covered as follows:
   their gates stay shut there. The ``final/registers`` run moves mu and the
   gains, and in it the Horner gate opens 974 times and the filter gate 985
   times in 1,000 cycles. Writes of the gains or of PERIOD_NOM to and from
-  zero while a run is going are in no case of the bench, which cannot change
-  in this revision, so the exactness of those enables rests on the runs
-  above, the mutation check and their reading (design review, P7 to P9).
+  zero while a run is going are in no case of this bench, which cannot
+  change in this revision. They are in the ECO's bench (NORM_PEAK pair ECO,
+  below), in the lockstep test and in the sequential proof of the loops.
 - The four-state reset check, the scan shift check through every chain and
   the gating report run on the netlist and layout.
 
@@ -461,9 +461,31 @@ control logic (run 020). Four survive:
   bench sees nothing of them at the ports. The bench cannot change in this
   revision, so they stay.
 
-Equivalence proves each netlist against the revision's own RTL. That the
-revision's RTL matches the final revision's at the ports rests on the bench,
-not on a proof.
+Equivalence proves each netlist against the revision's own RTL. Two more
+checks hold the revision's RTL to the final revision's:
+
+- The lockstep test (``make lockstep``) runs both RTLs side by side from one
+  random stimulus and compares every output port before every edge of either
+  clock. The stimulus writes random registers, takes each grid gain, C_KI and
+  C_KP to and from zero and writes PERIOD_NOM, starts and stops runs, stalls
+  the drain and asserts both resets at random. CI runs four seeds of 1.5 M
+  core cycles, and the release 40 seeds of 10 M, eight of them with unknown
+  values read as ones. A planted fault that drops the loop reset from the
+  grid filter gate's enable fails all four CI seeds (``make
+  lockstep-fault``). Deleting gate terms one at a time, 15 of 23 fail all
+  four CI seeds, three fail only some, two are never caught (the A5 gate's
+  A4-against-A1 term and a drain queue gate at a page hand-over) and three
+  are believed to change nothing at the ports. SUM_SAT, scan mode and host
+  requests that break the handshake are not reached.
+- The sequential proof (``make sequential-proof``, run 021) proves the
+  normalizer, drain, register bank, register port, carrier loop and rate
+  loop equal to the final revision's units in the reset-based modes, with
+  clock gates as enables. The resampler with ``mu_live``, the accumulator and
+  the top have no proof. The SRAM wrappers differ at the macro pins by
+  design, and the groups with a cycle model of the SRAM gave no answer.
+  Where a reset ends exactly on a clock edge, the normalizer and register
+  port differ, because their new gates open during reset. Sign-off's
+  recovery check keeps the resets' release away from the edge.
 
 Final revision
 --------------
