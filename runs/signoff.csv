@@ -55,3 +55,19 @@ cpa_engine-final-lp,setup_slack_ns,0.53546
 cpa_engine-final-lp,synth_cells,30736
 cpa_engine-final-lp,timed_endpoints,25121
 cpa_engine-final-lp,wire_length_um,2.22566e+06
+cpa_engine-final-lp-eco1,bench_points_per_kcycle,1000
+cpa_engine-final-lp-eco1,bench_tracking_end_ns,181460
+cpa_engine-final-lp-eco1,bench_tracking_start_ns,74796
+cpa_engine-final-lp-eco1,cell_area_um2,449238
+cpa_engine-final-lp-eco1,core_area_um2,3.78441e+06
+cpa_engine-final-lp-eco1,die_area_um2,3.86718e+06
+cpa_engine-final-lp-eco1,excepted_endpoints,1850
+cpa_engine-final-lp-eco1,exceptions,25
+cpa_engine-final-lp-eco1,hold_slack_ns,0.11103
+cpa_engine-final-lp-eco1,max_delays_ns,33.333
+cpa_engine-final-lp-eco1,period_ns,13.333
+cpa_engine-final-lp-eco1,power_mw,93.3548
+cpa_engine-final-lp-eco1,setup_slack_ns,0.53546
+cpa_engine-final-lp-eco1,synth_cells,30951
+cpa_engine-final-lp-eco1,timed_endpoints,25319
+cpa_engine-final-lp-eco1,wire_length_um,2.25501e+06
