@@ -511,7 +511,8 @@ for this revision by one-read pairs in the ECO's bench.
      - low
      - The interface states that a host checking a pair must accept the gain
        of either peak. The bench's pair check does so.
-     - bench ``final/saturation`` pair reads
+     - model test with a planted peak of 65,536; the bench does not reach
+       that peak, and coverage lists the branch (listed open)
    * - Q6
      - The new flops add 16 sinks to the wrap clock gate's net and 17 to the
        measure clock gate's, with no resize or new branch in the plan.

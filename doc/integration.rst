@@ -247,7 +247,47 @@ outline, pins and straps. Its sign-off configuration is
 - Spare cells. The spare groups are as in the final revision, but each
   group's flops sit behind a gate held shut. An ECO that uses one opens the
   gate in metal, and the flop then arrives about 0.3 ns after its leaf.
-- Release 1.1's ECO of NORM_PEAK is not in this revision.
+- Release 1.1's ECO of NORM_PEAK is not in this revision. Its own
+  functional ECO, below, adds the pair.
+
+NORM_PEAK pair ECO of the low-power revision
+--------------------------------------------
+
+The ECO gives the low-power revision NORM_PEAK at 0x54, which reads the gain
+in use in [27:16] and the peak that it was divided from in [15:0] (reset
+0x04000000). Both fields load at the same core edge, so one read is a
+matched pair (:doc:`interface`, in the ECO's patched copy, Reading the gain
+and its peak). It is built as ``REVISION=final_lp_eco`` in
+``build/final_lp_eco/``, from the low-power revision's routed database, and
+its sign-off configuration is ``signoff/cpa_engine_lp_eco1.toml``.
+
+- Chip. Outline, pins, pin order and supply straps are the low-power
+  revision's, and every cell of that revision keeps its place. The ECO adds
+  182 cells: 33 flops and two clock leaf buffers in the channel north of the
+  band above the normalizer, and read terms and repeaters in the band (run
+  022). The views are written again (``make REVISION=final_lp_eco views``),
+  and the chip must take them, since the netlist, timing models, SPEF and
+  antenna figures change.
+- Host. A host reads the pair in one transfer. NORM_GAIN reads as before.
+  The ID register is unchanged, so host software must know that it drives
+  this layout to rely on the gain field. One read does not show the target
+  behind the gain or whether the last window held a signal.
+- Timing. Setup at ss and hold at ff are +0.535 and +0.111 ns. The clock skew
+  at ss rose from 0.19 to 0.45 ns, because the new flops on the wrap clock
+  hang behind a chained leaf buffer. Every clock check passes.
+- Scan. The 33 flops joined chain 3, which holds 524 flops against 490 to 491
+  in the other chains of ``clk``. The shift timing and the scan shift check
+  pass.
+- Power. At the bench's workload the ECO revision draws 93.35 mW, under the
+  goal of 100.0 mW (run 023). While the loops track, with the rate loop
+  closed on nonzero grid gains, C_KI nonzero and mu moving over the sustained
+  stream, it draws 106.2 mW, over that figure. That is the tracking part of
+  the ECO bench's run 7, measured by ``make power-figures``
+  (``signoff/power/cpa_engine_lp_eco1_tracking.toml``). The goal is judged at
+  the workload, and the chip's budget must allow for the tracking figure
+  where the loops run. At ``final/registers`` the low-power revision draws
+  86.2 mW and the final revision 118.4 mW (``make power-figures``). Every
+  figure adds the specification's 6 mW for each SRAM, so it is an estimate.
 
 Views
 -----
