@@ -444,8 +444,8 @@ The new clock gates are covered as follows:
   gains, and in it the Horner gate opens 974 times and the filter gate 985
   times in 1,000 cycles. Writes of the gains or of PERIOD_NOM to and from
   zero while a run is going are in no case of this bench, which cannot
-  change in this revision. They are in the ECO's bench (NORM_PEAK pair ECO,
-  below), in the lockstep test and in the sequential proof of the loops.
+  change in this revision. They are in the ECO's bench (its patched plan,
+  NORM_PEAK pair ECO), in the lockstep test and in the loops' proofs.
 - The four-state reset check, the scan shift check through every chain and
   the gating report run on the netlist and layout.
 

@@ -52,3 +52,6 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 019o,2026-12-23,trial,low-power,"power, slack, electrical",0.420,,0.107,,,448172,,,side trial on 019m: registers placed by their clock; power 103.22 mW at the workload; slew and capacitance fail
 019q,2026-12-23,trial,low-power,"power, slack, electrical",0.248,,0.123,,,439385,,,side trial on 019m: no repair on global routes; power 102.77 mW at the workload; slew and capacitance fail
 020,2026-12-23,e594a26,all four,sign-off,,,,,0,,,,release 1.2: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all four; low-power revision 93.33 mW at the workload
+021,2026-12-23,90db6e8,low-power,sequential proof,,,,,,,,,six of ten units proved equal to the final revision's in the reset-based modes; resampler accumulator and top without a proof
+022,2026-12-23,ef5357c,low-power ECO,routed,0.535,0.00,0.111,1,0,449240,46.3,20.0,NORM_PEAK pair in all layers: 182 cells added 0 moved 332 nets rerouted; overflow is 1 gcell edge; band 67.9%
+023,2026-12-23,ef5357c,all five,sign-off,,,,,0,,,,release 1.3: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all five; low-power ECO 93.35 mW at the workload and 106.2 mW while tracking
