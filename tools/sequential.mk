@@ -12,3 +12,19 @@ sequential-proof: $(SRAM_LIB)
 	  $(if $(SEQUENTIAL_UNITS),--units $(SEQUENTIAL_UNITS))
 
 .PHONY: sequential-proof
+
+# 90 MHZ GRADE
+# The fast units, synthesized at 11.111 ns, are proved against the low-power ECO's units in the jobs
+# of tools/sequential/fast_jobs.yaml, register by register where the registers pair. Every job must
+# prove. The ECO's patched copy is made if it is missing.
+FAST_PROOF ?= build/fast_unit_proof
+FAST_PROOF_WALL ?= 300
+FAST_PROOF_THREADS ?= 4
+
+fast-unit-proof: $(SRAM_LIB)
+	test -f build/final_lp_eco/src/patched || $(MAKE) --no-print-directory REVISION=final_lp_eco eco-source
+	$(PYTHON) tools/sequential/prove.py --jobs tools/sequential/fast_jobs.yaml --out $(FAST_PROOF) \
+	  --sram-lib $(abspath $(SRAM_LIB)) --cell-lib $(SLOW_CELL_LIB) --wall $(FAST_PROOF_WALL) \
+	  --threads $(FAST_PROOF_THREADS) $(if $(FAST_PROOF_UNITS),--units $(FAST_PROOF_UNITS))
+
+.PHONY: fast-unit-proof

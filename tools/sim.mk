@@ -1,6 +1,7 @@
 BENCH_DIR = $(BUILD)/bench
 BENCH_TOP = cpa_engine_tb
-BENCH_PERIOD_NS = 13.333
+# The core clock's period, from the design file's first clock
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 BENCH_THREADS = 4
 BENCH_SEED = 1
 SRAM_MODEL = tb/sram_model.sv

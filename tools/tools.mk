@@ -5,7 +5,7 @@ EQCHECK = eqcheck
 
 # SYNTHESIS
 # $(1) design JSON, $(2) constraints, $(3) SRAM Liberty, $(4) output folder
-SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SCRIPT = $(if $(filter fast,$(THIS_REVISION)),tools/synth_fast.tcl,tools/synth.tcl)
 define synthesize
 mkdir -p $(4)
 $(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }

@@ -52,6 +52,7 @@ PERMISSIVE = {
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd")
 SRAM_MODEL = os.path.join(HERE, "sram_cycle_model.sv")
+SYNTH_UNIT = os.path.join(HERE, "synth_unit.tcl")
 DONT_USE = ["sky130_fd_sc_hd__probe_p_*", "sky130_fd_sc_hd__probec_p_*", "sky130_fd_sc_hd__lpflow_*"]
 
 
@@ -160,12 +161,25 @@ def build_unit(unit, spec, config, work, libraries, threads, repo):
         return f"reference failed, see {unit}/work/golden.log", left_out
 
     # The gatesyn flags follow tools/synth.tcl, so that registers keep their names for mode strict. The
-    # SRAM's cycle model is built from registers.
+    # SRAM's cycle model is built from registers. The period is the candidate revision's core clock. With
+    # keep_equal_registers the script also keeps registers that are equal to others or constant, as the
+    # revision's own synthesis does.
+    period = str(config.get("period_ps", 13333))
+    if config.get("keep_equal_registers"):
+        file_list = os.path.join(work, "candidate_files.txt")
+        with open(file_list, "w") as handle:
+            handle.write("\n".join(candidate_files + [os.path.join(work, "candidate_top.sv")]) + "\n")
+        status = run(["gatesyn", SYNTH_UNIT, top, os.path.join(work, "candidate.v"), os.path.join(work, "stages"),
+                      str(threads), period, file_list] + libraries, os.path.join(work, "candidate.log"))
+        if status != 0:
+            return f"synthesis failed, see {unit}/work/candidate.log", left_out
+        return None, left_out
+
     dont_use = []
     for pattern in DONT_USE:
         dont_use += ["--dont-use", pattern]
     status = run(["gatesyn", "--top", top] + library_flags + dont_use
-                 + ["--registers", "keep", "--mem-max-bits", "16384", "--same-polarity", "--provable", "--period", "13333", "--threads", str(threads),
+                 + ["--registers", "keep", "--mem-max-bits", "16384", "--same-polarity", "--provable", "--period", period, "--threads", str(threads),
                     "--stages", os.path.join(work, "stages"), "-o", os.path.join(work, "candidate.v")]
                  + candidate_files + [os.path.join(work, "candidate_top.sv")],
                  os.path.join(work, "candidate.log"))
@@ -187,6 +201,8 @@ def job_keys(unit, spec, mode, config, libraries, wall, threads):
     keys.update(config["modes"][mode])
     keys["clock"] = spec.get("clock", ["clk"])
     keys["constants"] = spec.get("constants", {"scan_en": 0})
+    if not keys["constants"]:
+        del keys["constants"]
     if keys.get("mode") in ("twoway", "reset", "replace"):
         keys["reset"] = spec.get("reset", {"rst_n": 0})
         keys["reset_cycles"] = spec.get("reset_cycles", 1)
@@ -371,7 +387,7 @@ def main():
         note = spec.get("boundary", "")
         if left_out:
             note += f" (not compared: {', '.join(left_out)})"
-        for mode in spec.get("modes", list(config["modes"])):
+        for mode in spec.get("modes", config.get("unit_modes", list(config["modes"]))):
             keys = job_keys(unit, spec, mode, config, libraries, wall, args.threads)
             write_job(os.path.join(unit_dir, f"{mode}.yaml"), keys)
             offs = "; ".join(let_off(keys))
