@@ -1,21 +1,25 @@
-SDC ?= constraints/func.sdc
+# The 90 MHz grade has constraints of its own, with the core clock at 11.111 ns.
+SDC_SUFFIX = $(if $(filter fast,$(REVISION)),_fast)
+SDC ?= constraints/func$(SDC_SUFFIX).sdc
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 # REVISIONS
 # Each revision has its own build folder, design, sign-off configuration and utilization limit: the
 # base in build/, the final one, with the normalizer, in build/final_rev/, the final one with its
-# first ECO in build/final_eco/, the low-power revision of the final one in build/final_lp/, and the
-# low-power revision with its functional ECO in build/final_lp_eco/. REVISION picks all four. A make
+# first ECO in build/final_eco/, the low-power revision of the final one in build/final_lp/, the
+# low-power revision with its functional ECO in build/final_lp_eco/, and the 90 MHz grade of that one
+# in build/fast/. REVISION picks all four. A make
 # given only some of them would write one revision's stamps from another's inputs, so a set that is
 # no revision's stops it.
-REVISIONS = base final final_eco final_lp final_lp_eco
+REVISIONS = base final final_eco final_lp final_lp_eco fast
 REVISION ?= base
 REVISION_base = build design.json signoff/cpa_engine.toml 43
 REVISION_final = build/final_rev designs/cpa_engine_norm.json signoff/cpa_engine_norm.toml 48
 REVISION_final_eco = build/final_eco eco/norm_peak/design.json signoff/cpa_engine_norm_eco1.toml 48
 REVISION_final_lp = build/final_lp designs/cpa_engine_lp.json signoff/cpa_engine_lp.toml 48
 REVISION_final_lp_eco = build/final_lp_eco eco/norm_pair/design.json signoff/cpa_engine_lp_eco1.toml 48
+REVISION_fast = build/fast designs/cpa_engine_fast.json signoff/cpa_engine_fast.toml 48
 
 BUILD ?= $(word 1,$(REVISION_$(REVISION)))
 DESIGN_JSON ?= $(word 2,$(REVISION_$(REVISION)))
@@ -27,15 +31,16 @@ THIS_REVISION := $(firstword $(foreach revision,$(REVISIONS),$(if $(call same_wo
                  $(SIGNOFF_CONFIG) $(MAX_UTILIZATION),$(REVISION_$(revision))),$(revision))))
 ifeq ($(THIS_REVISION),)
 $(error BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) MAX_UTILIZATION=$(MAX_UTILIZATION) \
-  are not one revision's settings; give REVISION=base, final, final_eco, final_lp or final_lp_eco instead)
+  are not one revision's settings; give REVISION=base, final, final_eco, final_lp, final_lp_eco or fast instead)
 endif
 
 # The low-power revision's layout settings add to the others' and leave them as they are. Its ECO
-# keeps them.
-LOW_POWER = $(filter final_lp final_lp_eco,$(THIS_REVISION))
-FLOW_CONFIG = $(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk)
+# keeps them, and the 90 MHz grade adds its own.
+LOW_POWER = $(filter final_lp final_lp_eco fast,$(THIS_REVISION))
+FLOW_CONFIG = $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk,$(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk))
 SETTINGS_FLAGS = $(if $(LOW_POWER),--settings $(FLOW_CONFIG))
-LOW_POWER_FILES = $(if $(LOW_POWER),flow/config_lp.mk $(wildcard flow/*_lp.tcl))
+LOW_POWER_FILES = $(if $(LOW_POWER),flow/config_lp.mk $(wildcard flow/*_lp.tcl)) \
+                  $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk $(wildcard flow/*_fast.tcl))
 
 STAMPS = $(BUILD)/flow/stamps
 VIEWS = $(BUILD)/flow/views
@@ -91,13 +96,23 @@ ECO_final_eco = eco/norm_peak
 ECO_final_lp_eco = eco/norm_pair
 ECO = $(ECO_$(THIS_REVISION))
 ECO_SOURCE = $(BUILD)/src
+# The 90 MHz grade's RTL is in rtl/fast/, and its bench, model, cases and documents are the low-power
+# ECO's patched copy.
+SOURCE_PATCH_fast = eco/norm_pair
+SOURCE_PATCH = $(or $(ECO),$(SOURCE_PATCH_$(THIS_REVISION)))
+# Its cases are made again at its own clock period.
+CASE_PERIOD_PS = $(if $(filter fast,$(THIS_REVISION)),11111)
 FINAL_RESULTS = build/final_rev/orfs/results/sky130hd/cpa_engine/base
 LP_RESULTS = build/final_lp/orfs/results/sky130hd/cpa_engine/base
-ifneq ($(ECO),)
-ECO_INPUTS = $(ECO)/change.patch $(wildcard rtl/*.sv rtl/lp/*.sv tb/*.sv model/*.py tests/*.py doc/*.rst) \
+ifneq ($(SOURCE_PATCH),)
+ECO_INPUTS = $(SOURCE_PATCH)/change.patch $(wildcard rtl/*.sv rtl/lp/*.sv tb/*.sv model/*.py tests/*.py doc/*.rst) \
+             $(if $(CASE_PERIOD_PS),$(wildcard tests/fast/*)) \
              designs/cpa_engine_norm.json designs/cpa_engine_lp.json
 ECO_SOURCE_DONE = $(ECO_SOURCE)/patched
+endif
+ifneq ($(ECO),)
 SYNTH_INPUTS = $(DESIGN_JSON) $(ECO_INPUTS)
+SYNTH_SOURCE = $(ECO_SOURCE_DONE)
 else
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
 endif
@@ -105,7 +120,7 @@ ifeq ($(THIS_REVISION),final_eco)
 TARGET_FLAGS = --eco-used $(BUILD)/eco/spares_used.csv
 endif
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(SDC) $(SYNTH_SCRIPT),$(DESIGN_JSON) $(SDC)) $(SRAM_LIB) $(ECO_SOURCE_DONE)
+$(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(SDC) $(SYNTH_SCRIPT),$(DESIGN_JSON) $(SDC)) $(SRAM_LIB) $(SYNTH_SOURCE)
 	test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	$(call synthesize,$(DESIGN_JSON),$(SDC),$(SRAM_LIB),$(BUILD)/synth)
 
@@ -115,7 +130,8 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS) $(SDC) $(SYNTH_SCRIPT),$(DE
 WORKLOAD_RUN = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print([p for p in d["bench"]["plusargs"] if "workload" in p][0])' 2>/dev/null)
 WORKLOAD_VCD = $(BUILD)/activity/workload_ports.vcd
 
-$(WORKLOAD_VCD): $(call stamp,workload_ports,$(BENCH_FILES) scripts/workload_ports_tb.sv $(DESIGN_JSON) $(wildcard tests/cases/final/workload/*))
+$(WORKLOAD_VCD): $(call stamp,workload_ports,$(BENCH_FILES) scripts/workload_ports_tb.sv $(DESIGN_JSON) $(wildcard tests/cases/final/workload/*)) \
+    $(if $(filter fast,$(THIS_REVISION)),$(ECO_SOURCE_DONE))
 	test -n "$(WORKLOAD_RUN)" || { echo "$(DESIGN_JSON) names no workload run"; exit 1; }
 	$(call dump_workload_ports,workload_ports_tb,scripts/workload_ports_tb.sv,$(WORKLOAD_RUN),$(@D),$(@D)/dump.vcd)
 	sed '/^\$$date/,/\$$end/d' $(@D)/dump.vcd > $@.new && mv $@.new $@
@@ -210,7 +226,7 @@ $(BUILD)/final/cpa_engine.gds: $(RESULTS)/6_final.odb
 # database. An ECO has two files in its folder: a patch of the RTL, model, interface and bench,
 # which is applied to a copy, and a change file of spare-cell logic, which flow/eco.tcl makes on
 # the final revision's routed database with metal alone. The next ECO needs only a new folder.
-ifneq ($(ECO),)
+ifneq ($(SOURCE_PATCH),)
 # The revision's cases are made again by the patched model.
 $(ECO_SOURCE_DONE): $(call stamp,eco_source,$(ECO_INPUTS))
 	rm -rf $(ECO_SOURCE)
@@ -218,8 +234,11 @@ $(ECO_SOURCE_DONE): $(call stamp,eco_source,$(ECO_INPUTS))
 	cp -r rtl tb model designs $(ECO_SOURCE)/
 	cp tests/*.py $(ECO_SOURCE)/tests/
 	cp doc/*.rst $(ECO_SOURCE)/doc/
-	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO)/change.patch
+	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(SOURCE_PATCH)/change.patch
 	cd $(ECO_SOURCE) && $(PYTHON) tests/gen_cases_final.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	$(if $(CASE_PERIOD_PS),patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < tests/fast/gen_cases.patch)
+	$(if $(CASE_PERIOD_PS),cd $(ECO_SOURCE) && $(PYTHON) $(CURDIR)/tests/fast/gen_cases_fast.py --period-ps $(CASE_PERIOD_PS) \
+	  > gen_cases_fast.log 2>&1 || { tail -20 gen_cases_fast.log; exit 1; })
 	touch $@
 
 .PHONY: eco-source
@@ -349,9 +368,9 @@ endef
 
 $(HANDOFF_SDCS): $(VIEW_DIR)/cpa_engine.%.sdc: $(BUILD)/final/cpa_engine.def $(SRAM_LIB) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cpa_engine.$(corner).spef) \
-    $(call stamp,handoff_constraints,$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl)
+    $(call stamp,handoff_constraints,constraints/func$(SDC_SUFFIX).sdc constraints/shift$(SDC_SUFFIX).sdc flow/handoff_sdc.tcl)
 	mkdir -p $(SLACK_DIR)
-	$(call handoff_timing,$*,constraints/$(firstword $(subst ., ,$*)).sdc,project,HANDOFF_SDC=$@)
+	$(call handoff_timing,$*,constraints/$(firstword $(subst ., ,$*))$(SDC_SUFFIX).sdc,project,HANDOFF_SDC=$@)
 
 $(SLACK_DIR)/%.handoff.tsv: $(VIEW_DIR)/cpa_engine.%.sdc
 	$(call handoff_timing,$*,$<,handoff)
@@ -428,29 +447,31 @@ FINAL = REVISION=final
 
 # SIGN-OFF
 # The base, final and low-power revisions are laid out side by side, and the ECOs follow on the final
-# and low-power ones. The other revisions' views are compared with the base's abstract, so that is
+# and low-power ones, beside the 90 MHz grade. The other revisions' views are compared with the base's abstract, so that is
 # written first. Sign-off runs two at a time. Every step runs, and the target fails if any of them
 # missed.
 SIGNOFF_FLAGS ?=
 
-.PHONY: layout-base layout-final layout-eco layout-lp layout-lp-eco checks-base checks-final checks-eco checks-lp \
-        checks-lp-eco
+.PHONY: layout-base layout-final layout-eco layout-lp layout-lp-eco layout-fast checks-base checks-final checks-eco \
+        checks-lp checks-lp-eco checks-fast
 
 signoff:
 	$(MAKE) -j 3 layout-base layout-final layout-lp
-	$(MAKE) -j 2 layout-eco layout-lp-eco
+	$(MAKE) -j 3 layout-eco layout-lp-eco layout-fast
 	$(MAKE) REVISION=base build/views/cpa_engine.lef
 	status=0; \
-	$(MAKE) -j 5 -k checks-base checks-final checks-eco checks-lp checks-lp-eco || status=1; \
+	$(MAKE) -j 6 -k checks-base checks-final checks-eco checks-lp checks-lp-eco checks-fast || status=1; \
 	signoff run signoff/cpa_engine.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_norm.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_final.log 2>&1 || status=1; \
 	wait $$first || status=1; \
 	signoff run signoff/cpa_engine_norm_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_lp.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp.log 2>&1 || status=1; \
 	wait $$first || status=1; \
-	signoff run signoff/cpa_engine_lp_eco1.toml -j 14 $(SIGNOFF_FLAGS) > build/signoff_lp_eco.log 2>&1 || status=1; \
+	signoff run signoff/cpa_engine_lp_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp_eco.log 2>&1 & first=$$!; \
+	signoff run signoff/cpa_engine_fast.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1 || status=1; \
+	wait $$first || status=1; \
 	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log \
-	  build/signoff_lp_eco.log; \
+	  build/signoff_lp_eco.log build/signoff_fast.log; \
 	exit $$status
 
 layout-base:
@@ -468,6 +489,12 @@ layout-lp:
 layout-lp-eco:
 	$(MAKE) -j 1 REVISION=final_lp_eco synth gds
 
+# The grade's patched bench and cases come first, in a make of their own, because the workload run
+# that prices placement reads them.
+layout-fast:
+	$(MAKE) -j 1 REVISION=fast eco-source
+	$(MAKE) -j 1 REVISION=fast gds
+
 checks-base:
 	$(MAKE) -j 1 REVISION=base checks
 
@@ -482,6 +509,9 @@ checks-lp:
 
 checks-lp-eco:
 	$(MAKE) -j 1 REVISION=final_lp_eco checks
+
+checks-fast:
+	$(MAKE) -j 1 REVISION=fast checks
 
 signoff-revision: gds checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
@@ -500,7 +530,9 @@ ci:
 	signoff run signoff/cpa_engine_lp.toml --only lock,design,bench
 	$(MAKE) REVISION=final_lp_eco eco-source
 	signoff run signoff/cpa_engine_lp_eco1.toml --only lock,design,bench
-	$(MAKE) lockstep lockstep-fault
+	$(MAKE) REVISION=fast eco-source
+	signoff run signoff/cpa_engine_fast.toml --only lock,design,bench
+	$(MAKE) lockstep lockstep-fault lockstep-fast lockstep-fast-fault
 
 # PICTURE
 # The routed layout, as the README shows it.
@@ -547,7 +579,7 @@ gating-report: $(GATING_REPORTS)
 $(GATING_REPORTS): $(BUILD)/gating_%.txt:
 	( MODE=$(gating_mode) CORNER=$(gating_corner) DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEW_DIR)/cpa_engine.$(gating_corner).spef \
 	  NETLIST=$(VIEW_DIR)/cpa_engine.v LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(gating_corner).lib $(abspath $(SRAM_LIB))" \
-	  CONSTRAINTS_SDC=constraints/$(gating_mode).sdc LAYOUT_THREADS=$(VIEW_THREADS) \
+	  CONSTRAINTS_SDC=constraints/$(gating_mode)$(SDC_SUFFIX).sdc LAYOUT_THREADS=$(VIEW_THREADS) \
 	  $(call layout_script,scripts/gating_report.tcl,$@.log) ); status=$$?; \
 	  sed -n '/^CLOCK GATES\|^GATING REPORT ERROR/,$$p' $@.log | grep -v '^\[' > $@; \
 	  grep "^CLOCK GATES [PF]\|^GATING REPORT ERROR" $@; exit $$status
@@ -699,3 +731,65 @@ lockstep-long: $(LOCKSTEP_DIR)/zeros/lockstep_tb $(LOCKSTEP_DIR)/ones/lockstep_t
 # report from every seed.
 lockstep-fault: $(LOCKSTEP_DIR)/fault/lockstep_tb
 	$(LOCKSTEP_RUN) $< $(LOCKSTEP_DIR)/fault/runs --seeds $(LOCKSTEP_SEEDS) --cycles $(LOCKSTEP_CYCLES) --expect-mismatch
+
+# The 90 MHz grade's RTL runs against the low-power ECO's patched RTL in the same test, with the
+# core clock at 11.111 ns and the host clock between 19 and 21 ns. The probes of the clock gates
+# read the ECO's side. The patched copy is made if it is missing and otherwise taken as it is.
+LOCKSTEP_FAST_DIR ?= build/lockstep_fast
+LOCKSTEP_FAST_SEEDS ?= 1 2 3 4
+LOCKSTEP_FAST_CYCLES ?= 1500000
+LOCKSTEP_FAST_LONG_SEEDS ?= $(shell seq 301 316)
+LOCKSTEP_FAST_ONES_SEEDS ?= $(shell seq 401 404)
+LOCKSTEP_FAST_LONG_CYCLES ?= 10000000
+LOCKSTEP_FAST_FAULT = tests/faults/lockstep_fast_adder.patch
+LOCKSTEP_FAST_REFERENCE = eco/norm_pair/design.json
+# A port that the bench leaves open stops the build, because only connected ports are compared.
+LOCKSTEP_FAST_PAIR = -DLOCKSTEP_FAST -GCORE_PERIOD=111110 -GHOST_PERIOD_LOW=19000 -GHOST_PERIOD_HIGH=21000 \
+                     -Werror-PINMISSING
+LOCKSTEP_FAST_INPUTS = scripts/lockstep_tb.sv scripts/lockstep_build.py designs/cpa_engine_fast.json \
+                       $(LOCKSTEP_FAST_REFERENCE) eco/norm_pair/change.patch $(wildcard rtl/*.sv rtl/fast/*.sv) $(SRAM_MODEL)
+
+# $(1) folder, $(2) folder that the fast design's file paths start from, $(3) simulator options
+define lockstep_fast_build
+test -f build/final_lp_eco/src/patched || $(MAKE) --no-print-directory REVISION=final_lp_eco eco-source
+rm -rf $(1)/lpeco $(1)/fast $(1)/obj
+mkdir -p $(1)
+$(PYTHON) scripts/lockstep_build.py $(LOCKSTEP_FAST_REFERENCE) lpeco_ $(1)/lpeco
+$(PYTHON) scripts/lockstep_build.py $(2)/designs/cpa_engine_fast.json fast_ $(1)/fast --root $(2)
+verilator --binary --timing -Wno-fatal $(LOCKSTEP_FAST_PAIR) $(3) -j $(LOCKSTEP_THREADS) --top-module lockstep_tb \
+  --Mdir $(1)/obj -o ../lockstep_tb $(KIT_MODELS) scripts/lockstep_tb.sv $(SRAM_MODEL) -f $(1)/lpeco/files.f \
+  -f $(1)/fast/files.f > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: lockstep-fast lockstep-fast-long lockstep-fast-fault
+
+$(LOCKSTEP_FAST_DIR)/zeros/lockstep_tb: $(LOCKSTEP_FAST_INPUTS)
+	$(call lockstep_fast_build,$(LOCKSTEP_FAST_DIR)/zeros,.,--x-assign 0 --x-initial 0)
+
+$(LOCKSTEP_FAST_DIR)/ones/lockstep_tb: $(LOCKSTEP_FAST_INPUTS)
+	$(call lockstep_fast_build,$(LOCKSTEP_FAST_DIR)/ones,.,--x-assign 1 --x-initial unique --no-assert)
+
+$(LOCKSTEP_FAST_DIR)/fault/lockstep_tb: $(LOCKSTEP_FAST_INPUTS) $(LOCKSTEP_FAST_FAULT)
+	rm -rf $(LOCKSTEP_FAST_DIR)/fault/source
+	mkdir -p $(LOCKSTEP_FAST_DIR)/fault/source
+	cp -r rtl designs $(LOCKSTEP_FAST_DIR)/fault/source/
+	patch -p1 -d $(LOCKSTEP_FAST_DIR)/fault/source --no-backup-if-mismatch < $(LOCKSTEP_FAST_FAULT)
+	$(call lockstep_fast_build,$(LOCKSTEP_FAST_DIR)/fault,$(LOCKSTEP_FAST_DIR)/fault/source,--x-assign 0 --x-initial 0)
+
+lockstep-fast: $(LOCKSTEP_FAST_DIR)/zeros/lockstep_tb
+	$(LOCKSTEP_RUN) $< $(LOCKSTEP_FAST_DIR)/short --seeds $(LOCKSTEP_FAST_SEEDS) --cycles $(LOCKSTEP_FAST_CYCLES) \
+	  --label "LOCKSTEP FAST"
+
+lockstep-fast-long: $(LOCKSTEP_FAST_DIR)/zeros/lockstep_tb $(LOCKSTEP_FAST_DIR)/ones/lockstep_tb
+	status=0; \
+	$(LOCKSTEP_RUN) $(LOCKSTEP_FAST_DIR)/zeros/lockstep_tb $(LOCKSTEP_FAST_DIR)/long --seeds $(LOCKSTEP_FAST_LONG_SEEDS) \
+	  --cycles $(LOCKSTEP_FAST_LONG_CYCLES) --label "LOCKSTEP FAST" > $(LOCKSTEP_FAST_DIR)/long.txt || status=1; \
+	$(LOCKSTEP_RUN) $(LOCKSTEP_FAST_DIR)/ones/lockstep_tb $(LOCKSTEP_FAST_DIR)/long_ones --seeds $(LOCKSTEP_FAST_ONES_SEEDS) \
+	  --cycles $(LOCKSTEP_FAST_LONG_CYCLES) --plusarg +verilator+rand+reset+1 --label "LOCKSTEP FAST ONES" \
+	  > $(LOCKSTEP_FAST_DIR)/long_ones.txt || status=1; \
+	cat $(LOCKSTEP_FAST_DIR)/long.txt $(LOCKSTEP_FAST_DIR)/long_ones.txt; exit $$status
+
+# Passes only if the test fails on the planted fault in the fast rate loop.
+lockstep-fast-fault: $(LOCKSTEP_FAST_DIR)/fault/lockstep_tb
+	$(LOCKSTEP_RUN) $< $(LOCKSTEP_FAST_DIR)/fault/runs --seeds $(LOCKSTEP_FAST_SEEDS) --cycles $(LOCKSTEP_FAST_CYCLES) \
+	  --expect-mismatch --label "LOCKSTEP FAST"

@@ -1,6 +1,29 @@
 `timescale 1ns/100fs
 
-module lockstep_tb;
+// PAIR
+// The final RTL against the low-power RTL unless LOCKSTEP_FAST is defined, which takes the low-power
+// ECO's RTL against the 90 MHz grade's. The probes of the clock gates read the low-power side of the
+// pair, which in the fast pair is the released reference, so that changes in the fast units cannot
+// break them.
+`ifdef LOCKSTEP_FAST
+`define REFERENCE_ENGINE lpeco_cpa_engine
+`define CANDIDATE_ENGINE fast_cpa_engine
+`define REFERENCE_NAME "low-power ECO"
+`define CANDIDATE_NAME "fast"
+`define GATED u_reference
+`else
+`define REFERENCE_ENGINE final_cpa_engine
+`define CANDIDATE_ENGINE lp_cpa_engine
+`define REFERENCE_NAME "final"
+`define CANDIDATE_NAME "low-power"
+`define GATED u_candidate
+`endif
+
+module lockstep_tb #(
+  parameter longint CORE_PERIOD = 64'd133330, // 100 fs steps, a whole number of picoseconds
+  parameter int HOST_PERIOD_LOW = 12000,      // ps, range of the random host period
+  parameter int HOST_PERIOD_HIGH = 40000
+);
 
   // Every delay here counts in 100 fs. Core events fall on whole picoseconds, host events half a
   // picosecond after one and reset events 0.3 ps after one, so that no two of them ever share a time
@@ -9,8 +32,8 @@ module lockstep_tb;
   timeprecision 100fs;
 
   // TIMING
-  localparam longint CORE_PERIOD = 133330;
-  localparam longint CORE_HALF = 66660;
+  localparam longint CORE_HALF = CORE_PERIOD / 20 * 10;
+  localparam int CORE_PERIOD_PS = int'(CORE_PERIOD / 10);
   localparam longint SAMPLE_LEAD = 10;
   localparam longint HOST_EDGE = 5;
   localparam longint RESET_EDGE = 3;
@@ -41,6 +64,7 @@ module lockstep_tb;
   localparam logic [7:0] NORM_WINDOW = 8'h48;
   localparam logic [7:0] NORM_TARGET = 8'h4C;
   localparam logic [7:0] NORM_GAIN = 8'h50;
+  localparam logic [7:0] NORM_PEAK = 8'h54;
 
   localparam logic [31:0] RUN = 32'd1;
   localparam logic [31:0] LOOP_RESET = 32'd2;
@@ -69,68 +93,68 @@ module lockstep_tb;
   logic scan_en = 1'b0;
   logic [8:0] scan_in = '0;
 
-  logic final_reg_ack;
-  logic [31:0] final_reg_rdata;
-  logic [63:0] final_rd_data;
-  logic final_rd_valid;
-  logic final_rd_last;
-  logic [8:0] final_scan_out;
+  logic reference_reg_ack;
+  logic [31:0] reference_reg_rdata;
+  logic [63:0] reference_rd_data;
+  logic reference_rd_valid;
+  logic reference_rd_last;
+  logic [8:0] reference_scan_out;
 
-  logic lp_reg_ack;
-  logic [31:0] lp_reg_rdata;
-  logic [63:0] lp_rd_data;
-  logic lp_rd_valid;
-  logic lp_rd_last;
-  logic [8:0] lp_scan_out;
+  logic candidate_reg_ack;
+  logic [31:0] candidate_reg_rdata;
+  logic [63:0] candidate_rd_data;
+  logic candidate_rd_valid;
+  logic candidate_rd_last;
+  logic [8:0] candidate_scan_out;
 
-  final_cpa_engine u_final (
+  `REFERENCE_ENGINE u_reference (
     .host_clk    (host_clk),
     .host_rst_n  (host_rst_n),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
-    .reg_ack     (final_reg_ack),
-    .reg_rdata   (final_reg_rdata),
+    .reg_ack     (reference_reg_ack),
+    .reg_rdata   (reference_reg_rdata),
     .tone_a      (tone_a),
     .tone_b      (tone_b),
     .adc_sample0 (adc_sample0),
     .adc_sample1 (adc_sample1),
     .clk         (clk),
     .rst_n       (rst_n),
-    .rd_data     (final_rd_data),
-    .rd_valid    (final_rd_valid),
-    .rd_last     (final_rd_last),
+    .rd_data     (reference_rd_data),
+    .rd_valid    (reference_rd_valid),
+    .rd_last     (reference_rd_last),
     .rd_ready    (rd_ready),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
-    .scan_out    (final_scan_out)
+    .scan_out    (reference_scan_out)
   );
 
-  lp_cpa_engine u_lp (
+  `CANDIDATE_ENGINE u_candidate (
     .host_clk    (host_clk),
     .host_rst_n  (host_rst_n),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
-    .reg_ack     (lp_reg_ack),
-    .reg_rdata   (lp_reg_rdata),
+    .reg_ack     (candidate_reg_ack),
+    .reg_rdata   (candidate_reg_rdata),
     .tone_a      (tone_a),
     .tone_b      (tone_b),
     .adc_sample0 (adc_sample0),
     .adc_sample1 (adc_sample1),
     .clk         (clk),
     .rst_n       (rst_n),
-    .rd_data     (lp_rd_data),
-    .rd_valid    (lp_rd_valid),
-    .rd_last     (lp_rd_last),
+    .rd_data     (candidate_rd_data),
+    .rd_valid    (candidate_rd_valid),
+    .rd_last     (candidate_rd_last),
     .rd_ready    (rd_ready),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
-    .scan_out    (lp_scan_out)
+    .scan_out    (candidate_scan_out)
   );
 
   // RUN SETTINGS
@@ -206,8 +230,9 @@ module lockstep_tb;
   function automatic void compare_port(string name, logic [63:0] reference, logic [63:0] candidate, string domain);
     if (reference !== candidate) begin
       if (mismatch_count < MAX_MISMATCHES)
-        $display("LOCKSTEP MISMATCH %s at %s edge, core cycle %0d, host cycle %0d, t = %0.3f ns: final 0x%0h, low-power 0x%0h, bits 0x%0h",
-                 name, domain, core_cycle, host_cycle, $realtime / 10000.0, reference, candidate,
+        $display("LOCKSTEP MISMATCH %s at %s edge, core cycle %0d, host cycle %0d, t = %0.3f ns: %s 0x%0h, %s 0x%0h, bits 0x%0h",
+                 name, domain, core_cycle, host_cycle, $realtime / 10000.0, `REFERENCE_NAME, reference,
+                 `CANDIDATE_NAME, candidate,
                  reference ^ candidate);
       mismatch_count++;
     end
@@ -216,12 +241,12 @@ module lockstep_tb;
   // Identical unknown bits in both count as equal and any other unknown as a mismatch, which is
   // what !== gives in a four-state simulator; in a two-state one no bit is unknown.
   task automatic compare_ports(string domain);
-    compare_port("reg_ack", 64'(final_reg_ack), 64'(lp_reg_ack), domain);
-    compare_port("reg_rdata", 64'(final_reg_rdata), 64'(lp_reg_rdata), domain);
-    compare_port("rd_data", final_rd_data, lp_rd_data, domain);
-    compare_port("rd_valid", 64'(final_rd_valid), 64'(lp_rd_valid), domain);
-    compare_port("rd_last", 64'(final_rd_last), 64'(lp_rd_last), domain);
-    compare_port("scan_out", 64'(final_scan_out), 64'(lp_scan_out), domain);
+    compare_port("reg_ack", 64'(reference_reg_ack), 64'(candidate_reg_ack), domain);
+    compare_port("reg_rdata", 64'(reference_reg_rdata), 64'(candidate_reg_rdata), domain);
+    compare_port("rd_data", reference_rd_data, candidate_rd_data, domain);
+    compare_port("rd_valid", 64'(reference_rd_valid), 64'(candidate_rd_valid), domain);
+    compare_port("rd_last", 64'(reference_rd_last), 64'(candidate_rd_last), domain);
+    compare_port("scan_out", 64'(reference_scan_out), 64'(candidate_scan_out), domain);
   endtask
 
   // SCENE
@@ -397,15 +422,15 @@ module lockstep_tb;
   logic [11:0] gain_previous = 12'd1024;
 
   function automatic logic [GATES-1:0] gate_enables();
-    return {u_lp.u_accumulator.a6_enable,
-            u_lp.u_accumulator.a5_enable,
-            u_lp.g_normalizer.u_normalizer.wrap_enable,
-            u_lp.u_farrow.g_cubic.horner_enable,
-            u_lp.u_farrow.g_cubic.coefficient_enable,
-            u_lp.u_rate_loop.fraction_enable,
-            u_lp.u_rate_loop.filter_enable,
-            u_lp.u_carrier_loop.integral_enable,
-            u_lp.u_reg_bank.config_enable};
+    return {`GATED.u_accumulator.a6_enable,
+            `GATED.u_accumulator.a5_enable,
+            `GATED.g_normalizer.u_normalizer.wrap_enable,
+            `GATED.u_farrow.g_cubic.horner_enable,
+            `GATED.u_farrow.g_cubic.coefficient_enable,
+            `GATED.u_rate_loop.fraction_enable,
+            `GATED.u_rate_loop.filter_enable,
+            `GATED.u_carrier_loop.integral_enable,
+            `GATED.u_reg_bank.config_enable};
   endfunction
 
   task automatic sample_coverage();
@@ -417,45 +442,45 @@ module lockstep_tb;
     if (rst_n !== 1'b1)
       return;
 
-    zero_now = {u_final.u_reg_bank.grid_kp == '0, u_final.u_reg_bank.grid_ki == '0,
-                u_final.u_reg_bank.carrier_kp == '0, u_final.u_reg_bank.carrier_ki == '0};
+    zero_now = {u_reference.u_reg_bank.grid_kp == '0, u_reference.u_reg_bank.grid_ki == '0,
+                u_reference.u_reg_bank.carrier_kp == '0, u_reference.u_reg_bank.carrier_ki == '0};
     grid_crossings += $countones(zero_now[3:2] ^ zero_previous[3:2]);
     carrier_crossings += $countones(zero_now[1:0] ^ zero_previous[1:0]);
     zero_previous = zero_now;
-    period_minimum = u_final.u_reg_bank.period_nom == ONE;
+    period_minimum = u_reference.u_reg_bank.period_nom == ONE;
     if (period_minimum != period_minimum_previous)
       period_crossings++;
     period_minimum_previous = period_minimum;
 
-    if (u_final.run_active && !run_active_previous) begin
+    if (u_reference.run_active && !run_active_previous) begin
       run_starts++;
-      if (u_final.en_active)
+      if (u_reference.en_active)
         normalized_runs++;
     end
-    if (!u_final.run_active && run_active_previous)
+    if (!u_reference.run_active && run_active_previous)
       run_stops++;
-    run_active_previous = u_final.run_active;
-    run_cycles += int'(u_final.run_active);
+    run_active_previous = u_reference.run_active;
+    run_cycles += int'(u_reference.run_active);
 
-    stalled = final_rd_valid && !rd_ready;
+    stalled = reference_rd_valid && !rd_ready;
     if (stalled) stall_cycles++;
     if (stalled && !stalled_previous) stalls++;
     stalled_previous = stalled;
-    if (final_rd_valid && rd_ready) begin
+    if (reference_rd_valid && rd_ready) begin
       beats++;
-      if (final_rd_last) pages++;
+      if (reference_rd_last) pages++;
     end
 
-    slips += int'(u_final.slip_ahead_event) + int'(u_final.slip_back_event);
-    overruns += int'(u_final.overrun_event);
-    drops += int'(u_final.dropped_event);
-    refusals += int'(u_final.norm_refused_event);
-    norm_saturations += int'(u_final.norm_sat_event);
-    interval_saturations += int'(u_final.interval_sat_event);
-    sum_saturations += int'(u_final.sum_sat_event);
-    if (u_final.gain != gain_previous)
+    slips += int'(u_reference.slip_ahead_event) + int'(u_reference.slip_back_event);
+    overruns += int'(u_reference.overrun_event);
+    drops += int'(u_reference.dropped_event);
+    refusals += int'(u_reference.norm_refused_event);
+    norm_saturations += int'(u_reference.norm_sat_event);
+    interval_saturations += int'(u_reference.interval_sat_event);
+    sum_saturations += int'(u_reference.sum_sat_event);
+    if (u_reference.gain != gain_previous)
       gain_changes++;
-    gain_previous = u_final.gain;
+    gain_previous = u_reference.gain;
 
     enables = gate_enables();
     for (int gate = 0; gate < GATES; gate++) begin
@@ -497,7 +522,7 @@ module lockstep_tb;
 
   function automatic int interferogram_host_cycles(real count);
     real cycles;
-    cycles = count * interferogram_cycles * 13.333 / (real'(host_period_ps) / 1000.0);
+    cycles = count * interferogram_cycles * (real'(CORE_PERIOD) / 10000.0) / (real'(host_period_ps) / 1000.0);
     return cycles > 20000.0 ? 20000 : int'(cycles) + 1;
   endfunction
 
@@ -634,6 +659,19 @@ module lockstep_tb;
     queue_write(address, data, between(0, 200));
   endtask
 
+  // NORM_PEAK exists only in the fast pair, whose reads take it as often as the other two.
+  function automatic logic [7:0] watched_register();
+`ifdef LOCKSTEP_FAST
+    case (below(3))
+      0: return STATUS;
+      1: return NORM_GAIN;
+      default: return NORM_PEAK;
+    endcase
+`else
+    return chance(50) ? STATUS : NORM_GAIN;
+`endif
+  endfunction
+
   task automatic plan_next();
     int pick;
     int gap;
@@ -733,7 +771,7 @@ module lockstep_tb;
       plan_random_write();
     end else begin
       for (int count = between(1, 4); count > 0; count--)
-        queue_read(chance(60) ? (chance(50) ? STATUS : NORM_GAIN) : 8'(below(24) * 4), count == 1 ? gap : 0);
+        queue_read(chance(60) ? watched_register() : 8'(below(24) * 4), count == 1 ? gap : 0);
     end
   endtask
 
@@ -754,7 +792,7 @@ module lockstep_tb;
 
   task automatic host_step();
     logic ack_seen;
-    ack_seen = final_reg_ack;
+    ack_seen = reference_reg_ack;
 
     if (host_rst_n !== 1'b1) begin
       if (host_state != HOST_IDLE)
@@ -875,13 +913,13 @@ module lockstep_tb;
     rst_n = 1'b1;
     host_rst_n = 1'b1;
     forever begin
-      gap = longint'(between(reset_gap / 4, 2 * reset_gap)) * CORE_PERIOD + longint'(below(13333)) * 10;
+      gap = longint'(between(reset_gap / 4, 2 * reset_gap)) * CORE_PERIOD + longint'(below(CORE_PERIOD_PS)) * 10;
       #(gap);
       kind = below(10);
       if (kind < 5) begin
         core_resets++;
         rst_n = 1'b0;
-        length = longint'(between(1, 40)) * CORE_PERIOD + longint'(below(13333)) * 10;
+        length = longint'(between(1, 40)) * CORE_PERIOD + longint'(below(CORE_PERIOD_PS)) * 10;
       end else if (kind < 9) begin
         host_resets++;
         host_rst_n = 1'b0;
@@ -946,7 +984,7 @@ module lockstep_tb;
     case (below(4))
       0: host_period_ps = 20000;
       1: host_period_ps = 19999;
-      default: host_period_ps = longint'(between(12000, 40000));
+      default: host_period_ps = longint'(between(HOST_PERIOD_LOW, HOST_PERIOD_HIGH));
     endcase
     void'($value$plusargs("host_period_ps=%d", host_period_ps));
     host_offset_ps = longint'(below(int'(host_period_ps)));

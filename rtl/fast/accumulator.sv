@@ -1,0 +1,504 @@
+// Run control, clear and accumulation of the point sums, with gated SRAM port clocks, 90 MHz grade.
+module accumulator (
+    input  logic                       clk,
+    input  logic                       rst_n,
+    input  logic                       scan_en,
+    input  logic                       a0_valid,
+    input  logic [9:0]                 a0_index,
+    input  logic                       a0_wrap,
+    input  logic signed [15:0]         a0_i,
+    input  logic signed [15:0]         a0_q,
+    input  logic                       run,
+    input  logic [10:0]                active_length,
+    input  logic [15:0]                active_run_length,
+    input  logic                       dr_valid,
+    input  logic                       dr_page,
+    input  logic [9:0]                 dr_addr,
+    input  logic                       dz_valid,
+    input  logic                       dz_page,
+    input  logic [9:0]                 dz_addr,
+    input  logic                       drain_last_issue,
+    input  logic                       drain_last_page,
+    input  logic                       norm_enable_active,
+    input  logic                       norm_measured,
+    input  logic [9:0]                 window_start,
+    input  logic [9:0]                 window_length,
+    output logic                       run_active,
+    output logic                       run_remaining_zero,
+    output logic                       accum_page,
+    output logic                       clearing,
+    output logic                       run_end,
+    output logic                       run_end_page,
+    output logic [10:0]                run_end_length,
+    output logic [1:0][1:0][1:0][31:0] read_data,          // [page][I, Q][lo, hi]
+    output logic                       overrun_event,
+    output logic                       dropped_event,
+    output logic                       sum_sat_event,
+    output logic                       norm_refused_event
+);
+
+    localparam logic [8:0] CLEAR_LAST = 9'd511;
+
+    // run control
+    logic        active;
+    logic        run_page;
+    logic        next_page;
+    logic [15:0] remaining;
+    logic [10:0] run_l;
+    logic [1:0]  busy;
+    logic [1:0]  busy_next;
+    logic        wrap;
+    logic        boundary;
+    logic        start;
+    logic        belongs;
+    logic        point_page;
+    logic        norm_fits;
+    logic        norm_hold;
+
+    // clear
+    logic [8:0]  clear_address;
+    logic        clear_last;
+
+    // accumulation stages
+    logic               a1_valid;
+    logic               a1_page;
+    logic [9:0]         a1_index;
+    logic signed [15:0] a1_i;
+    logic signed [15:0] a1_q;
+    logic               a2_valid;
+    logic               a2_page;
+    logic [9:0]         a2_index;
+    logic signed [15:0] a2_i;
+    logic signed [15:0] a2_q;
+    logic               a3_valid;
+    logic               a3_page;
+    logic [9:0]         a3_index;
+    logic signed [15:0] a3_i;
+    logic signed [15:0] a3_q;
+    logic               a4_write;
+    logic               a4_clear;
+    logic               a4_page;
+    logic [9:0]         a4_index;
+    logic signed [31:0] a4_sum_i;
+    logic signed [31:0] a4_sum_q;
+    logic               a5_write;
+    logic               a5_page;
+    logic [9:0]         a5_index;
+    logic signed [31:0] a5_sum_i;
+    logic signed [31:0] a5_sum_q;
+    logic               a6_write;
+    logic               a6_page;
+    logic [9:0]         a6_index;
+    logic signed [31:0] a6_sum_i;
+    logic signed [31:0] a6_sum_q;
+
+    // sum and forwarding
+    logic               hit4;
+    logic               hit5;
+    logic               hit6;
+    logic signed [31:0] base_i;
+    logic signed [31:0] base_q;
+    logic signed [32:0] wide_i;
+    logic signed [32:0] wide_q;
+    logic               sat_i;
+    logic               sat_q;
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+
+    // macro ports, [page][lo, hi] and [page][I, Q][lo, hi]
+    logic [1:0][1:0]            accumulator_read;
+    logic [1:0][1:0]            drain_read;
+    logic [1:0][1:0]            accumulator_write;
+    logic [1:0][1:0]            drain_write;
+    logic [1:0][1:0]            read_enable;
+    logic [1:0][1:0]            read_enable_q;
+    logic [1:0][1:0][8:0]       read_address;
+    logic [1:0][1:0]            write_enable;
+    logic [1:0][1:0][8:0]       write_address;
+    logic [1:0][1:0][1:0][31:0] write_data;
+    logic [1:0][1:0][1:0][31:0] macro_data;
+
+    // RUN CONTROL
+    // A normalized run needs a window that ends 16 points before L and a measured interferogram before it.
+    assign norm_fits = 12'(window_start) + 12'(window_length) + 12'd16 <= 12'(active_length);
+    assign norm_hold = norm_enable_active && (!norm_fits || !norm_measured);
+
+    assign wrap     = a0_valid && a0_wrap;
+    assign boundary = wrap && (!active || (remaining == 16'd0));
+    assign run_end  = boundary && active;
+    assign start    = boundary && run && !norm_hold && !busy[next_page];
+
+    assign dropped_event = boundary && run && !norm_hold && busy[next_page];
+    assign overrun_event = dropped_event && active;
+
+    assign norm_refused_event = boundary && run && norm_enable_active && !norm_fits;
+
+    assign belongs    = a0_valid && (boundary ? start : active);
+    assign point_page = start ? next_page : run_page;
+
+    always_comb begin
+        busy_next = busy;
+        if (start) begin
+            busy_next[next_page] = 1'b1;
+        end
+        if (drain_last_issue) begin
+            busy_next[drain_last_page] = 1'b0;
+        end
+        if (clear_last) begin
+            busy_next = 2'b00;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active    <= 1'b0;
+            run_page  <= 1'b0;
+            next_page <= 1'b0;
+            remaining <= '0;
+            run_l     <= '0;
+            busy      <= 2'b11;
+        end else begin
+            busy <= busy_next;
+            if (start) begin
+                active    <= 1'b1;
+                run_page  <= next_page;
+                next_page <= !next_page;
+                remaining <= active_run_length;
+                run_l     <= active_length;
+            end else if (boundary) begin
+                active <= 1'b0;
+            end else if (wrap && active) begin
+                remaining <= remaining - 16'd1;
+            end
+        end
+    end
+
+    assign run_active         = active;
+    assign run_remaining_zero = (remaining == 16'd0);
+    assign accum_page         = run_page;
+    assign run_end_page       = run_page;
+    assign run_end_length     = run_l;
+
+    // CLEAR
+    // The clear counts its address in the A4 write register, whose sums are zero with no point in A3.
+    assign clear_address = a4_clear ? (a4_index[8:0] + 9'd1) : 9'd0;
+    assign clear_last    = clearing && (clear_address == CLEAR_LAST);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clearing <= 1'b1;
+        end else if (clear_last) begin
+            clearing <= 1'b0;
+        end
+    end
+
+    // A1 TO A3
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a1_valid <= 1'b0;
+            a1_page  <= 1'b0;
+            a1_index <= '0;
+            a1_i     <= '0;
+            a1_q     <= '0;
+            a2_valid <= 1'b0;
+            a2_page  <= 1'b0;
+            a2_index <= '0;
+            a2_i     <= '0;
+            a2_q     <= '0;
+            a3_valid <= 1'b0;
+            a3_page  <= 1'b0;
+            a3_index <= '0;
+            a3_i     <= '0;
+            a3_q     <= '0;
+        end else begin
+            a1_valid <= belongs;
+            a1_page  <= point_page;
+            a1_index <= a0_index;
+            a1_i     <= a0_i;
+            a1_q     <= a0_q;
+            a2_valid <= a1_valid;
+            a2_page  <= a1_page;
+            a2_index <= a1_index;
+            a2_i     <= a1_i;
+            a2_q     <= a1_q;
+            a3_valid <= a2_valid;
+            a3_page  <= a2_page;
+            a3_index <= a2_index;
+            a3_i     <= a2_i;
+            a3_q     <= a2_q;
+        end
+    end
+
+    // READ DATA REGISTERS
+    // A macro's output changes only after a read, so each pair's register loads in the cycle after
+    // its read and its clock stops otherwise.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable_q <= '0;
+        end else begin
+            read_enable_q <= read_enable;
+        end
+    end
+
+    for (genvar page = 0; page < 2; page++) begin : g_read_page
+        for (genvar half = 0; half < 2; half++) begin : g_read_half
+            logic        read_clk;
+            logic [31:0] data_i;
+            logic [31:0] data_q;
+
+            clock_gate u_read_data_gate (
+                .clk         (clk),
+                .enable      (read_enable_q[page][half]),
+                .test_enable (scan_en),
+                .gated_clk   (read_clk)
+            );
+
+            always_ff @(posedge read_clk) begin
+                data_i <= macro_data[page][0][half];
+                data_q <= macro_data[page][1][half];
+            end
+
+            assign read_data[page][0][half] = data_i;
+            assign read_data[page][1][half] = data_q;
+        end
+    end
+
+    // FORWARDING
+    // The three sums before this point are not yet in the macro, so the newest matching one replaces the read.
+    assign hit4 = a4_write && (a4_page == a3_page) && (a4_index == a3_index);
+    assign hit5 = a5_write && (a5_page == a3_page) && (a5_index == a3_index);
+    assign hit6 = a6_write && (a6_page == a3_page) && (a6_index == a3_index);
+
+    always_comb begin
+        if (hit4) begin
+            base_i = a4_sum_i;
+            base_q = a4_sum_q;
+        end else if (hit5) begin
+            base_i = a5_sum_i;
+            base_q = a5_sum_q;
+        end else if (hit6) begin
+            base_i = a6_sum_i;
+            base_q = a6_sum_q;
+        end else begin
+            base_i = read_data[a3_page][0][a3_index[9]];
+            base_q = read_data[a3_page][1][a3_index[9]];
+        end
+    end
+
+    // SATURATING SUM
+    assign wide_i = 33'(base_i) + 33'(a3_i);
+    assign wide_q = 33'(base_q) + 33'(a3_q);
+    assign sat_i  = (wide_i[32] != wide_i[31]);
+    assign sat_q  = (wide_q[32] != wide_q[31]);
+    assign sum_i  = sat_i ? {wide_i[32], {31{!wide_i[32]}}} : wide_i[31:0];
+    assign sum_q  = sat_q ? {wide_q[32], {31{!wide_q[32]}}} : wide_q[31:0];
+
+    assign sum_sat_event = a3_valid && (sat_i || sat_q);
+
+    // A4 TO A6
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a4_write <= 1'b0;
+            a4_clear <= 1'b0;
+            a4_page  <= 1'b0;
+            a4_index <= '0;
+            a4_sum_i <= '0;
+            a4_sum_q <= '0;
+            a5_write <= 1'b0;
+            a5_page  <= 1'b0;
+            a5_index <= '0;
+            a6_write <= 1'b0;
+            a6_page  <= 1'b0;
+            a6_index <= '0;
+        end else begin
+            a4_write <= a3_valid;
+            a4_clear <= clearing;
+            a4_page  <= a3_page;
+            a4_index <= clearing ? {1'b0, clear_address} : a3_index;
+            a4_sum_i <= a3_valid ? sum_i : '0;
+            a4_sum_q <= a3_valid ? sum_q : '0;
+            a5_write <= a4_write;
+            a5_page  <= a4_page;
+            a5_index <= a4_index;
+            a6_write <= a5_write;
+            a6_page  <= a5_page;
+            a6_index <= a5_index;
+        end
+    end
+
+    // FORWARDED SUMS
+    // The A5 and A6 sums are read only by the forwarding, so each loads only when the point it is about
+    // to meet in A3 has its page and index: A2 or A1 for A5 (A1 for the later copy into A6), A2 for A6.
+    // The gates also open during reset, because a two-state simulation that starts with the reset low sees
+    // no falling edge and would otherwise never load the reset values.
+    logic a5_enable;
+    logic a5_clk;
+    logic a6_enable;
+    logic a6_clk;
+
+    assign a5_enable = (a4_write && (((a4_page == a2_page) && (a4_index == a2_index))
+                                     || ((a4_page == a1_page) && (a4_index == a1_index))))
+                       || !rst_n;
+    assign a6_enable = (a5_write && (a5_page == a2_page) && (a5_index == a2_index)) || !rst_n;
+
+    clock_gate u_a5_gate (
+        .clk         (clk),
+        .enable      (a5_enable),
+        .test_enable (scan_en),
+        .gated_clk   (a5_clk)
+    );
+
+    clock_gate u_a6_gate (
+        .clk         (clk),
+        .enable      (a6_enable),
+        .test_enable (scan_en),
+        .gated_clk   (a6_clk)
+    );
+
+    always_ff @(posedge a5_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a5_sum_i <= '0;
+            a5_sum_q <= '0;
+        end else begin
+            a5_sum_i <= a4_sum_i;
+            a5_sum_q <= a4_sum_q;
+        end
+    end
+
+    always_ff @(posedge a6_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a6_sum_i <= '0;
+            a6_sum_q <= '0;
+        end else begin
+            a6_sum_i <= a5_sum_i;
+            a6_sum_q <= a5_sum_q;
+        end
+    end
+
+    // PORT SHARING
+    // Port 1 reads for A1 or the drain, port 0 writes for A4, the clear or the drain's zero write.
+    // The address and data of a port that is not selected are held at zero, so that the long nets
+    // to the idle macros stay quiet.
+    always_comb begin
+        for (int page = 0; page < 2; page++) begin
+            for (int half = 0; half < 2; half++) begin
+                accumulator_read[page][half]  = a1_valid && (a1_page == page[0]) && (a1_index[9] == half[0]);
+                drain_read[page][half]        = dr_valid && (dr_page == page[0]) && (dr_addr[9] == half[0]);
+                accumulator_write[page][half] = a4_clear || (a4_write && (a4_page == page[0]) && (a4_index[9] == half[0]));
+                drain_write[page][half]       = dz_valid && (dz_page == page[0]) && (dz_addr[9] == half[0]);
+                read_enable[page][half]       = accumulator_read[page][half] || drain_read[page][half];
+                read_address[page][half]      = drain_read[page][half] ? dr_addr[8:0] :
+                                                accumulator_read[page][half] ? a1_index[8:0] : 9'd0;
+                write_enable[page][half]      = accumulator_write[page][half] || drain_write[page][half];
+                write_address[page][half]     = drain_write[page][half] ? dz_addr[8:0] :
+                                                accumulator_write[page][half] ? a4_index[8:0] : 9'd0;
+                write_data[page][0][half]     = accumulator_write[page][half] ? a4_sum_i : 32'd0;
+                write_data[page][1][half]     = accumulator_write[page][half] ? a4_sum_q : 32'd0;
+            end
+        end
+    end
+
+    // never both on one port
+    always_comb begin
+        assert final (!rst_n || ((accumulator_read & drain_read) == '0));
+        assert final (!rst_n || ((accumulator_write & drain_write) == '0));
+    end
+
+    // MEMORIES
+    sram_512x32 u_sram_p0_i_lo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[0][0]),
+        .read_addr  (read_address[0][0]),
+        .read_data  (macro_data[0][0][0]),
+        .write_en   (write_enable[0][0]),
+        .write_addr (write_address[0][0]),
+        .write_data (write_data[0][0][0])
+    );
+
+    sram_512x32 u_sram_p0_i_hi (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[0][1]),
+        .read_addr  (read_address[0][1]),
+        .read_data  (macro_data[0][0][1]),
+        .write_en   (write_enable[0][1]),
+        .write_addr (write_address[0][1]),
+        .write_data (write_data[0][0][1])
+    );
+
+    sram_512x32 u_sram_p0_q_lo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[0][0]),
+        .read_addr  (read_address[0][0]),
+        .read_data  (macro_data[0][1][0]),
+        .write_en   (write_enable[0][0]),
+        .write_addr (write_address[0][0]),
+        .write_data (write_data[0][1][0])
+    );
+
+    sram_512x32 u_sram_p0_q_hi (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[0][1]),
+        .read_addr  (read_address[0][1]),
+        .read_data  (macro_data[0][1][1]),
+        .write_en   (write_enable[0][1]),
+        .write_addr (write_address[0][1]),
+        .write_data (write_data[0][1][1])
+    );
+
+    sram_512x32 u_sram_p1_i_lo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[1][0]),
+        .read_addr  (read_address[1][0]),
+        .read_data  (macro_data[1][0][0]),
+        .write_en   (write_enable[1][0]),
+        .write_addr (write_address[1][0]),
+        .write_data (write_data[1][0][0])
+    );
+
+    sram_512x32 u_sram_p1_i_hi (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[1][1]),
+        .read_addr  (read_address[1][1]),
+        .read_data  (macro_data[1][0][1]),
+        .write_en   (write_enable[1][1]),
+        .write_addr (write_address[1][1]),
+        .write_data (write_data[1][0][1])
+    );
+
+    sram_512x32 u_sram_p1_q_lo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[1][0]),
+        .read_addr  (read_address[1][0]),
+        .read_data  (macro_data[1][1][0]),
+        .write_en   (write_enable[1][0]),
+        .write_addr (write_address[1][0]),
+        .write_data (write_data[1][1][0])
+    );
+
+    sram_512x32 u_sram_p1_q_hi (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .read_en    (read_enable[1][1]),
+        .read_addr  (read_address[1][1]),
+        .read_data  (macro_data[1][1][1]),
+        .write_en   (write_enable[1][1]),
+        .write_addr (write_address[1][1]),
+        .write_data (write_data[1][1][1])
+    );
+
+endmodule

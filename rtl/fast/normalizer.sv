@@ -1,0 +1,266 @@
+// Centerburst normalizer that scales each interferogram by a gain measured on the one before it, 90 MHz grade.
+module normalizer (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               f_valid,
+    input  logic [9:0]         f_index,
+    input  logic               f_wrap,
+    input  logic signed [15:0] f_i,
+    input  logic signed [15:0] f_q,
+    input  logic               en_active,
+    input  logic               enable,
+    input  logic [9:0]         window_start,
+    input  logic [9:0]         window_length,
+    input  logic [15:0]        target,
+    output logic               a0_valid,
+    output logic [9:0]         a0_index,
+    output logic               a0_wrap,
+    output logic signed [15:0] a0_i,
+    output logic signed [15:0] a0_q,
+    output logic [11:0]        gain,
+    output logic [15:0]        gain_peak,
+    output logic               measured,
+    output logic               norm_sat_event
+);
+
+    localparam logic [11:0] UNITY         = 12'd1024;
+    localparam logic [11:0] GAIN_MAX      = 12'd4095;
+    localparam logic [3:0]  COUNTS        = 4'd15;
+    localparam logic [3:0]  QUOTIENT_BITS = 4'd12;
+
+    logic wrap;
+    logic wrap_enable;
+    logic wrap_clk;
+
+    assign wrap = f_valid && f_wrap;
+
+    // WRAP CLOCK GATE
+    // The gate also opens during reset, because a two-state simulation that starts with the reset low sees no
+    // falling edge and would otherwise never load the reset values.
+    assign wrap_enable = wrap || !rst_n;
+
+    clock_gate u_wrap_gate (
+        .clk         (clk),
+        .enable      (wrap_enable),
+        .test_enable (scan_en),
+        .gated_clk   (wrap_clk)
+    );
+
+    // GAIN STAGE
+    logic               n1_valid;
+    logic [9:0]         n1_index;
+    logic               n1_wrap;
+    logic signed [27:0] n1_i;
+    logic signed [27:0] n1_q;
+    logic [11:0]        g_next;
+
+    logic [11:0] point_gain;
+
+    assign point_gain = !wrap     ? gain
+                      : en_active ? g_next
+                      : UNITY;
+
+    always_ff @(posedge wrap_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain <= UNITY;
+        end else begin
+            gain <= point_gain;
+        end
+    end
+
+    // PEAK OF THE GAIN
+    // Loaded at the same edges as gain, so that NORM_PEAK always reads a gain with its own peak.
+    logic [16:0] g_next_peak;
+    logic [15:0] point_peak;
+
+    assign point_peak = !wrap            ? gain_peak
+                      : !en_active       ? 16'd0
+                      : g_next_peak[16]  ? 16'hFFFF
+                      : g_next_peak[15:0];
+
+    always_ff @(posedge wrap_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_peak <= '0;
+        end else begin
+            gain_peak <= point_peak;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            n1_valid <= 1'b0;
+            n1_index <= '0;
+            n1_wrap  <= 1'b0;
+            n1_i     <= '0;
+            n1_q     <= '0;
+        end else begin
+            n1_valid <= f_valid;
+            n1_index <= f_index;
+            n1_wrap  <= f_wrap;
+            n1_i     <= 28'(f_i) * signed'({16'd0, point_gain});
+            n1_q     <= 28'(f_q) * signed'({16'd0, point_gain});
+        end
+    end
+
+    // A0 REGISTER
+    // The rounded sum cannot overflow 28 bits, because |n1| stays below 32768 * 4095.
+    logic signed [17:0] rounded_i;
+    logic signed [17:0] rounded_q;
+    logic               sat_i;
+    logic               sat_q;
+
+    assign rounded_i = 18'((n1_i + 28'sd512) >>> 10);
+    assign rounded_q = 18'((n1_q + 28'sd512) >>> 10);
+    assign sat_i     = rounded_i != 18'(signed'(rounded_i[15:0]));
+    assign sat_q     = rounded_q != 18'(signed'(rounded_q[15:0]));
+
+    assign norm_sat_event = n1_valid && (sat_i || sat_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a0_valid <= 1'b0;
+            a0_index <= '0;
+            a0_wrap  <= 1'b0;
+            a0_i     <= '0;
+            a0_q     <= '0;
+        end else begin
+            a0_valid <= n1_valid;
+            a0_index <= n1_index;
+            a0_wrap  <= n1_wrap;
+            a0_i     <= sat_i ? {rounded_i[17], {15{!rounded_i[17]}}} : rounded_i[15:0];
+            a0_q     <= sat_q ? {rounded_q[17], {15{!rounded_q[17]}}} : rounded_q[15:0];
+        end
+    end
+
+    // WINDOW
+    logic [10:0] window_end;
+    logic        in_window;
+    logic        beyond;
+
+    assign window_end = 11'(window_start) + 11'(window_length);
+    assign in_window  = (f_index >= window_start) && (11'(f_index) < window_end);
+    assign beyond     = 11'(f_index) >= window_end;
+
+    // MEASURED
+    // Both run on the wrap clock rather than the measure clock, so that a wrap with ENABLE low clears measured.
+    logic wrap_enabled;
+    logic window_open;
+    logic divide_busy;
+
+    always_ff @(posedge wrap_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wrap_enabled <= 1'b0;
+            measured     <= 1'b0;
+        end else begin
+            wrap_enabled <= enable;
+            measured     <= wrap_enabled && !window_open && !divide_busy;
+        end
+    end
+
+    // MEASURE CLOCK GATE
+    // The gate also opens during reset, because a two-state simulation that starts with the reset low sees no
+    // falling edge and would otherwise never load the reset values.
+    logic measure_enable;
+    logic measure_clk;
+
+    assign measure_enable = enable || !rst_n;
+
+    clock_gate u_measure_gate (
+        .clk         (clk),
+        .enable      (measure_enable),
+        .test_enable (scan_en),
+        .gated_clk   (measure_clk)
+    );
+
+    // PEAK FINDER
+    logic [16:0] peak;
+    logic [16:0] magnitude;
+    logic [16:0] peak_next;
+    logic        close;
+
+    assign magnitude = 17'(f_i < 0 ? -17'(f_i) : 17'(f_i)) + 17'(f_q < 0 ? -17'(f_q) : 17'(f_q));
+    assign close     = f_valid && (f_wrap || window_open) && beyond;
+
+    always_comb begin
+        peak_next = peak;
+        if (wrap) begin
+            peak_next = in_window ? magnitude : '0;
+        end else if (f_valid && in_window && (magnitude > peak)) begin
+            peak_next = magnitude;
+        end
+    end
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak        <= '0;
+            window_open <= 1'b0;
+        end else begin
+            peak <= peak_next;
+            if (close) begin
+                window_open <= 1'b0;
+            end else if (wrap) begin
+                window_open <= 1'b1;
+            end
+        end
+    end
+
+    // DIVIDER
+    // Restoring division of target * 1024 by the peak, one quotient bit per cycle in the first twelve of the
+    // fifteen counts. g_next is loaded only at the last count, so that a new gain always lands 15 cycles
+    // after the close. A quotient of 4096 or more shows as target >= 4 * peak at the close.
+    logic [16:0] divide_peak;
+    logic [16:0] remainder;
+    logic [11:0] quotient;
+    logic [1:0]  dividend_low;
+    logic [3:0]  divide_count;
+    logic        saturated;
+
+    logic        saturate;
+    logic [17:0] shifted;
+    logic        fits;
+    logic        g_next_load;
+
+    assign saturate    = 17'(target[15:2]) >= peak_next;
+    assign shifted     = {remainder, dividend_low[1]};
+    assign fits        = shifted >= 18'(divide_peak);
+    assign g_next_load = divide_busy && (divide_count == 4'd1) && (divide_peak != '0);
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_busy  <= 1'b0;
+            divide_peak  <= '0;
+            remainder    <= '0;
+            quotient     <= '0;
+            dividend_low <= '0;
+            divide_count <= '0;
+            saturated    <= 1'b0;
+            g_next       <= UNITY;
+            g_next_peak  <= '0;
+        end else begin
+            if (g_next_load) begin
+                g_next      <= saturated ? GAIN_MAX : quotient;
+                g_next_peak <= divide_peak;
+            end
+            if (close) begin
+                divide_busy  <= 1'b1;
+                divide_peak  <= peak_next;
+                remainder    <= 17'(target[15:2]);
+                dividend_low <= target[1:0];
+                divide_count <= COUNTS;
+                saturated    <= saturate;
+            end else if (divide_busy) begin
+                divide_count <= divide_count - 4'd1;
+                if (divide_count > COUNTS - QUOTIENT_BITS) begin
+                    remainder    <= 17'(fits ? shifted - 18'(divide_peak) : shifted);
+                    quotient     <= {quotient[10:0], fits};
+                    dividend_low <= {dividend_low[0], 1'b0};
+                end
+                if (divide_count == 4'd1) begin
+                    divide_busy <= 1'b0;
+                end
+            end
+        end
+    end
+
+endmodule
