@@ -584,6 +584,26 @@ $(GATING_REPORTS): $(BUILD)/gating_%.txt:
 	  sed -n '/^CLOCK GATES\|^GATING REPORT ERROR/,$$p' $@.log | grep -v '^\[' > $@; \
 	  grep "^CLOCK GATES [PF]\|^GATING REPORT ERROR" $@; exit $$status
 
+# SETUP PROFILE
+# Every setup end point under PROFILE_SLACK at ss on the routed layout, with the revision's own or
+# another functional constraint file, grouped by unit and by start and end register. The 90 MHz
+# grade's profile is the low-power ECO's layout at 11.111 ns:
+#   make REVISION=final_lp_eco profile PROFILE_SDC=constraints/func_fast.sdc
+PROFILE_SDC ?= constraints/func$(SDC_SUFFIX).sdc
+PROFILE_SLACK ?= 0.0
+PROFILE_OUT = $(BUILD)/profile_$(basename $(notdir $(PROFILE_SDC)))
+
+.PHONY: profile
+profile:
+	mkdir -p $(PROFILE_OUT)
+	( DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEW_DIR)/cpa_engine.ss_100C_1v60.spef \
+	  LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	  CONSTRAINTS_SDC=$(PROFILE_SDC) PROFILE=$(PROFILE_OUT)/profile.tsv PATH_COUNT=100000 \
+	  SLACK_MAX=$(PROFILE_SLACK) LAYOUT_THREADS=$(VIEW_THREADS) \
+	  $(call layout_script,scripts/path_profile.tcl,$(PROFILE_OUT)/profile.log) )
+	$(PYTHON) scripts/path_profile.py $(PROFILE_OUT)/profile.tsv > $(PROFILE_OUT)/profile.txt
+	head -n 40 $(PROFILE_OUT)/profile.txt
+
 # OWN CHECKS ON BUILT FILES
 # These run the project's checks on files that are already built and have no build steps as
 # prerequisites, so that a fault planted in a copy of the build folder is judged without the layout

@@ -64,11 +64,9 @@ foreach bottom $macro_bottoms {
 # pdngen repairs the channel with met5 straps that no script asks for, so these straps are drawn
 # here. They keep the centre lines and widths that the repair gave them, so that the chip's met5
 # keeps its tracks, but run across the whole core like the others and are fed at both ends.
-# A narrower row gap takes its VDD strap lower, clear of the upper row's VSS strap.
 set lower_top [lindex $macro_tops 0]
 set upper_top [lindex $macro_tops end]
-set gap_strap_offset [expr {[info exists ::env(SRAM_GAP_STRAP_OFFSET)] ? $::env(SRAM_GAP_STRAP_OFFSET) : 20.3}]
-set gap_straps [list VDD [expr {$lower_top + $gap_strap_offset}] 20.0 \
+set gap_straps [list VDD [expr {$lower_top + 20.3}] 20.0 \
                      VDD [expr {$upper_top + 13.0}] 10.0 \
                      VSS [expr {$upper_top + 26.6}] 10.0]
 foreach {net centre width} $gap_straps {
