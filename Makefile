@@ -636,9 +636,10 @@ own-clock-check:
 	@mkdir -p $(OWN_CHECKS)
 	$(call clock_check,$(OWN_CORNER))
 
+# TARGETS_ONLY names targets to judge alone, the others being printed as not judged.
 own-targets:
 	$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v --netlist $(SYNTH_NETLIST) \
-	  --max-utilization $(MAX_UTILIZATION) $(SETTINGS_FLAGS)
+	  --max-utilization $(MAX_UTILIZATION) $(SETTINGS_FLAGS) $(foreach name,$(TARGETS_ONLY),--only $(name))
 
 # PICTURES
 # The band of each revision coloured by unit, from its routed layout, for the specification
@@ -647,7 +648,8 @@ UNIT_PICTURE_STAMP = $(call stamp,unit_picture,scripts/unit_picture.py scripts/c
 
 .PHONY: pictures
 
-pictures: doc/images/band_base.png doc/images/band_final.png doc/images/band_lp.png doc/images/layout_lp.png
+pictures: doc/images/band_base.png doc/images/band_final.png doc/images/band_lp.png doc/images/layout_lp.png \
+          doc/images/band_fast.png doc/images/layout_fast.png doc/images/congestion_fast.png
 
 doc/images/band_base.png: build/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 	$(UNIT_PICTURE) --title "base revision, routed" $< $@
@@ -661,6 +663,17 @@ doc/images/band_lp.png: build/final_lp/final/cpa_engine.def $(UNIT_PICTURE_STAMP
 doc/images/layout_lp.png: build/final_lp/final/cpa_engine.def
 	$(MAKE) --no-print-directory REVISION=final_lp picture
 	cp build/final_lp/flow/layout.png $@
+
+doc/images/band_fast.png: build/fast/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
+	$(UNIT_PICTURE) --title "90 MHz grade, routed" $< $@
+
+doc/images/layout_fast.png: build/fast/final/cpa_engine.def
+	$(MAKE) --no-print-directory REVISION=fast picture
+	cp build/fast/flow/layout.png $@
+
+doc/images/congestion_fast.png: build/fast/final/cpa_engine.def
+	$(MAKE) --no-print-directory REVISION=fast congestion-picture
+	cp build/fast/flow/congestion.png $@
 
 # CONGESTION PICTURE
 # The global router's overflow after its incremental passes, as markers on the routed layout.

@@ -182,6 +182,24 @@ def check_chains(netlist, report):
     report.figure("chains_ending_on_first_stage", len(first_stage), not first_stage)
 
 
+class SelectedReport(check_floorplan.Report):
+    """Judges only the named targets, and prints every other one as not judged."""
+
+    def __init__(self, names):
+        super().__init__()
+        self.names = set(names)
+        self.seen = set()
+        self.skipped = []
+
+    def figure(self, name, value, passed, limit=""):
+        self.seen.add(name)
+        if name in self.names:
+            super().figure(name, value, passed, limit)
+        else:
+            self.skipped.append(name)
+            print(f"SKIP  {name:32s} {value}  not judged (--only)")
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd")
@@ -196,9 +214,11 @@ def main():
                         default=[os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
                                  os.path.join(root, "build", "flow", "views", f"{check_floorplan.SRAM}.lef")])
     parser.add_argument("--eco-used", help="the ECO's table of spares taken into use")
+    parser.add_argument("--only", action="append", default=[], metavar="NAME",
+                        help="judge only the named targets; the others are printed as not judged")
     args = parser.parse_args()
 
-    report = check_floorplan.Report()
+    report = SelectedReport(args.only) if args.only else check_floorplan.Report()
     try:
         with open(args.def_file) as handle:
             text = handle.read()
@@ -216,7 +236,15 @@ def main():
         print(f"FAIL  cannot read the final design: {error}")
         return 2
 
-    print(f"TARGETS {'PASS' if report.misses == 0 else 'FAIL'} ({report.misses} missed)")
+    if args.only:
+        for name in args.only:
+            if name not in report.seen:
+                report.misses += 1
+                print(f"FAIL  {name:32s} no such target")
+        print(f"TARGETS {'PASS' if report.misses == 0 else 'FAIL'} ({report.misses} missed; only "
+              f"{', '.join(args.only)} judged, {len(report.skipped)} not judged)")
+    else:
+        print(f"TARGETS {'PASS' if report.misses == 0 else 'FAIL'} ({report.misses} missed)")
     return 1 if report.misses else 0
 
 

@@ -150,10 +150,12 @@ patch = "tests/faults/fast_sram_gate_shut.patch"
 fails = "bench"
 
 # The group's first spare flop is put back on the free-running clock, which the target check must see.
+# The grade's targets miss the band's density (70.3% against the floorplan check's 68%, an open item),
+# so the command fails without the fault too; it judges the spare groups alone.
 [[fault]]
 name = "spare_flop_off_its_gate"
 build = "python3 tests/faults/damage_def.py build/fast/final/cpa_engine.def spare-clock 0"
-command = "make own-targets REVISION=fast"
+command = "make own-targets REVISION=fast TARGETS_ONLY=spare_groups"
 says = "FAIL  spare_groups"
 needs = ["build/fast/final/cpa_engine.def", "build/fast/views/cpa_engine.v", "build/fast/synth/cpa_engine.v"]
 
