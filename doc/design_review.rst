@@ -537,3 +537,112 @@ for this revision by one-read pairs in the ECO's bench.
        trial, and the specification's table gives each figure with its
        derivation.
      - the ECO stage's report against the estimate (ECO record)
+
+Review of the 90 MHz grade
+--------------------------
+
+The 90 MHz grade (:doc:`specification`, 90 MHz grade) keeps the low-power
+ECO's function with ``clk`` at 11.111 ns. A reviewer who had no part in its
+plan got the requirements and that section, before the layout runs, and
+reported G1 to G12. Each is closed in the section or in the integration
+notes, or listed open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The synthesis margin of 3.4 ns was the 13.333 ns build's; at
+       11.111 ns it is 1.16 ns, less than the worst routed miss of 1.85 ns.
+     - high
+     - The section gives the 11.111 ns build's own estimate (the clock
+       missed by 0.01 ns, on the reset path alone) and the routed result.
+     - run 024b, setup at ss met without an RTL change
+   * - G2
+     - A precomputed NCO increment either goes into the failing ``c_inc``
+       stage or adds a ninth loop stage, and does not touch ``theta`` to
+       the sine table.
+     - medium
+     - Taken out of the plan. No RTL fix was needed, and none was built.
+     - run 024b
+   * - G3
+     - The half-band and the resampler each fail in two stages, so cuts
+       there add up to four cycles and move the data against the resampler
+       interval, which the rate loop cannot follow.
+     - medium
+     - The section counts the stages and states the alignment. No register
+       was added.
+     - ``make lockstep-fast``: every port in every cycle against the
+       low-power ECO
+   * - G4
+     - 48 + 52 x 90/75 is 110.4 mW, not 110.0, and the estimate left out
+       the plan's own cells.
+     - medium
+     - The section states that the goal lies 0.4 mW under the scaled
+       budget, and estimates the cells that were built.
+     - sign-off power of the grade
+   * - G5
+     - A downsizing margin of 0.2 ns is less than 5% of a 10.7 ns path.
+     - medium
+     - The flow times downsizing with the constraints' 5% derates and
+       0.4 ns of uncertainty, so the margin is on top of both. Sign-off
+       times the result with extracted parasitics.
+     - sign-off ``slack`` of the grade
+   * - G6
+     - IR drop at a fifth more current was not planned.
+     - medium
+     - The grade has its own IR run at the workload's power.
+     - sign-off ``ir`` of the grade
+   * - G7
+     - The profile held setup only. The crossings' bounds, recovery and
+       removal of the reset tree, the clock gates, the SRAM reads after the
+       falling edge and hold at the fast corner all tighten.
+     - medium
+     - The grade's constraints bound the crossings and the reset inputs by
+       11.111 ns, and sign-off times all of these in both modes. The SRAM
+       figures stay estimates on a typical-only view.
+     - sign-off ``slack``, ``clocks`` and ``crossings`` of the grade
+   * - G8
+     - Synchronizer MTBF was not recomputed for 2.2 ns less resolution time
+       at 1.2 times the rate.
+     - low
+     - The section gives the estimate. The kit states no resolution time
+       constant, so it is an order of magnitude only.
+     - none; estimate
+   * - G9
+     - Nothing said what the host and the system must change for the grade.
+     - medium
+     - The integration notes list it: ADC, tones and readout at 90 MHz,
+       loop and window settings in cycles, and the longest record.
+     - integration notes, 90 MHz grade
+   * - G10
+     - The bench's clocks were not stated; exact 20 ns against 11.111 ns
+       reaches only five phases.
+     - medium
+     - The verification plan states them: a host clock of 20.008 ns that
+       slides through 271 phases in the workload and register runs, 72/41
+       core periods elsewhere, and 19 to 21 ns in the lockstep test.
+     - bench runs of the grade; ``make lockstep-fast``
+   * - G11
+     - The narrower row gap had no congestion figure, and 4.5% more band
+       may not cover the growth.
+     - medium
+     - The gap of 41.4 um was built (runs 024d to 024f). The band still held
+       68.0 to 68.3%, and the lower row's move took two of its supply straps
+       and the gap's strap with it, which the LEF comparison with the base
+       abstract fails. The grade keeps the 55.2 um gap and the other
+       revisions' straps, and its band holds 70.3% against the floorplan
+       check's 68%, which stays open. The section gives the global route's
+       overflow and the band density of each layout.
+     - runs 024e to 024g; ``targets`` of the grade (fails on the band)
+   * - G12
+     - The register-bank gains could be registered beside the loops without
+       adding loop latency, and ``r`` and ``s_acc`` had no fix.
+     - low
+     - Stated in the section as fixes in hand. Neither was needed.
+     - run 024b

@@ -289,6 +289,70 @@ its sign-off configuration is ``signoff/cpa_engine_lp_eco1.toml``.
   86.2 mW and the final revision 118.4 mW (``make power-figures``). Every
   figure adds the specification's 6 mW for each SRAM, so it is an estimate.
 
+90 MHz grade
+------------
+
+The 90 MHz grade is the low-power revision with its NORM_PEAK pair ECO, laid
+out anew for ``clk`` at 11.111 ns (:doc:`specification`, 90 MHz grade). It
+takes the same place in the chip: its abstract has the base's outline,
+signal pins and supply pins shape for shape (``lef_compare.txt`` in its
+views), and the pin order is the same. Its views are made by ``make
+REVISION=fast views`` in ``build/fast/views/``, and its sign-off
+configuration is ``signoff/cpa_engine_fast.toml``. Its function at the ports
+is the low-power ECO's, cycle for cycle: no stage was added, and the
+registers, NORM_PEAK and the ID register are the same.
+
+What differs for the chip:
+
+- Clock. ``clk`` runs at 11.111 ns (90 MHz) in the functional mode. The host
+  clock stays at 20 ns and both shift clocks at 40 ns. The tree keeps the low-power revision's construction; at ss its
+  latency is 2.93 ns and its skew 0.32 ns, against 2.96 and 0.45 ns in the
+  low-power ECO, and the registers at the ports of ``clk`` lie within
+  0.20 ns of their mean (run 024h). The chip's clock source must meet the
+  shorter period, and its tree must allow for the grade's own latency, which
+  each corner's hand-off constraints state.
+- Port timing. Every port keeps its budget in nanoseconds: 5.3 ns on
+  ``adc_sample*`` and ``tone_*``, 6.0 ns on ``rd_*``, 8.0 and 9.0 ns on
+  ``reg_*``, 5.0 ns on scan. Seen from outside, the chip's paths to and from
+  the block have the time that they had at 75 MHz; the 2.222 ns came out of
+  the block's side, where the input paths of ``clk`` now have 5.811 ns and
+  the outputs 5.111 ns. The hand-off constraints of each corner carry the
+  budgets against the grade's own clock arrivals, which differ from the
+  low-power revision's.
+- Power. At the bench's workload the grade draws 104.26 mW at 90 MHz,
+  under its goal of 110.0 mW, against 93.35 mW for the low-power ECO at
+  75 MHz (run 023). While the loops track it draws 120.1 mW (the tracking
+  part of the bench's run 7, ``make power-figures``, from a run whose host
+  clock is 19.51 ns). The chip's supply must allow for the tracking figure
+  where the loops run. Every figure adds the specification's 6 mW for each SRAM
+  and rests on the SRAM's typical-only view, so it is an estimate. The grid
+  and the supply straps are the other revisions', and the chip joins them
+  as before.
+- IR drop. The block's static drop at the workload is 5.42 mV (0.30%) on VSS
+  and 0.25% on VDD, fed at the 34 strap ends as before, which leaves 48.6 mV
+  of the 54.0 mV to the chip grid, against 48.9 mV with the low-power
+  revision.
+- System. The ADC samples and both tones must come at 90 MHz, one of each a
+  cycle, and the readout runs at up to 64 bits a cycle, 5.76 Gb/s. Every
+  setting that counts cycles keeps its count, so it stands for a fifth less
+  time: PERIOD_NOM, GRID_STEP and the window in cycles, and the loops' gains,
+  whose bandwidths in hertz rise by 1.2 at the same settings. With records
+  of up to 1,024 points at one point a cycle, the shortest interferogram
+  period is 11.4 us in place of 13.7 us, so the combs' repetition rate
+  difference may be up to 1.2 times as high. The host's register port is
+  unchanged, but a register write takes about a fifth more core cycles to
+  take effect, which the bench's cases allow for (:doc:`verification`,
+  90 MHz grade).
+- Spare cells. 60 groups (1,380 cells) against 57, because the groups follow
+  the logic's cell count (:doc:`specification`, Spare cells), with each
+  group's flops behind a gate held shut as in the low-power revision.
+- Band density. The band holds 70.6% against the floorplan check's 68%,
+  which the other revisions keep (:doc:`specification`, 90 MHz grade). The
+  layout routes with no violation, and the check stays open for the grade.
+- Hand-off parasitics. The views' SPEF at ss times the worst path at
+  +0.161 ns and sign-off's extraction at +0.355 ns; both are the grade's
+  own figures, and the chip should time the block with the views as given.
+
 Views
 -----
 

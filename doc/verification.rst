@@ -423,6 +423,95 @@ Not covered
   page's last read, and since its entry a run could have started only on
   that other page, which was busy until that read.
 
+90 MHz grade
+------------
+
+The 90 MHz grade (:doc:`specification`, 90 MHz grade) keeps the low-power
+ECO's function, so it is judged by the ECO's patched bench, unweakened:
+the same testbench, the same fourteen cases and twelve runs, E2's pair
+reads, the writes while running and the tracking run. Its RTL is in
+``rtl/fast/`` (``designs/cpa_engine_fast.json``). Sign-off adds
+``+period_ns=11.111`` to every run.
+
+The cases come from the model, which orders core and host edges by time, so
+they are made again at 11,111 ps (``tests/fast/gen_cases_fast.py``, in the
+patched copy of ``build/fast/src/``). Every stimulus stays as it was, cycle
+for cycle, and every check stays. Host operations take about a fifth more
+core cycles at 90 MHz, so the writes, reads and run starts that are placed
+against bursts, wraps and loop states move with them
+(``tests/fast/gen_cases.patch``):
+
+- ``final/burst_late`` and ``final/dark``: the window writes and their reads
+  move 38 cycles later, and the dark case's analysis bounds with them. All 21
+  page peaks of ``final/dark`` equal those at 13.333 ns.
+- ``final/burst_early``: the stop and the PHASE_OFFSET move come at cycle
+  2437 in place of 2400, after the run's last burst, as before.
+- ``final/enable_after_off``: both slip writes take the offset that puts
+  psi_err at zero in the trace, so written PHASE_OFFSET values change; the
+  aims, both slips and the SLIP_COUNT check stay.
+- ``final/pair``: the run sequence starts at cycle 40, so that each aimed
+  read meets its wrap at, before and after the edge, as at 13.333 ns.
+- ``final/tracking``: the first loop reset comes two cycles later, which puts
+  psi_err within 0.01 step of zero and the length take before the last
+  reset.
+- ``final/workload``: the run is 8,100 cycles in place of 8,000, so that its
+  last page is drained with the slower host clock below.
+
+A host clock of 19.9 ns slides through every phase of 11.111 ns and meets a
+core edge within 1 ps in a few thousand cycles, which the model refuses. The
+grade's cases therefore run the host clock at 72/41 core periods (19.51 ns,
+41 phases 271 ps apart, each at least 135 ps from a core edge), the
+register and workload runs at 20.008 ns (488 steps of 41 ps, so that its
+edges take all 271 phases 41 ps apart), and the two locked runs at 1.5 core
+periods as before. Sign-off's power check needs the host clock at its own
+period in the workload run, which the 20.008 ns clock is. The tracking run's
+power figure comes from a run at 19.51 ns, where that check fails and only
+the figure is used.
+
+Sign-off's run of the grade's configuration on its own layout (runs 024g
+and 024h) gives these figures, which the release run repeats (run 025):
+
+- The bench: all twelve runs pass on the RTL with ``clk`` at 11.111 ns and
+  the host clock at 16.67 ns (the locked runs), 19.51 ns and 20.008 ns.
+- Coverage: 859 of 860 lines and 332 of 335 branches, as in the low-power
+  ECO. The misses are the saturation of a peak of 65,536 in ``gain_peak``
+  and the accumulator's two SUM_SAT clamps.
+- Mutants: 27 of 30 caught, all 20 control mutants, one proved equivalent.
+  The survivors are the low-power ECO's: the rate loop's filter gate enable
+  with ``rst_n`` inverted, ``g_prop`` without its reset and the
+  accumulator's saturation sign.
+- Gate-level runs: all twelve runs pass on the synthesized and the routed
+  netlist, each from three random start states and from ones.
+- Both netlists are proved equal to each other, and the routed one to the
+  RTL on every output and on 3,230 of 4,047 register next states, with 64
+  random runs of 20,000 cycles for the rest, which show no difference.
+
+A weakness of the bench at both periods: with ``!ack_sync`` taken out of
+the register port's ``take`` term, ``core_reset``, ``host_reset`` and
+``registers`` still pass, both at 13.333 ns and at 11.111 ns. The term keeps
+a new request from being taken while the acknowledge of an access that a
+host reset cut short is still high (``ack_level`` comes from the core side,
+which the host reset does not clear). No case issues a request in that
+window after a host reset. No mutant of sign-off's draw changes the term.
+
+Two checks hold the grade's RTL to the low-power ECO's:
+
+- The lockstep test (``make lockstep-fast``) runs both RTLs from one random
+  stimulus and compares every output port before every edge of either clock,
+  with ``clk`` at 11.111 ns and the host clock between 19 and 21 ns, and
+  reads of NORM_PEAK among the random reads. CI runs four seeds of 1.5 M core
+  cycles; the release runs 16 seeds of 10 M and four more with unknown
+  values read as ones (``make lockstep-fast-long``). A planted fault that
+  drops one bit of the rate loop's ``r`` sum in one of 4,096 values fails all
+  four CI seeds (``make lockstep-fast-fault``). The grade's RTL has no new
+  adders, so the fault sits in an adder of the low-power ECO's RTL.
+- The unit proof (``make fast-unit-proof``) proves each of the 14 units of
+  ``rtl/fast/`` equal to its low-power ECO counterpart with the registers
+  paired by name, and the normalizer and the top with free registers,
+  because synthesis leaves out the normalizer's unread low product bits.
+  Clock gates are taken as enables and ``scan_en`` is held low, and the top's
+  proof checks neither glitches nor crossings. All 14 jobs prove.
+
 Low-power revision
 ------------------
 
