@@ -14,7 +14,7 @@ first, from the commits named, and their excerpts are in
 -----------------------------------------------
 
 ``make REVISION=final_lp_eco profile PROFILE_SDC=constraints/func_fast.sdc``
-(commit 798eb4e) on the release 1.3 layout, built again from a clean
+(commit 6cbf287) on the release 1.3 layout, built again from a clean
 checkout: 941 failing end points at ss, the worst -1.850 ns, in the rate
 loop (334), resampler (171), accumulator (84), normalizer (79), carrier loop
 (71), half-band (54), register bank (48), mixer (42), carrier NCO (31),
@@ -49,7 +49,7 @@ run    settings                                     result
 024f: the narrow row gap, built again
 -------------------------------------
 
-024e with a hold repair margin of 0.1 ns (commit 9c2d7cf): band 68.3%,
+024e with a hold repair margin of 0.1 ns (commit ba2ef26): band 68.3%,
 global route overflow 3, setup at ss +0.239 ns, hold at ff +0.105 ns,
 ``slack``, ``electrical``, ``clocks`` and ``routing`` pass. The LEF
 comparison with the base abstract fails on the supply pins: the lower row's
@@ -63,9 +63,9 @@ grade went back to the other revisions' floorplan.
 
 The other revisions' row gap of 55.2 um and their straps, with slack spent
 for area, a hold repair margin of 0.1 ns, downsizing at 0.2 ns and no setup
-repair margin (commit 798eb4e). Every check of sign-off's configuration
+repair margin (commit 6cbf287). Every check of sign-off's configuration
 passed but two: ``faults``, whose spare flop fault ran the whole target
-check, which fails on the band (fixed in d0f5d36 by judging the spare
+check, which fails on the band (fixed in 2761f63 by judging the spare
 groups alone), and ``record``, which only a release run writes. Setup at ss
 +0.166 ns, hold at ff +0.098 ns, 103.48 mW at the workload, IR drop 0.30%,
 clock latency 2.77 ns and skew 0.24 ns. The band holds 70.3%, and global
@@ -84,7 +84,7 @@ not where the band's area lies.
 -------------------------------------------
 
 024g with a setup repair margin of 0.25 ns and downsizing at 0.3 ns, so
-that the repairs keep their margin (commit 939d98f): setup at ss
+that the repairs keep their margin (commit 6c1a04b): setup at ss
 +0.355 ns by sign-off and +0.161 ns by the views, hold at ff +0.087 ns by
 sign-off, 104.26 mW at the workload, IR drop 0.30% (VSS) and 0.25% (VDD),
 clock latency 2.93 ns, skew 0.32 ns, port skew 0.20 ns. The band holds
@@ -100,7 +100,7 @@ writes the record: coverage 859 of 860 lines and 332 of 335 branches,
 mutants 27 of 30, all five planted faults seen, every gate-level run, both
 equivalence checks, DRC and LVS.
 
-The long lockstep set (``make lockstep-fast-long``, commit 939d98f) passed:
+The long lockstep set (``make lockstep-fast-long``, commit 6c1a04b) passed:
 16 seeds of 10 M core cycles and four more with unknown values read as ones.
 
 The grade's RTL was not changed: the synthesis at 11.111 ns met the clock

@@ -55,11 +55,11 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 021,2026-12-23,90db6e8,low-power,sequential proof,,,,,,,,,six of ten units proved equal to the final revision's in the reset-based modes; resampler accumulator and top without a proof
 022,2026-12-23,ef5357c,low-power ECO,routed,0.535,0.00,0.111,1,0,449240,46.3,20.0,NORM_PEAK pair in all layers: 182 cells added 0 moved 332 nets rerouted; overflow is 1 gcell edge; band 67.9%
 023,2026-12-23,ef5357c,all five,sign-off,,,,,0,,,,release 1.3: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all five; low-power ECO 93.35 mW at the workload and 106.2 mW while tracking
-024a,2026-12-23,798eb4e,low-power ECO at 11.111 ns,profile,-1.850,,,,,,,,941 failing end points at ss; ripple chains of 10 to 14 full adders; make profile
+024a,2026-12-23,6cbf287,low-power ECO at 11.111 ns,profile,-1.850,,,,,,,,941 failing end points at ss; ripple chains of 10 to 14 full adders; make profile
 024b,2026-12-23,trial,90 MHz grade,"slack, electrical, clocks",0.119,,0.128,,,,,,low-power flow at 11.111 ns; rst_n unbuffered; band 72.4%; reports not kept
 024c,2026-12-23,trial,90 MHz grade,"slack, electrical, clocks, power, routing, ir, antenna",0.305,,0.118,,0,,,,rst_n buffered; downsizing 0.25 ns; 103.93 mW; band 70.9%; reports not kept
 024d,2026-12-23,trial,90 MHz grade,routed,,,,,,,,,row gap 41.4 um; band 68.3%; the gap's VDD strap dropped; reports not kept
 024e,2026-12-23,trial,90 MHz grade,routed,,,,7,0,,,,gap strap moved; slack spent for area; setup margin 0.1 ns; band 68.04%; reports not kept
-024f,2026-12-23,9c2d7cf,90 MHz grade,"slack, electrical, clocks, routing",0.239,,0.105,3,0,470075,45.0,20.4,row gap 41.4 um with hold margin 0.1 ns; band 68.3%; three supply straps moved so the LEF comparison fails
-024g,2026-12-23,798eb4e,90 MHz grade,sign-off,0.166,0.00,0.098,2,0,462446,47.1,20.4,low-power floorplan again; 103.48 mW; band 70.3%; hand-off views -0.089 ns at ss
-024h,2026-12-23,939d98f,90 MHz grade,sign-off,0.355,0.00,0.087,3,0,465543,47.1,20.4,setup repair margin 0.25 ns; 104.26 mW at the workload and 120.1 mW tracking; band 70.6%; views +0.161 ns
+024f,2026-12-23,ba2ef26,90 MHz grade,"slack, electrical, clocks, routing",0.239,,0.105,3,0,470075,45.0,20.4,row gap 41.4 um with hold margin 0.1 ns; band 68.3%; three supply straps moved so the LEF comparison fails
+024g,2026-12-23,6cbf287,90 MHz grade,sign-off,0.166,0.00,0.098,2,0,462446,47.1,20.4,low-power floorplan again; 103.48 mW; band 70.3%; hand-off views -0.089 ns at ss
+024h,2026-12-23,6c1a04b,90 MHz grade,sign-off,0.355,0.00,0.087,3,0,465543,47.1,20.4,setup repair margin 0.25 ns; 104.26 mW at the workload and 120.1 mW tracking; band 70.6%; views +0.161 ns
