@@ -63,3 +63,4 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 024f,2026-12-23,ba2ef26,90 MHz grade,"slack, electrical, clocks, routing",0.239,,0.105,3,0,470075,45.0,20.4,row gap 41.4 um with hold margin 0.1 ns; band 68.3%; three supply straps moved so the LEF comparison fails
 024g,2026-12-23,6cbf287,90 MHz grade,sign-off,0.166,0.00,0.098,2,0,462446,47.1,20.4,low-power floorplan again; 103.48 mW; band 70.3%; hand-off views -0.089 ns at ss
 024h,2026-12-23,6c1a04b,90 MHz grade,sign-off,0.355,0.00,0.087,3,0,465543,47.1,20.4,setup repair margin 0.25 ns; 104.26 mW at the workload and 120.1 mW tracking; band 70.6%; views +0.161 ns
+025,2026-12-24,ae0c85c,all six,sign-off,,,,,0,,,,release 1.4: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all six; five 1.3 layouts byte-identical; grade 104.26 mW at the workload and 120.1 mW tracking; grade band 70.6% over the 68% check
