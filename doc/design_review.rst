@@ -591,7 +591,8 @@ notes, or listed open.
      - medium
      - The flow times downsizing with the constraints' 5% derates and
        0.4 ns of uncertainty, so the margin is on top of both. Sign-off
-       times the result with extracted parasitics.
+       times the result with extracted parasitics. The kept layout
+       downsizes at 0.3 ns behind a repair margin of 0.25 ns (run 024h).
      - sign-off ``slack`` of the grade
    * - G6
      - IR drop at a fifth more current was not planned.
@@ -636,10 +637,10 @@ notes, or listed open.
        68.0 to 68.3%, and the lower row's move took two of its supply straps
        and the gap's strap with it, which the LEF comparison with the base
        abstract fails. The grade keeps the 55.2 um gap and the other
-       revisions' straps, and its band holds 70.3% against the floorplan
+       revisions' straps, and its band holds 70.6% against the floorplan
        check's 68%, which stays open. The section gives the global route's
        overflow and the band density of each layout.
-     - runs 024e to 024g; ``targets`` of the grade (fails on the band)
+     - runs 024e to 024h; ``targets`` of the grade (fails on the band)
    * - G12
      - The register-bank gains could be registered beside the loops without
        adding loop latency, and ``r`` and ``s_acc`` had no fix.
