@@ -311,6 +311,7 @@ VIEW_THREADS = 6
 
 VIEW_MODES = func shift
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+NOMINAL_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 HANDOFF_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
 HANDOFF_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(VIEW_DIR)/cpa_engine.$(pair).sdc)
 SLACK_DIR = $(VIEW_DIR)/sdc_slacks
@@ -345,9 +346,20 @@ $(VIEW_DIR)/cpa_engine.lef $(VIEW_DIR)/cpa_engine.v $(VIEW_DIR)/cpa_engine.pg.v 
 	DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
 	  $(call layout_script,flow/views.tcl,$(VIEW_DIR)/views.log)
 
-$(VIEW_DIR)/cpa_engine.%.lib $(VIEW_DIR)/cpa_engine.%.spef: $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/model.sdc \
-    $(SRAM_LIB) $(call stamp,timing_views,flow/timing_view.tcl)
-	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" RC_RULES=$(RC_RULES_$*) \
+# Each corner's SPEF is extracted by OpenROAD from the routed DEF, with the kit's cut resistances,
+# because that is the extraction that sign-off times. The router's own extraction gave short nets up
+# to 60% more capacitance, and the worst paths at ss 0.16 to 0.26 ns less slack (run 026).
+$(VIEW_DIR)/cpa_engine.%.spef: $(BUILD)/final/cpa_engine.def $(SRAM_LIB) $(call stamp,extraction,flow/extract.tcl)
+	mkdir -p $(VIEW_DIR)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef" DEF_FILE=$< \
+	  NOMINAL_TECH_LEF=$(NOMINAL_TECH_LEF) RC_RULES=$(RC_RULES_$*) SPEF=$@.new \
+	  openroad -no_splash -exit -threads $(VIEW_THREADS) flow/extract.tcl > $(VIEW_DIR)/extract_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/extract_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_DIR)/cpa_engine.%.lib: $(VIEW_DIR)/cpa_engine.%.spef $(VIEW_DIR)/model.sdc $(SRAM_LIB) \
+    $(call stamp,timing_views,flow/timing_view.tcl)
+	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" SPEF=$< \
 	  DATABASE=$(RESULTS)/6_final.odb MODEL_SDC=$(VIEW_DIR)/model.sdc VIEWS_DIR=$(VIEW_DIR) LAYOUT_THREADS=$(VIEW_THREADS) \
 	  $(call layout_script,flow/timing_view.tcl,$(VIEW_DIR)/timing_$*.log)
 
@@ -390,6 +402,47 @@ $(VIEW_DIR)/notes.rst: $(HANDOFF_SDCS) $(VIEW_DIR)/sdc_slacks.txt $(VIEW_DIR)/me
 	rm -f $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
 	$(PYTHON) scripts/view_notes.py $(VIEW_DIR) --design $(DESIGN_JSON) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 	  > $@.new && mv $@.new $@
+
+# VIEWS AGAINST SIGN-OFF
+# The five worst setup paths at ss and hold paths at ff of the functional mode, as sign-off times them
+# (OpenROAD, its parasitics, the project's constraints), are timed again in the views' session (the
+# routed database, the views' parasitics and model constraints) through the same pins. The slacks
+# must agree within COMPARE_TOLERANCE. Sign-off must have run on the layout first.
+SIGNOFF_NAME = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("name", "cpa_engine"))' $(SIGNOFF_CONFIG))
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
+COMPARE_DIR = $(VIEW_DIR)/compare
+COMPARED_SPEF_DIR ?= $(VIEW_DIR)
+COMPARE_TOLERANCE = 0.05
+SIGNOFF_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# $(1) corner, $(2) max or min
+define compare_corner
+mkdir -p $(COMPARE_DIR); \
+test -f $(SIGNOFF_OUT)/parasitics/$(1).spef || { echo "no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }; \
+LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SIGNOFF_SRAM_LIB)" \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef" DEF_FILE=$(BUILD)/final/cpa_engine.def \
+  CONSTRAINTS_SDC=$(SDC) SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SIDE=$(2) PATH_COUNT=5 PATHS_OUT=$(COMPARE_DIR)/$(1).paths \
+  openroad -no_splash -exit -threads $(VIEW_THREADS) scripts/view_paths.tcl > $(COMPARE_DIR)/$(1).signoff.rpt 2>&1 \
+  || { tail -20 $(COMPARE_DIR)/$(1).signoff.rpt; exit 1; }; \
+LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(abspath $(SRAM_LIB))" DATABASE=$(RESULTS)/6_final.odb \
+  CONSTRAINTS_SDC=$(VIEW_DIR)/model.sdc SPEF=$(COMPARED_SPEF_DIR)/cpa_engine.$(1).spef SIDE=$(2) PATHS_IN=$(COMPARE_DIR)/$(1).paths \
+  $(call layout_script,scripts/view_paths.tcl,$(COMPARE_DIR)/$(1).views.rpt); \
+$(PYTHON) scripts/compare_views.py $(COMPARE_DIR)/$(1).signoff.rpt $(COMPARE_DIR)/$(1).views.rpt \
+  --signoff-spef $(SIGNOFF_OUT)/parasitics/$(1).spef --views-spef $(COMPARED_SPEF_DIR)/cpa_engine.$(1).spef \
+  --tolerance $(COMPARE_TOLERANCE) --label "$(THIS_REVISION) $(1) $(2)" > $(COMPARE_DIR)/$(1).txt; \
+  status=$$?; tail -n 1 $(COMPARE_DIR)/$(1).txt; exit $$status
+endef
+
+.PHONY: compare-views compare-views-all
+compare-views: $(VIEW_DIR)/model.sdc $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(VIEW_DIR)/cpa_engine.$(corner).spef)
+	@status=0; \
+	( $(call compare_corner,ss_100C_1v60,max) ) || status=1; \
+	( $(call compare_corner,ff_n40C_1v95,min) ) || status=1; \
+	exit $$status
+
+compare-views-all:
+	@status=0; for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision compare-views || status=1; done; exit $$status
 
 # ABSTRACTS OF BOTH REVISIONS
 $(VIEW_DIR)/lef_compare.txt: $(VIEW_DIR)/cpa_engine.lef $(LEF_REFERENCE) scripts/compare_lef.py
@@ -561,8 +614,8 @@ build/final_eco/eco/eco.png: build/final_eco/final/cpa_engine.def flow/eco_pictu
 .PHONY: reset-report
 reset-report: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD)/reset_tree_$(corner).txt)
 
-$(BUILD)/reset_tree_%.txt: $(BUILD)/final/cpa_engine.def scripts/reset_tree_report.tcl
-	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" RC_RULES=$(RC_RULES_$*) \
+$(BUILD)/reset_tree_%.txt: $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.%.spef scripts/reset_tree_report.tcl
+	CORNER=$* LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" SPEF=$(VIEW_DIR)/cpa_engine.$*.spef \
 	  DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS_SDC=$(SDC) $(call layout_script,scripts/reset_tree_report.tcl,$@.log)
 	grep -A14 "^RESET" $@.log > $@
 

@@ -12,9 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(VIEWS_DIR)/cpa_engine.$corner.spef
-read_spef $::env(VIEWS_DIR)/cpa_engine.$corner.spef
+read_spef $::env(SPEF)
 
 # TIMING MODEL
 report_checks -path_delay max -format end -group_path_count 3

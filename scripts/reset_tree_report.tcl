@@ -3,7 +3,7 @@ foreach library $::env(LIB_FILES) { read_liberty $library }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+read_spef $::env(SPEF)
 set corner $::env(CORNER)
 set block [ord::get_db_block]
 
