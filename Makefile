@@ -81,8 +81,8 @@ PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.
               flow/reset_tree.tcl flow/spare_cells.tcl flow/padding.tcl
 ROUTE_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl tools/clock_tree.tcl
 
-.PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan picture congestion-picture \
-        equivalence ci
+.PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan band-area picture \
+        congestion-picture equivalence ci
 
 # SRAM VIEWS
 $(SRAM_LIB): $(call stamp,views,flow/sram_views.py)
@@ -173,6 +173,18 @@ $(BUILD)/place/checks.pass: $(RESULTS)/3_place.odb $(call stamp,checks,flow/plac
 check-floorplan: $(BUILD)/place/cpa_engine.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/cpa_engine.def --netlist $(SYNTH_NETLIST) $(SETTINGS_FLAGS) --lef $(CELL_LEF) \
 	  --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef --max-utilization $(MAX_UTILIZATION)
+
+# BAND AREA BY KIND
+# An ECO revision's layout keeps the cells and names of the layout it was made on, so its cells are
+# matched against that revision's netlist.
+LAYOUT_NETLIST_final_eco = build/final_rev/synth/cpa_engine.v
+LAYOUT_NETLIST_final_lp_eco = build/final_lp/synth/cpa_engine.v
+
+band-area:
+	$(PYTHON) scripts/band_area.py --lef $(CELL_LEF) --lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  --layout final_lp_eco build/final_lp_eco/final/cpa_engine.def $(LAYOUT_NETLIST_final_lp_eco) flow/config_lp.mk \
+	  --layout $(THIS_REVISION) $(BUILD)/final/cpa_engine.def $(or $(LAYOUT_NETLIST_$(THIS_REVISION)),$(SYNTH_NETLIST)) \
+	  $(FLOW_CONFIG) > $(BUILD)/band_area.txt.new && mv $(BUILD)/band_area.txt.new $(BUILD)/band_area.txt
 
 # EQUIVALENCE
 # The placed netlist, with scan stitched and scan_en held low, is proved equal to the RTL.
