@@ -417,9 +417,11 @@ $(VIEW_DIR)/notes.rst: $(HANDOFF_SDCS) $(VIEW_DIR)/sdc_slacks.txt $(VIEW_DIR)/me
 
 # VIEWS AGAINST SIGN-OFF
 # The five worst setup paths at ss and hold paths at ff of the functional mode, as sign-off times them
-# (OpenROAD, its parasitics, the project's constraints), are timed again in the views' session (the
-# routed database, the views' parasitics and model constraints) through the same pins. The slacks
-# must agree within COMPARE_TOLERANCE. Sign-off must have run on the layout first.
+# (OpenROAD, its parasitics, the project's constraints), are timed again through the same pins in the
+# router's session on the routed database and the views' parasitics. The slacks must agree within
+# COMPARE_TOLERANCE. The views' model constraints leave out the ports' driving cell, which the chip's
+# own timing supplies, so both sessions read the project's constraints, which name the driver that
+# sign-off gives the ports. Sign-off must have run on the layout first.
 SIGNOFF_NAME = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("name", "cpa_engine"))' $(SIGNOFF_CONFIG))
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 COMPARE_DIR = $(VIEW_DIR)/compare
@@ -437,7 +439,7 @@ LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SIGNOFF_SRAM_LIB)" \
   openroad -no_splash -exit -threads $(VIEW_THREADS) scripts/view_paths.tcl > $(COMPARE_DIR)/$(1).signoff.rpt 2>&1 \
   || { tail -20 $(COMPARE_DIR)/$(1).signoff.rpt; exit 1; }; \
 LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(abspath $(SRAM_LIB))" DATABASE=$(RESULTS)/6_final.odb \
-  CONSTRAINTS_SDC=$(VIEW_DIR)/model.sdc SPEF=$(COMPARED_SPEF_DIR)/cpa_engine.$(1).spef SIDE=$(2) PATHS_IN=$(COMPARE_DIR)/$(1).paths \
+  CONSTRAINTS_SDC=$(SDC) SPEF=$(COMPARED_SPEF_DIR)/cpa_engine.$(1).spef SIDE=$(2) PATHS_IN=$(COMPARE_DIR)/$(1).paths \
   $(call layout_script,scripts/view_paths.tcl,$(COMPARE_DIR)/$(1).views.rpt); \
 $(PYTHON) scripts/compare_views.py $(COMPARE_DIR)/$(1).signoff.rpt $(COMPARE_DIR)/$(1).views.rpt \
   --signoff-spef $(SIGNOFF_OUT)/parasitics/$(1).spef --views-spef $(COMPARED_SPEF_DIR)/cpa_engine.$(1).spef \
@@ -446,7 +448,7 @@ $(PYTHON) scripts/compare_views.py $(COMPARE_DIR)/$(1).signoff.rpt $(COMPARE_DIR
 endef
 
 .PHONY: compare-views compare-views-all
-compare-views: $(VIEW_DIR)/model.sdc $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(VIEW_DIR)/cpa_engine.$(corner).spef)
+compare-views: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(VIEW_DIR)/cpa_engine.$(corner).spef)
 	@status=0; \
 	( $(call compare_corner,ss_100C_1v60,max) ) || status=1; \
 	( $(call compare_corner,ff_n40C_1v95,min) ) || status=1; \
