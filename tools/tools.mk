@@ -25,6 +25,9 @@ export ECO_ROUTE_TCL = $(abspath tools/eco_route.tcl)
 # The router's own command for pricing the workload's power
 export POWER_TEST_TOOL_TCL = $(abspath tools/power_test.tcl)
 
+# The router's own settings for repair on failing paths and for spending slack on area
+export REPAIR_TOOL_TCL = $(abspath tools/repair.tcl)
+
 # $(1) script, $(2) log; the script reads its files from the environment
 define layout_script
 $(LAYPNR) -exit -no_splash -threads 8 $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
