@@ -4,6 +4,7 @@
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net rst_n -buffer_name rst_n_port -net_name rst_n_port
 
 # SLACK FOR AREA
-set_opt_config -spend_slack 1
+source $::env(REPAIR_TOOL_TCL)
+spend_slack_for_area
 
 source [file join [file dirname [info script]] global_place_pre_lp.tcl]

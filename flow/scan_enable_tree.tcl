@@ -7,10 +7,12 @@ set dbu [$block getDefUnits]
 # port to every scan enable pin, and marked dont_touch. Groups are formed by place, and each buffer
 # sits on the member nearest its group's centre, so that it lands in a placeable area. Leaf groups
 # stay within 200 um and no load lies over 250 um from its driver, which keeps every net near 0.3 ns
-# at the slow corner.
+# at the slow corner. A revision may give the leaves and branches more loads each.
 set ::scan_enable_reach [expr {250 * $dbu}]
-set ::scan_enable_leaf [list sky130_fd_sc_hd__buf_8 12 [expr {200 * $dbu}]]
-set ::scan_enable_branch {sky130_fd_sc_hd__buf_16 4 Inf}
+set leaf_fanout [expr {[info exists ::env(SCAN_ENABLE_LEAF_FANOUT)] ? $::env(SCAN_ENABLE_LEAF_FANOUT) : 12}]
+set branch_fanout [expr {[info exists ::env(SCAN_ENABLE_BRANCH_FANOUT)] ? $::env(SCAN_ENABLE_BRANCH_FANOUT) : 4}]
+set ::scan_enable_leaf [list sky130_fd_sc_hd__buf_8 $leaf_fanout [expr {200 * $dbu}]]
+set ::scan_enable_branch [list sky130_fd_sc_hd__buf_16 $branch_fanout Inf]
 set ::scan_enable_cells {}
 set ::scan_enable_nets {}
 
