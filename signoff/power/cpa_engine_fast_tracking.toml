@@ -1,7 +1,7 @@
 # The 90 MHz grade's power while both loops track: the tracking part of its bench's run 7, as for
-# the low-power ECO revision. The figure is recorded beside the workload's, and is no goal. This run's
-# host clock is 72/41 core periods (19.51 ns), which sign-off's power check reports against the
-# signed-off 20 ns; the host clock drives only the register port.
+# the low-power ECO revision. The figure is recorded beside the workload's, and is no goal. Both cases
+# of the run are made with the workload's sliding host clock of 20.008 ns, because sign-off's power
+# check measures the host clock over the whole run and refuses one faster than the signed-off 20 ns.
 include = "signoff/cpa_engine_fast.toml"
 
 [power]

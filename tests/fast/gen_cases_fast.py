@@ -12,7 +12,9 @@ import sys
 # its edges take all 271 phases of an 11.111 ns core clock 41 ps apart and stay 12 ps from a core
 # edge. At 20.1 ns one of them meets a core edge within 1 ps before the run ends. The workload runs
 # on that clock too, from an offset of 100 ps, because power is signed off with the host clock at its
-# own period.
+# own period. So do both cases of the tracking run (burst_early, then tracking), whose power is taken
+# as well. Sign-off's power check measures the host clock over the whole run, so the first case must
+# not run faster either.
 def set_clocks(gen_cases, period_ps):
     if 144 * period_ps % 41:
         sys.exit(f"a host period of 72/41 clk periods is no whole number of half ps at {period_ps} ps")
@@ -42,6 +44,14 @@ def at_host_clock(gen_cases, build, half, offset):
     return built
 
 
+def slide_tracking_run(gen_cases, gen_cases_final):
+    for name in ("burst_early", "tracking"):
+        build, finish = gen_cases_final.CASES[name]
+        build = at_host_clock(gen_cases, build, gen_cases.SLIDING_HALF_PS, 100)
+        setattr(gen_cases_final, name, build)
+        gen_cases_final.CASES[name] = (build, finish)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--period-ps", type=int, required=True)
@@ -53,6 +63,7 @@ def main():
     import gen_cases
     set_clocks(gen_cases, arguments.period_ps)
     import gen_cases_final
+    slide_tracking_run(gen_cases, gen_cases_final)
     sys.argv = [sys.argv[0]] + arguments.names
     gen_cases_final.main()
 
