@@ -515,8 +515,8 @@ FINAL = REVISION=final
 # SIGN-OFF
 # The base, final and low-power revisions are laid out side by side, and the ECOs follow on the final
 # and low-power ones, beside the 90 MHz grade. The other revisions' views are compared with the base's abstract, so that is
-# written first. Sign-off runs two at a time. Every step runs, and the target fails if any of them
-# missed.
+# written first. Sign-off runs two at a time, and each revision's views are then timed against it.
+# Every step runs, and the target fails if any of them missed.
 SIGNOFF_FLAGS ?=
 
 .PHONY: layout-base layout-final layout-eco layout-lp layout-lp-eco layout-fast checks-base checks-final checks-eco \
@@ -537,8 +537,10 @@ signoff:
 	signoff run signoff/cpa_engine_lp_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp_eco.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_fast.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1 || status=1; \
 	wait $$first || status=1; \
+	$(MAKE) --no-print-directory compare-views-all > build/compare_views.log 2>&1 || status=1; \
 	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log \
 	  build/signoff_lp_eco.log build/signoff_fast.log; \
+	grep -E "^(PASS|FAIL) largest" build/compare_views.log; \
 	exit $$status
 
 layout-base:
