@@ -20,12 +20,13 @@ export SCAN_ENABLE_BRANCH_FANOUT = 8
 # The placement's estimate gave the worst paths 0.44 ns more slack than global routing did (run 024h),
 # so the repair after the tree aims 0.25 ns over the target. Global routing's estimate was within
 # 0.03 ns of sign-off, and the views agree with sign-off (run 026), so the repairs after global
-# routing aim 0.05 ns over it, on failing paths alone. Hold is repaired to 0.1 ns in place of
-# 0.15 ns, because the delay cells take band area.
+# routing aim 0.05 ns over it, on failing paths alone. Hold is repaired to 0.12 ns in place of
+# 0.15 ns, because the delay cells take band area; at 0.1 ns sign-off read 0.021 ns less at ff
+# (run 027j).
 export SETUP_SLACK_MARGIN = 0.25
 export ROUTE_SETUP_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre_fast.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.12
 
 # DOWNSIZING
 # Downsizing after global routing takes back every cell that keeps 0.1 ns on top of the
