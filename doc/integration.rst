@@ -378,7 +378,16 @@ notes.rst                  the files, the clock arrivals and the estimates
 ========================== ===========================================================
 
 The corners are ss_100C_1v60 (extracted with maximum RC), tt_025C_1v80
-(nominal) and ff_n40C_1v95 (minimum). The final revision's set also holds
+(nominal) and ff_n40C_1v95 (minimum). Each SPEF is extracted by OpenROAD from
+the routed DEF with the kit's nominal cut resistances, as sign-off extracts
+it, so the views time the block as sign-off does. ``make compare-views``
+times the five worst setup paths at ss and hold paths at ff in both sessions
+through the same pins and fails where they differ by more than 0.05 ns, and
+``make signoff`` runs it for every revision. The views of release 1.4 and
+earlier came from the router's own extraction, which gave short nets more
+capacitance and timed the worst paths at ss 0.11 to 0.20 ns slower than
+sign-off (run 026); their timing was pessimistic, and the chip should take
+the views of release 1.5. The final revision's set also holds
 ``lef_compare.txt``: its abstract has the base's outline, signal pins and
 supply pins, shape for shape, which ``scripts/compare_lef.py`` checks when the
 views are made. The antenna figures of the pins differ, because they follow

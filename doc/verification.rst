@@ -461,18 +461,19 @@ A host clock of 19.9 ns slides through every phase of 11.111 ns and meets a
 core edge within 1 ps in a few thousand cycles, which the model refuses. The
 grade's cases therefore run the host clock at 72/41 core periods (19.51 ns,
 41 phases 271 ps apart, each at least 135 ps from a core edge), the
-register and workload runs at 20.008 ns (488 steps of 41 ps, so that its
-edges take all 271 phases 41 ps apart), and the two locked runs at 1.5 core
-periods as before. Sign-off's power check needs the host clock at its own
-period in the workload run, which the 20.008 ns clock is. The tracking run's
-power figure comes from a run at 19.51 ns, where that check fails and only
-the figure is used.
+register, workload and tracking runs at 20.008 ns (488 steps of 41 ps, so
+that its edges take all 271 phases 41 ps apart), and the two locked runs at
+1.5 core periods as before. Sign-off's power check needs the host clock at
+its own period in the runs that it prices, which the 20.008 ns clock is. The
+tracking run (``final/burst_early`` then ``final/tracking``) takes it in both
+of its cases, because the check reads the host clock over the whole run.
 
 Sign-off's run of the grade's configuration on its own layout (runs 024g
 and 024h) gives these figures, which the release run repeats (run 025):
 
 - The bench: all twelve runs pass on the RTL with ``clk`` at 11.111 ns and
   the host clock at 16.67 ns (the locked runs), 19.51 ns and 20.008 ns.
+  Since release 1.5 the tracking run is among the 20.008 ns ones.
 - Coverage: 859 of 860 lines and 332 of 335 branches, as in the low-power
   ECO. The misses are the saturation of a peak of 65,536 in ``gain_peak``
   and the accumulator's two SUM_SAT clamps.

@@ -64,3 +64,13 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 024g,2026-12-23,6cbf287,90 MHz grade,sign-off,0.166,0.00,0.098,2,0,462446,47.1,20.4,low-power floorplan again; 103.48 mW; band 70.3%; hand-off views -0.089 ns at ss
 024h,2026-12-23,6c1a04b,90 MHz grade,sign-off,0.355,0.00,0.087,3,0,465543,47.1,20.4,setup repair margin 0.25 ns; 104.26 mW at the workload and 120.1 mW tracking; band 70.6%; views +0.161 ns
 025,2026-12-24,ae0c85c,all six,sign-off,,,,,0,,,,release 1.4: make signoff --record from a clean checkout then --release on each; SIGNOFF PASS on all six; five 1.3 layouts byte-identical; grade 104.26 mW at the workload and 120.1 mW tracking; grade band 70.6% over the 68% check
+026,2026-12-24,69f602d,all six,views against sign-off,,,,,,,,,release 1.4 layouts: views from the router's extraction missed sign-off by 0.11 to 0.20 ns at ss; views extracted by OpenROAD as sign-off does agree within 1.2 ps at ss and 0.2 ps at ff
+027a,2026-12-24,trial,90 MHz grade,routed,0.201,,,,,475610,,,setup margin 0.05 ns at both repairs and downsizing 0.1 ns; band 72.0%; slack by the flow after global route
+027b,2026-12-24,trial,90 MHz grade,routed,-0.012,,,,,466305,,,027a with setup repair on failing paths at both repairs; band 71.0%
+027c,2026-12-24,trial,90 MHz grade,global route,,,,,,,,,power recovery after global route stopped with STA-0103; on 024h's database it changed no cell
+027d,2026-12-24,trial,90 MHz grade,routed,0.394,,,,,455880,,,024h with setup repair on failing paths after global route; band 69.2%
+027e,2026-12-24,trial,90 MHz grade,routed,0.202,,,1,,454206,,,027d with a setup margin of 0.05 ns after global route and downsizing at 0.1 ns; band 68.9%
+027f,2026-12-24,trial,90 MHz grade,global route,-0.087,,,,,,,,027e with repair on failing paths after the tree too; 42 end points failing
+027g,2026-12-24,trial,90 MHz grade,routed,0.208,,,,,,,,027e with rebuilding limited to small cones; design area within 0.01% of 027e
+027h,2026-12-24,trial,90 MHz grade,routed,0.206,,,,,,,,027e without pin swaps or rebuilding after the tree; 2100 um2 over 027e
+027i,2026-12-24,trial,90 MHz grade,routed,0.214,,,1,,447711,,,027e with scan enable leaves of 20 loads; band 67.9%
