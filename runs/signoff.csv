@@ -16,19 +16,19 @@ cpa_engine,wire_length_um,2.01257e+06
 cpa_engine-fast,bench_points_per_kcycle,1000
 cpa_engine-fast,bench_tracking_end_ns,151240
 cpa_engine-fast,bench_tracking_start_ns,62352
-cpa_engine-fast,cell_area_um2,465543
+cpa_engine-fast,cell_area_um2,445406
 cpa_engine-fast,core_area_um2,3.78441e+06
 cpa_engine-fast,die_area_um2,3.86718e+06
 cpa_engine-fast,excepted_endpoints,1848
 cpa_engine-fast,exceptions,25
-cpa_engine-fast,hold_slack_ns,0.086967
+cpa_engine-fast,hold_slack_ns,0.097187
 cpa_engine-fast,max_delays_ns,31.111
 cpa_engine-fast,period_ns,11.111
-cpa_engine-fast,power_mw,104.26
-cpa_engine-fast,setup_slack_ns,0.354787
+cpa_engine-fast,power_mw,103.379
+cpa_engine-fast,setup_slack_ns,0.140782
 cpa_engine-fast,synth_cells,32200
 cpa_engine-fast,timed_endpoints,25318
-cpa_engine-fast,wire_length_um,2.30929e+06
+cpa_engine-fast,wire_length_um,2.27457e+06
 cpa_engine-final,bench_points_per_kcycle,1000
 cpa_engine-final,cell_area_um2,444865
 cpa_engine-final,core_area_um2,3.78441e+06
