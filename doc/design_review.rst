@@ -591,8 +591,10 @@ notes, or listed open.
      - medium
      - The flow times downsizing with the constraints' 5% derates and
        0.4 ns of uncertainty, so the margin is on top of both. Sign-off
-       times the result with extracted parasitics. The kept layout
-       downsizes at 0.3 ns behind a repair margin of 0.25 ns (run 024h).
+       times the result with extracted parasitics. The layout of release
+       1.5 downsizes at 0.1 ns behind repair margins of 0.25 ns after the
+       tree and 0.05 ns after global routing, which the views' agreement
+       with sign-off and the estimates' correlation set (runs 026, 027).
      - sign-off ``slack`` of the grade
    * - G6
      - IR drop at a fifth more current was not planned.
@@ -626,8 +628,9 @@ notes, or listed open.
        reaches only five phases.
      - medium
      - The verification plan states them: a host clock of 20.008 ns that
-       slides through 271 phases in the workload and register runs, 72/41
-       core periods elsewhere, and 19 to 21 ns in the lockstep test.
+       slides through 271 phases in the workload, register and tracking
+       runs, 72/41 core periods elsewhere, and 19 to 21 ns in the lockstep
+       test.
      - bench runs of the grade; ``make lockstep-fast``
    * - G11
      - The narrower row gap had no congestion figure, and 4.5% more band
@@ -637,10 +640,12 @@ notes, or listed open.
        68.0 to 68.3%, and the lower row's move took two of its supply straps
        and the gap's strap with it, which the LEF comparison with the base
        abstract fails. The grade keeps the 55.2 um gap and the other
-       revisions' straps, and its band holds 70.6% against the floorplan
-       check's 68%, which stays open. The section gives the global route's
-       overflow and the band density of each layout.
-     - runs 024e to 024h; ``targets`` of the grade (fails on the band)
+       revisions' straps. Its band held 70.6% in release 1.4, and 67.6% in
+       release 1.5, after repair on failing paths after global routing,
+       margins set from the measured correlation and a smaller scan enable
+       tree. The section gives the global route's overflow and the band
+       density of each layout.
+     - runs 024e to 024h and 027; ``targets`` of the grade
    * - G12
      - The register-bank gains could be registered beside the loops without
        adding loop latency, and ``r`` and ``s_acc`` had no fix.

@@ -306,9 +306,9 @@ What differs for the chip:
 
 - Clock. ``clk`` runs at 11.111 ns (90 MHz) in the functional mode. The host
   clock stays at 20 ns and both shift clocks at 40 ns. The tree keeps the low-power revision's construction; at ss its
-  latency is 2.93 ns and its skew 0.32 ns, against 2.96 and 0.45 ns in the
+  latency is 2.98 ns and its skew 0.27 ns, against 2.96 and 0.45 ns in the
   low-power ECO, and the registers at the ports of ``clk`` lie within
-  0.20 ns of their mean (run 024h). The chip's clock source must meet the
+  0.16 ns of their mean (run 028). The chip's clock source must meet the
   shorter period, and its tree must allow for the grade's own latency, which
   each corner's hand-off constraints state.
 - Port timing. Every port keeps its budget in nanoseconds: 5.3 ns on
@@ -319,19 +319,20 @@ What differs for the chip:
   the outputs 5.111 ns. The hand-off constraints of each corner carry the
   budgets against the grade's own clock arrivals, which differ from the
   low-power revision's.
-- Power. At the bench's workload the grade draws 104.26 mW at 90 MHz,
+- Power. At the bench's workload the grade draws 103.38 mW at 90 MHz,
   under its goal of 110.0 mW, against 93.35 mW for the low-power ECO at
-  75 MHz (run 023). While the loops track it draws 120.1 mW (the tracking
-  part of the bench's run 7, ``make power-figures``, from a run whose host
-  clock is 19.51 ns). The chip's supply must allow for the tracking figure
+  75 MHz (run 023). While the loops track it draws 118.6 mW (the
+  tracking part of the bench's run 7, ``make power-figures``, with the host
+  clock at 20.008 ns). The chip's supply must allow for the tracking figure
   where the loops run. Every figure adds the specification's 6 mW for each SRAM
   and rests on the SRAM's typical-only view, so it is an estimate. The grid
   and the supply straps are the other revisions', and the chip joins them
   as before.
-- IR drop. The block's static drop at the workload is 5.42 mV (0.30%) on VSS
-  and 0.25% on VDD, fed at the 34 strap ends as before, which leaves 48.6 mV
+- IR drop. The block's static drop at the workload is 6.19 mV (0.34%) on VSS
+  and 0.28% on VDD, fed at the 34 strap ends as before, which leaves 47.8 mV
   of the 54.0 mV to the chip grid, against 48.9 mV with the low-power
-  revision.
+  revision. The worst drop lies at a clock inverter in the middle channel
+  between the SRAM columns.
 - System. The ADC samples and both tones must come at 90 MHz, one of each a
   cycle, and the readout runs at up to 64 bits a cycle, 5.76 Gb/s. Every
   setting that counts cycles keeps its count, so it stands for a fifth less
@@ -343,15 +344,14 @@ What differs for the chip:
   unchanged, but a register write takes about a fifth more core cycles to
   take effect, which the bench's cases allow for (:doc:`verification`,
   90 MHz grade).
-- Spare cells. 60 groups (1,380 cells) against 57, because the groups follow
+- Spare cells. 59 groups (1,357 cells) against 57, because the groups follow
   the logic's cell count (:doc:`specification`, Spare cells), with each
   group's flops behind a gate held shut as in the low-power revision.
-- Band density. The band holds 70.6% against the floorplan check's 68%,
-  which the other revisions keep (:doc:`specification`, 90 MHz grade). The
-  layout routes with no violation, and the check stays open for the grade.
-- Hand-off parasitics. The views' SPEF at ss times the worst path at
-  +0.161 ns and sign-off's extraction at +0.355 ns; both are the grade's
-  own figures, and the chip should time the block with the views as given.
+- Band density. The band holds 67.6% against the floorplan check's 68%
+  (:doc:`specification`, 90 MHz grade), and the layout routes with no
+  violation.
+- Hand-off parasitics. The views' SPEF is sign-off's extraction, and the
+  views time the worst path at ss at +0.1406 ns against sign-off's +0.1408 ns.
 
 Views
 -----

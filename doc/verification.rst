@@ -469,7 +469,8 @@ tracking run (``final/burst_early`` then ``final/tracking``) takes it in both
 of its cases, because the check reads the host clock over the whole run.
 
 Sign-off's run of the grade's configuration on its own layout (runs 024g
-and 024h) gives these figures, which the release run repeats (run 025):
+and 024h, and run 027k of release 1.5) gives these figures, which the
+release runs repeat (runs 025 and 028):
 
 - The bench: all twelve runs pass on the RTL with ``clk`` at 11.111 ns and
   the host clock at 16.67 ns (the locked runs), 19.51 ns and 20.008 ns.

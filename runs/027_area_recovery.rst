@@ -54,8 +54,9 @@ run    settings                                                slack at  band   
 027h   027e, and no pin swaps or rebuilding after the tree     +0.206    -        the tree's repair reached +0.129 of
                                                                                   0.25 ns; 2,100 um2 over 027e
 027i   027e, and scan enable leaves of 20 loads                +0.214    67.9%    routed clean
-027j   027e, and scan enable leaves of 24 loads and branches  +0.212    67.6%    kept
-       of 8
+027j   027e, and scan enable leaves of 24 loads and branches  +0.212    67.6%    sign-off +0.139 ns at ss, +0.080 ns
+       of 8                                                                       at ff
+027k   027j, and hold repaired to 0.12 ns                      +0.213    67.6%    kept: +0.141 and +0.097 ns
 ====== ======================================================= ========= ======== =====================================
 
 The repair after the tree keeps its margin of 0.25 ns. The placement's
@@ -82,8 +83,25 @@ Long wires from the register bank to the loops and a placement along the
 data flow were not tried, and the RTL fixes of the specification stay in
 hand.
 
+Run 027j passed sign-off but for the record of the earlier layout's
+figures, with hold at ff of +0.080 ns against run 024h's +0.087 ns: the repair
+held 0.101 ns by the flow's estimate, 0.021 ns more than sign-off read. Run
+027k repairs hold to 0.12 ns, and sign-off reads +0.097 ns.
+
 The kept layout
 ---------------
 
-``runs/027_band_area_after.txt`` is the table of the kept layout beside the
-low-power ECO's: the band holds 67.57% against 67.86%.
+Run 027k is the layout of release 1.5 (run 028 built it again from a clean
+checkout, byte for byte). ``runs/027_band_area_after.txt`` is its table
+beside the low-power ECO's: the band holds 67.60% against 67.86%, with the
+scan enable tree down by 7,765 um2, rebuilt logic up by 5,784 um2 and the
+spare groups, 59 of them, up by 623 um2. Global routing ends with no overflow
+after its incremental passes, and detailed routing is clean.
+
+By sign-off, against run 024h: setup at ss +0.141 ns (+0.355), hold at ff
++0.097 ns (+0.087), clock latency and skew at ss 2.98 and 0.27 ns (2.93 and
+0.32), port skew 0.16 ns (0.20), static IR drop 0.34% on VSS and 0.28% on VDD
+(0.30% and 0.25%). The IR drop is worse: the tree put its third-level
+inverter for the upper rows, a ``clkinv_16``, in the middle channel at
+(1108, 797) um, where the worst drop of run 024h also lay, on repair
+buffers. Power and the views' figures are those of run 028.
