@@ -50,11 +50,11 @@ run    settings                                                slack at  band   
        downsizing at 0.1 ns
 027f   027e, and setup repair on failing paths after the tree  -0.087    -        that repair changed nothing, 42 end
                                                                                   points failed after global route
-027g   027e, and rebuilding limited to small cones              +0.208    -        design area 0.01% under 027e's
+027g   027e, and rebuilding limited to small cones             +0.208    -        design area 0.01% under 027e's
 027h   027e, and no pin swaps or rebuilding after the tree     +0.206    -        the tree's repair reached +0.129 of
                                                                                   0.25 ns; 2,100 um2 over 027e
 027i   027e, and scan enable leaves of 20 loads                +0.214    67.9%    routed clean
-027j   027e, and scan enable leaves of 24 loads and branches  +0.212    67.6%    sign-off +0.139 ns at ss, +0.080 ns
+027j   027e, and scan enable leaves of 24 loads and branches   +0.212    67.6%    sign-off +0.139 ns at ss, +0.080 ns
        of 8                                                                       at ff
 027k   027j, and hold repaired to 0.12 ns                      +0.213    67.6%    kept: +0.141 and +0.097 ns
 ====== ======================================================= ========= ======== =====================================

@@ -76,3 +76,4 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 027i,2026-12-24,trial,90 MHz grade,routed,0.214,,,1,,447711,,,027e with scan enable leaves of 20 loads; band 67.9%
 027j,2026-12-24,trial,90 MHz grade,sign-off,0.139,0.00,0.080,1,0,445168,47.1,20.4,027e with scan enable leaves of 24 loads and branches of 8; band 67.6%; 103.37 mW; hold under 024h's; IR drop 0.35%
 027k,2026-12-24,55ca629,90 MHz grade,sign-off,0.141,0.00,0.097,0,0,445406,47.1,20.4,027j with hold repaired to 0.12 ns; band 67.6%; IR drop 0.34%; views +0.1406 ns; kept
+028,2026-12-24,d996b21,all six,sign-off,,,,,0,,,,release 1.5: make signoff --record from a clean checkout ended with exit 0 then --release on each; SIGNOFF PASS on all six; views within 1.6 ps of sign-off; five 1.4 layouts byte-identical; grade band 67.6% at 103.38 mW and 118.6 mW tracking
