@@ -8,11 +8,11 @@ PYTHON ?= python3
 # Each revision has its own build folder, design, sign-off configuration and utilization limit: the
 # base in build/, the final one, with the normalizer, in build/final_rev/, the final one with its
 # first ECO in build/final_eco/, the low-power revision of the final one in build/final_lp/, the
-# low-power revision with its functional ECO in build/final_lp_eco/, and the 90 MHz grade of that one
-# in build/fast/. REVISION picks all four. A make
+# low-power revision with its functional ECO in build/final_lp_eco/, the 90 MHz grade of that one
+# in build/fast/, and the wide derivative of that one in build/wide/. REVISION picks all four. A make
 # given only some of them would write one revision's stamps from another's inputs, so a set that is
 # no revision's stops it.
-REVISIONS = base final final_eco final_lp final_lp_eco fast
+REVISIONS = base final final_eco final_lp final_lp_eco fast wide
 REVISION ?= base
 REVISION_base = build design.json signoff/cpa_engine.toml 43
 REVISION_final = build/final_rev designs/cpa_engine_norm.json signoff/cpa_engine_norm.toml 48
@@ -20,6 +20,7 @@ REVISION_final_eco = build/final_eco eco/norm_peak/design.json signoff/cpa_engin
 REVISION_final_lp = build/final_lp designs/cpa_engine_lp.json signoff/cpa_engine_lp.toml 48
 REVISION_final_lp_eco = build/final_lp_eco eco/norm_pair/design.json signoff/cpa_engine_lp_eco1.toml 48
 REVISION_fast = build/fast designs/cpa_engine_fast.json signoff/cpa_engine_fast.toml 48
+REVISION_wide = build/wide designs/cpa_engine_wide.json signoff/cpa_engine_wide.toml 48
 
 BUILD ?= $(word 1,$(REVISION_$(REVISION)))
 DESIGN_JSON ?= $(word 2,$(REVISION_$(REVISION)))
@@ -31,16 +32,17 @@ THIS_REVISION := $(firstword $(foreach revision,$(REVISIONS),$(if $(call same_wo
                  $(SIGNOFF_CONFIG) $(MAX_UTILIZATION),$(REVISION_$(revision))),$(revision))))
 ifeq ($(THIS_REVISION),)
 $(error BUILD=$(BUILD) DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) MAX_UTILIZATION=$(MAX_UTILIZATION) \
-  are not one revision's settings; give REVISION=base, final, final_eco, final_lp, final_lp_eco or fast instead)
+  are not one revision's settings; give REVISION=base, final, final_eco, final_lp, final_lp_eco, fast or wide instead)
 endif
 
 # The low-power revision's layout settings add to the others' and leave them as they are. Its ECO
-# keeps them, and the 90 MHz grade adds its own.
-LOW_POWER = $(filter final_lp final_lp_eco fast,$(THIS_REVISION))
-FLOW_CONFIG = $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk,$(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk))
+# keeps them, and the 90 MHz grade and the wide derivative add their own.
+LOW_POWER = $(filter final_lp final_lp_eco fast wide,$(THIS_REVISION))
+FLOW_CONFIG = $(if $(filter fast wide,$(THIS_REVISION)),flow/config_$(THIS_REVISION).mk,$(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk))
 SETTINGS_FLAGS = $(if $(LOW_POWER),--settings $(FLOW_CONFIG))
 LOW_POWER_FILES = $(if $(LOW_POWER),flow/config_lp.mk $(wildcard flow/*_lp.tcl)) \
-                  $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk $(wildcard flow/*_fast.tcl))
+                  $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk $(wildcard flow/*_fast.tcl)) \
+                  $(if $(filter wide,$(THIS_REVISION)),flow/config_wide.mk $(wildcard flow/*_wide.tcl))
 
 STAMPS = $(BUILD)/flow/stamps
 VIEWS = $(BUILD)/flow/views
@@ -99,6 +101,8 @@ ECO_SOURCE = $(BUILD)/src
 # The 90 MHz grade's RTL is in rtl/fast/, and its bench, model, cases and documents are the low-power
 # ECO's patched copy.
 SOURCE_PATCH_fast = eco/norm_pair
+# The wide derivative is the low-power ECO's function, built from that ECO's patched copy.
+SOURCE_PATCH_wide = eco/norm_pair
 SOURCE_PATCH = $(or $(ECO),$(SOURCE_PATCH_$(THIS_REVISION)))
 # Its cases are made again at its own clock period.
 CASE_PERIOD_PS = $(if $(filter fast,$(THIS_REVISION)),11111)
@@ -110,7 +114,7 @@ ECO_INPUTS = $(SOURCE_PATCH)/change.patch $(wildcard rtl/*.sv rtl/lp/*.sv tb/*.s
              designs/cpa_engine_norm.json designs/cpa_engine_lp.json
 ECO_SOURCE_DONE = $(ECO_SOURCE)/patched
 endif
-ifneq ($(ECO),)
+ifneq ($(or $(ECO),$(filter wide,$(THIS_REVISION))),)
 SYNTH_INPUTS = $(DESIGN_JSON) $(ECO_INPUTS)
 SYNTH_SOURCE = $(ECO_SOURCE_DONE)
 else
@@ -131,7 +135,7 @@ WORKLOAD_RUN = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_J
 WORKLOAD_VCD = $(BUILD)/activity/workload_ports.vcd
 
 $(WORKLOAD_VCD): $(call stamp,workload_ports,$(BENCH_FILES) scripts/workload_ports_tb.sv $(DESIGN_JSON) $(wildcard tests/cases/final/workload/*)) \
-    $(if $(filter fast,$(THIS_REVISION)),$(ECO_SOURCE_DONE))
+    $(if $(filter fast wide,$(THIS_REVISION)),$(ECO_SOURCE_DONE))
 	test -n "$(WORKLOAD_RUN)" || { echo "$(DESIGN_JSON) names no workload run"; exit 1; }
 	$(call dump_workload_ports,workload_ports_tb,scripts/workload_ports_tb.sv,$(WORKLOAD_RUN),$(@D),$(@D)/dump.vcd)
 	sed '/^\$$date/,/\$$end/d' $(@D)/dump.vcd > $@.new && mv $@.new $@
@@ -330,8 +334,9 @@ SLACK_DIR = $(VIEW_DIR)/sdc_slacks
 
 # The final revision takes the base's place in the chip, so its abstract must have the base's outline,
 # pins and supply straps. Its views are made after the base's, and the comparison is one of them.
+# The wide derivative has an outline of its own, so its abstract is compared with none.
 LEF_REFERENCE = build/views/cpa_engine.lef
-ifneq ($(abspath $(VIEW_DIR)/cpa_engine.lef),$(abspath $(LEF_REFERENCE)))
+ifeq ($(filter wide,$(THIS_REVISION))$(filter $(abspath $(VIEW_DIR)/cpa_engine.lef),$(abspath $(LEF_REFERENCE))),)
 LEF_COMPARISON = $(VIEW_DIR)/lef_compare.txt
 endif
 
@@ -514,20 +519,21 @@ FINAL = REVISION=final
 
 # SIGN-OFF
 # The base, final and low-power revisions are laid out side by side, and the ECOs follow on the final
-# and low-power ones, beside the 90 MHz grade. The other revisions' views are compared with the base's abstract, so that is
-# written first. Sign-off runs two at a time, and each revision's views are then timed against it.
+# and low-power ones, beside the 90 MHz grade and the wide derivative. The other revisions' views are compared with the
+# base's abstract, so that is written first. Sign-off runs two at a time, the wide derivative's last and alone, and each
+# revision's views are then timed against it.
 # Every step runs, and the target fails if any of them missed.
 SIGNOFF_FLAGS ?=
 
 .PHONY: layout-base layout-final layout-eco layout-lp layout-lp-eco layout-fast checks-base checks-final checks-eco \
-        checks-lp checks-lp-eco checks-fast
+        checks-lp checks-lp-eco checks-fast layout-wide checks-wide
 
 signoff:
 	$(MAKE) -j 3 layout-base layout-final layout-lp
-	$(MAKE) -j 3 layout-eco layout-lp-eco layout-fast
+	$(MAKE) -j 4 layout-eco layout-lp-eco layout-fast layout-wide
 	$(MAKE) REVISION=base build/views/cpa_engine.lef
 	status=0; \
-	$(MAKE) -j 6 -k checks-base checks-final checks-eco checks-lp checks-lp-eco checks-fast || status=1; \
+	$(MAKE) -j 7 -k checks-base checks-final checks-eco checks-lp checks-lp-eco checks-fast checks-wide || status=1; \
 	signoff run signoff/cpa_engine.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_norm.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_final.log 2>&1 || status=1; \
 	wait $$first || status=1; \
@@ -537,9 +543,10 @@ signoff:
 	signoff run signoff/cpa_engine_lp_eco1.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_lp_eco.log 2>&1 & first=$$!; \
 	signoff run signoff/cpa_engine_fast.toml -j 7 $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1 || status=1; \
 	wait $$first || status=1; \
+	signoff run signoff/cpa_engine_wide.toml -j 14 $(SIGNOFF_FLAGS) > build/signoff_wide.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory compare-views-all > build/compare_views.log 2>&1 || status=1; \
 	tail -n 3 build/signoff_base.log build/signoff_final.log build/signoff_eco.log build/signoff_lp.log \
-	  build/signoff_lp_eco.log build/signoff_fast.log; \
+	  build/signoff_lp_eco.log build/signoff_fast.log build/signoff_wide.log; \
 	grep -E "^(PASS|FAIL) largest" build/compare_views.log; \
 	exit $$status
 
@@ -564,6 +571,11 @@ layout-fast:
 	$(MAKE) -j 1 REVISION=fast eco-source
 	$(MAKE) -j 1 REVISION=fast gds
 
+# The wide derivative's patched bench and cases come first too.
+layout-wide:
+	$(MAKE) -j 1 REVISION=wide eco-source
+	$(MAKE) -j 1 REVISION=wide gds
+
 checks-base:
 	$(MAKE) -j 1 REVISION=base checks
 
@@ -581,6 +593,9 @@ checks-lp-eco:
 
 checks-fast:
 	$(MAKE) -j 1 REVISION=fast checks
+
+checks-wide:
+	$(MAKE) -j 1 REVISION=wide checks
 
 signoff-revision: gds checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
@@ -601,6 +616,8 @@ ci:
 	signoff run signoff/cpa_engine_lp_eco1.toml --only lock,design,bench
 	$(MAKE) REVISION=fast eco-source
 	signoff run signoff/cpa_engine_fast.toml --only lock,design,bench
+	$(MAKE) REVISION=wide eco-source
+	signoff run signoff/cpa_engine_wide.toml --only lock,design,bench
 	$(MAKE) lockstep lockstep-fault lockstep-fast lockstep-fast-fault
 
 # PICTURE
@@ -718,7 +735,8 @@ UNIT_PICTURE_STAMP = $(call stamp,unit_picture,scripts/unit_picture.py scripts/c
 .PHONY: pictures
 
 pictures: doc/images/band_base.png doc/images/band_final.png doc/images/band_lp.png doc/images/layout_lp.png \
-          doc/images/band_fast.png doc/images/layout_fast.png doc/images/congestion_fast.png
+          doc/images/band_fast.png doc/images/layout_fast.png doc/images/congestion_fast.png \
+          doc/images/band_wide.png doc/images/layout_wide.png doc/images/congestion_wide.png
 
 doc/images/band_base.png: build/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
 	$(UNIT_PICTURE) --title "base revision, routed" $< $@
@@ -743,6 +761,17 @@ doc/images/layout_fast.png: build/fast/final/cpa_engine.def
 doc/images/congestion_fast.png: build/fast/final/cpa_engine.def
 	$(MAKE) --no-print-directory REVISION=fast congestion-picture
 	cp build/fast/flow/congestion.png $@
+
+doc/images/band_wide.png: build/wide/final/cpa_engine.def $(UNIT_PICTURE_STAMP)
+	$(UNIT_PICTURE) --title "wide derivative, routed" $< $@
+
+doc/images/layout_wide.png: build/wide/final/cpa_engine.def
+	$(MAKE) --no-print-directory REVISION=wide picture
+	cp build/wide/flow/layout.png $@
+
+doc/images/congestion_wide.png: build/wide/final/cpa_engine.def
+	$(MAKE) --no-print-directory REVISION=wide congestion-picture
+	cp build/wide/flow/congestion.png $@
 
 # CONGESTION PICTURE
 # The global router's overflow after its incremental passes, as markers on the routed layout.

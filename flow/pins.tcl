@@ -33,11 +33,14 @@ if {$ports ne $listed} {
 }
 
 # SOUTH EDGE
-# Pins sit on met2 tracks, 16 tracks apart, with clk at the middle of the edge so that the clock tree
-# is rooted at the centre of the datapath band.
+# Pins sit on met2 tracks, 16 tracks apart unless PIN_SPACING_TRACKS says otherwise, with clk at the
+# middle of the edge so that the clock tree is rooted at the centre of the datapath band.
 set track_offset 0.23
 set track_pitch 0.46
 set spacing 16
+if {[info exists ::env(PIN_SPACING_TRACKS)]} {
+    set spacing $::env(PIN_SPACING_TRACKS)
+}
 set die [$block getDieArea]
 set die_center [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set clock_track [expr {int(($die_center - $track_offset) / $track_pitch)}]
