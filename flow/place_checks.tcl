@@ -15,11 +15,52 @@ check_setup -verbose
 check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $::env(SETUP_REPORT)
 set handle [open $::env(SETUP_REPORT)]
 foreach line [split [read $handle] \n] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        continue
+    }
     if {[string match Warning* $line] || [string match Error* $line]} {
         lappend failures $line
     }
 }
 close $handle
+
+# UNCLOCKED REGISTERS
+# In the low-power layouts each spare group's flops sit behind a clock gate that is held shut, so
+# their clock pins carry no clock. Those pins alone may be unclocked.
+set unclocked_report [file rootname $::env(SETUP_REPORT)]_unclocked.txt
+check_setup -verbose -no_clock > $unclocked_report
+set handle [open $unclocked_report]
+set listing 0
+set spare_pins 0
+foreach line [split [read $handle] \n] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        set listing 1
+        continue
+    }
+    if {!$listing} {
+        continue
+    }
+    if {![string match " *" $line] || [string trim $line] eq ""} {
+        set listing 0
+        continue
+    }
+    set pin [string trim $line]
+    set behind_gate 0
+    if {[regexp {^(spare_g[0-9]+)_ff[0-9]+/CLK$} $pin -> group]} {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        set gate [$block findInst ${group}_clock_gate]
+        if {$inst ne "NULL" && $gate ne "NULL" && [[$inst findITerm CLK] getNet] eq [[$gate findITerm GCLK] getNet]} {
+            set behind_gate 1
+        }
+    }
+    if {$behind_gate} {
+        incr spare_pins
+    } else {
+        lappend failures "unclocked register pin $pin"
+    }
+}
+close $handle
+puts "Spare flop clock pins behind held-shut gates: $spare_pins"
 
 # PLACEMENT
 if {[catch {check_placement -verbose} message]} {
