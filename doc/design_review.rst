@@ -652,3 +652,66 @@ notes, or listed open.
      - low
      - Stated in the section as fixes in hand. Neither was needed.
      - run 024b
+
+Review of the wide derivative
+-----------------------------
+
+The wide derivative (:doc:`specification`, Wide derivative) puts the low-power
+ECO's function into an outline of about 2.5:1. A reviewer who had no part in
+its plan got the requirements, the specification and the macro's abstract,
+and reported D1 to D5. The review ran beside the first layout (run 029), not
+before it, so its findings were checked against that layout too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan placed page 0 R180 and page 1 MX. For Q that turns both write
+       ports away from the Q write channel, into the middle channel and the
+       40 um east channel (about 94 signals on 130 tracks).
+     - high
+     - The rule is the column's place in its pair: the west column R180
+       (I page 0, Q page 1), the east column MX. The floorplan script already
+       placed them so; the plan's text was wrong and is corrected.
+     - run 029 (macro orientations in the floorplan log); ``check-floorplan``
+       of the derivative
+   * - D2
+     - The plan put port 1's address on the east edge. ``addr1[8:7]`` lie on
+       the south edge among the write data, so after the flip they face the
+       write-side gap, 0.6 mm from ``addr1[1:0]``, and need drivers there.
+     - medium
+     - The pin sides are corrected from the abstract. Each driver is placed in
+       front of its own pin's edge, so both gaps hold two read address drivers
+       per macro.
+     - run 029; sign-off's slew and capacitance checks
+   * - D3
+     - The farthest clock sinks are the upper row's outer ``clk1`` drivers,
+       2.22 mm from the root, not 2.0 mm, and an expected latency of up to
+       3.2 ns breaks the specification's cap of 3.0 ns.
+     - medium
+     - Reach corrected, the 3.0 ns cap kept. Run 029 gave a mean of 2.90 ns
+       at ss for the macros and their registers and 2.90 ns for the port
+       registers.
+     - run 029; ``clocks_ss_100C_1v60`` of the derivative
+   * - D4
+     - A row gap of 69.0 um cannot keep both rows 0.15 um above the 0.68 um
+       met3 grid, and the plan's heights summed to 0.02 um over the core.
+     - low
+     - The plan now gives the built figures: rows at 287.11 and 772.63 um, a
+       row gap of 68.98 um and a north gap of 40.27 um, both rows on the grid.
+     - run 029 (floorplan log); ``check-floorplan`` of the derivative
+   * - D5
+     - The floorplan and target checks held the derivative to the other
+       revisions' outline and macro orientation, so they would fail it or be
+       relaxed without a reason.
+     - medium
+     - The checks take the derivative's own targets: aspect 2.4 to 2.6,
+       unrotated macros with the write edges of each pair facing one channel,
+       rows on the met3 grid, and both utilizations reported.
+     - ``check-floorplan`` and ``targets`` of the derivative
