@@ -19,6 +19,10 @@ GRID_LAYERS = {"met1", "met4", "met5"}
 MACRO_GRID_UM = 6.9
 MACRO_TOP_OFFSET_UM = 0.8
 WRITE_EDGE = {"W": "east", "E": "west"}
+WIDE_GRID_UM = 0.68
+WIDE_BOTTOM_OFFSET_UM = 0.15
+# Unrotated, both S and FS put the read data on the south edge and the write data on the north edge.
+WIDE_WRITE_EDGE = {"S": "east", "FS": "west"}
 PHYSICAL_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap|fakediode)_")
 ROUTE_ENTRY = re.compile(r"\b(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\bNEW\b|\Z)", re.S)
 ROUTE_POINT = re.compile(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)")
@@ -47,6 +51,11 @@ def read_exports(path):
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def wide_layout(settings):
+    # The wide derivative alone sets its channels, and its macros are not rotated.
+    return "SRAM_CHANNELS" in settings
 
 
 def read_settings(path):
@@ -199,6 +208,7 @@ class Report:
 
 
 def check_area(design, settings, sizes, netlist_area, report, max_utilization=UTILIZATION_MAX_PCT):
+    wide = wide_layout(settings)
     core = [float(value) for value in settings["CORE_AREA"].split()]
     halo = float(settings["SRAM_HALO"])
     die = [float(value) for value in settings["DIE_AREA"].split()]
@@ -238,7 +248,13 @@ def check_area(design, settings, sizes, netlist_area, report, max_utilization=UT
             band_area += sizes[component["master"]][0] * sizes[component["master"]][1]
     band = (core[2] - core[0]) * (band_top - core[1])
 
-    report.figure("placeable_area_um2", f"{placeable:.0f}", placeable > 0)
+    # In the wide derivative the plan counts the band alone as placeable. The strips of channel
+    # between the macro halos and the channel blockages are left out.
+    if wide:
+        placeable = max(band, 0.0)
+        report.figure("placeable_area_um2", f"{placeable:.0f}", placeable > 0, "the band below the lower row's halo")
+    else:
+        report.figure("placeable_area_um2", f"{placeable:.0f}", placeable > 0)
     report.figure("netlist_cell_area_um2", f"{netlist_area:.0f}", netlist_area > 0)
     report.figure("placed_cell_area_um2", f"{cell_area:.0f}", cell_area > 0)
     utilization = 100.0 * netlist_area / placeable if placeable else 100.0
@@ -267,27 +283,40 @@ def check_area(design, settings, sizes, netlist_area, report, max_utilization=UT
     return core, macros
 
 
-def check_channels(design, core, macros, report):
+def covered_share(rect, blockages):
+    left, bottom, right, top = rect
+    overlap = 0.0
+    for b_left, b_bottom, b_right, b_top in blockages:
+        width = min(right, b_right) - max(left, b_left)
+        height = min(top, b_top) - max(bottom, b_bottom)
+        if width > 0 and height > 0:
+            overlap += width * height
+    area = (right - left) * (top - bottom)
+    return overlap / area if area > 0 else 0.0
+
+
+def check_channels(design, core, macros, report, wide=False):
     columns = sorted({(round(left, 3), round(right, 3)) for left, _, right, _ in macros})
     edges = [core[0]] + [value for column in columns for value in column] + [core[2]]
     band_top = min(bottom for _, bottom, _, _ in macros) if macros else core[3]
     channels = [(edges[i], band_top, edges[i + 1], core[3]) for i in range(0, len(edges), 2)]
-    covered = 0
-    for left, bottom, right, top in channels:
-        area = (right - left) * (top - bottom)
-        overlap = 0.0
-        for b_left, b_bottom, b_right, b_top in design["soft_blockages"]:
-            width = min(right, b_right) - max(left, b_left)
-            height = min(top, b_top) - max(bottom, b_bottom)
-            if width > 0 and height > 0:
-                overlap += width * height
-        if area > 0 and overlap >= 0.99 * area:
-            covered += 1
+    covered = sum(1 for channel in channels if covered_share(channel, design["soft_blockages"]) >= 0.99)
     report.figure("channels_with_soft_blockage", f"{covered} of {len(channels)}", covered == 5 and len(channels) == 5,
                   "need 5 of 5")
 
+    # ROW GAP AND NORTH GAP
+    if wide:
+        rows = sorted({(round(bottom, 3), round(top, 3)) for _, bottom, _, top in macros})
+        gaps = [(core[0], lower[1], core[2], upper[0]) for lower, upper in zip(rows, rows[1:])]
+        if rows:
+            gaps.append((core[0], rows[-1][1], core[2], core[3]))
+        covered = sum(1 for gap in gaps if covered_share(gap, design["soft_blockages"]) >= 0.99)
+        report.figure("gaps_with_soft_blockage", f"{covered} of {len(gaps)}", covered == 2 and len(gaps) == 2,
+                      "row gap and north gap")
 
-def check_macros(design, sizes, report):
+
+def check_macros(design, sizes, report, wide=False):
+    write_edge = WIDE_WRITE_EDGE if wide else WRITE_EDGE
     macros = {name: component for name, component in design["components"].items() if component["master"] == SRAM}
     report.figure("srams", len(macros), len(macros) == 8, "need 8")
     placed = {}
@@ -298,8 +327,13 @@ def check_macros(design, sizes, report):
             continue
         placed[name] = (match.group(2), box(component, sizes), component)
 
-    rotated = sum(1 for _, _, component in placed.values() if component["orient"] in WRITE_EDGE)
-    report.figure("srams_rotated_90", f"{rotated} of {len(placed)}", rotated == 8 and len(placed) == 8, "R90 or R270")
+    oriented = sum(1 for _, _, component in placed.values() if component["orient"] in write_edge)
+    if wide:
+        report.figure("srams_unrotated", f"{oriented} of {len(placed)}", oriented == 8 and len(placed) == 8,
+                      "R180 or MX, read data south")
+    else:
+        report.figure("srams_rotated_90", f"{oriented} of {len(placed)}", oriented == 8 and len(placed) == 8,
+                      "R90 or R270")
     fixed = sum(1 for _, _, component in placed.values() if component["status"] == "FIXED")
     report.figure("srams_fixed", f"{fixed} of {len(placed)}", fixed == len(placed) and fixed == 8)
 
@@ -317,17 +351,23 @@ def check_macros(design, sizes, report):
         for name, (_, rect, component) in placed.items():
             column = columns.index(round(rect[0], 3))
             wanted = "east" if column in (0, 2) else "west"
-            if WRITE_EDGE.get(component["orient"]) != wanted:
+            if write_edge.get(component["orient"]) != wanted:
                 facing.append(name)
         report.figure("write_edges_face_shared_channel", "ok" if not facing else " ".join(facing), not facing)
 
+    # The rotated macros keep their north edge pins on the 6.9 um pin grid. The wide derivative's keep
+    # their east and west edge pins on met3 tracks, which hang from the lower edge.
+    if wide:
+        name, edge, offset, grid = "sram_bottom_edges_on_grid", 1, WIDE_BOTTOM_OFFSET_UM, WIDE_GRID_UM
+    else:
+        name, edge, offset, grid = "sram_top_edges_on_grid", 3, MACRO_TOP_OFFSET_UM, MACRO_GRID_UM
     off_grid = []
-    for name, (_, rect, _) in placed.items():
-        offset = (rect[3] - MACRO_TOP_OFFSET_UM) / MACRO_GRID_UM
-        if abs(offset - round(offset)) * MACRO_GRID_UM > 0.01:
-            off_grid.append(name)
-    report.figure("sram_top_edges_on_grid", "ok" if not off_grid else " ".join(off_grid), not off_grid,
-                  f"{MACRO_TOP_OFFSET_UM} um above a multiple of {MACRO_GRID_UM} um")
+    for instance, (_, rect, _) in placed.items():
+        steps = (rect[edge] - offset) / grid
+        if abs(steps - round(steps)) * grid > 0.01:
+            off_grid.append(instance)
+    report.figure(name, "ok" if not off_grid else " ".join(off_grid), not off_grid,
+                  f"{offset} um above a multiple of {grid} um")
 
 
 def check_pins(design, order_file, report):
@@ -522,8 +562,8 @@ def main():
         netlist_area = netlist_cell_area(args.netlist, sizes)
         report = Report()
         core, macros = check_area(design, settings, sizes, netlist_area, report, args.max_utilization)
-        check_channels(design, core, macros, report)
-        check_macros(design, sizes, report)
+        check_channels(design, core, macros, report, wide_layout(settings))
+        check_macros(design, sizes, report, wide_layout(settings))
         check_pins(design, args.pin_order, report)
         check_scan(design, report)
         check_layers(design, settings, vias, report)
