@@ -9,6 +9,7 @@ import check_floorplan
 import scan_shift
 
 ASPECT_RANGE = (1.15, 1.25)
+WIDE_ASPECT_RANGE = (2.4, 2.6)
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 STRAP_LAYERS = {"met4", "met5"}
 RAIL_LAYERS = {"met1"}
@@ -32,13 +33,13 @@ def wire_layers(text):
     return signal, supply
 
 
-def check_outline(design, report):
+def check_outline(design, report, wide=False):
+    low, high = WIDE_ASPECT_RANGE if wide else ASPECT_RANGE
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
     ratio = width / height if height > 0 else 0.0
     report.figure("outline_um", f"{width:.2f} x {height:.2f}, {ratio:.3f}:1",
-                  width > height and ASPECT_RANGE[0] <= ratio <= ASPECT_RANGE[1],
-                  f"long side south, {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+                  width > height and low <= ratio <= high, f"long side south, {low} to {high}")
 
 
 def check_layers(text, report):
@@ -226,7 +227,7 @@ def main():
         sizes = check_floorplan.read_lef_sizes(args.lef)
         design = check_floorplan.read_def(args.def_file)
         netlist_area = check_floorplan.netlist_cell_area(args.netlist, sizes)
-        check_outline(design, report)
+        check_outline(design, report, check_floorplan.wide_layout(settings))
         check_floorplan.check_area(design, settings, sizes, netlist_area, report, args.max_utilization)
         check_floorplan.check_pins(design, args.pin_order, report)
         check_layers(text, report)
