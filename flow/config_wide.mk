@@ -22,7 +22,6 @@ export SRAM_NORTH_GAP = 40.0
 # PINS
 # The pins spread over 2 mm of the south edge, beside the band's units, at 20 met2 tracks.
 export PIN_SPACING_TRACKS = 20
-
-# PLACEMENT
-# rst_n gets its input buffer before the reset bypass mux is kept, as in the 90 MHz grade.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre_wide.tcl
+# Its reset bypass mux came out of synthesis as an inverting mux (mux2i), whose select driver lay
+# 545 um away with 0.83 ns of slew at ss (run 029a), so the select fix takes both kinds.
+export RESET_SELECT_MUXES = *__mux2*

@@ -5,12 +5,17 @@ set dbu [$block getDefUnits]
 # The low-power netlist drives each reset bypass mux's select from an inverter of scan_mode that it
 # shares with other logic, up to 420 um away. scan_mode is held by case analysis, so repair leaves
 # that net alone, and a drive-2 inverter gave 0.87 ns of slew at the select. A driver that far from
-# its mux is made the strongest cell of its kind.
+# its mux is made the strongest cell of its kind. RESET_SELECT_MUXES names the mux cells that count,
+# the plain mux2 unless a layout sets it.
+set mux_pattern {*__mux2_*}
+if {[info exists ::env(RESET_SELECT_MUXES)]} {
+    set mux_pattern $::env(RESET_SELECT_MUXES)
+}
 foreach synchronizer $::env(RESET_TREE_SYNCHRONIZERS) {
     set stage [$block findInst [get_full_name [lindex [get_cells $synchronizer.sync_q*] 0]]]
     foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
         set mux [$iterm getInst]
-        if {![string match *__mux2_* [[$mux getMaster] getName]]} {
+        if {![string match $mux_pattern [[$mux getMaster] getName]]} {
             continue
         }
         foreach load [[[$mux findITerm S] getNet] getITerms] {
