@@ -353,6 +353,38 @@ What differs for the chip:
 - Hand-off parasitics. The views' SPEF is sign-off's extraction, and the
   views time the worst path at ss at +0.1406 ns against sign-off's +0.1408 ns.
 
+Wide derivative
+---------------
+
+The wide derivative (``REVISION=wide``, :doc:`specification`, Wide
+derivative) has the low-power ECO's function, ports, budgets and clocks in an
+outline of its own, for a slot that is longer and lower. It is not signed off
+yet (run 029). What differs for the chip:
+
+- Outline. Die 3117.88 x 1240.32 um (2.514:1, long side south), core 10.12
+  10.88 3107.76 1229.44, the same area as the other revisions.
+- Pins. The 218 pins keep the pin-order file's order on met2 at the south
+  edge, 9.2 um (20 met2 tracks) apart, from x = 371.91 um to 2368.31 um, with
+  ``clk`` at 1558.71 um. Pin n of the order file (counting from 0) lies at
+  x = 371.91 + 9.2 n um. ``scripts/pin_table.py`` prints every pin's
+  position from the routed DEF, and fails on a pin that is missing, off the
+  south edge or out of order.
+- Supply straps and feed points. 22 pairs of 20 um met5 straps run the full
+  width of the core (x 10.12 to 3107.76 um), VSS centred at 34.68 + 55.2 n um
+  and VDD at 56.48 + 55.2 n um, n = 0 to 21. The chip joins each strap at its
+  west and east ends, 44 feed points a rail, as in the other revisions
+  (Power, above). ``scripts/met5_straps.py --sources`` prints them.
+- IR drop. The block's static drop at the workload was 2.20 mV (0.12%) on VDD
+  and 2.14 mV (0.12%) on VSS in run 029a, which leaves 51.8 mV of the 54.0 mV
+  to the chip grid. It rests on the SRAM's typical-only view and the
+  specification's 6 mW a macro, so it is an estimate.
+- Clock. At ss the mean latency of ``clk`` to the macros and their registers
+  and to the port registers was 2.90 ns in run 029a, with the port registers
+  within 0.11 ns of their mean. The hand-off constraints of each corner state
+  the arrivals.
+- Power. 94.41 mW at the workload in run 029a (goal 100.0 mW), against
+  93.35 mW for the low-power ECO. The tracking figure was not run.
+
 Views
 -----
 

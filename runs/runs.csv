@@ -77,3 +77,7 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 027j,2026-12-24,trial,90 MHz grade,sign-off,0.139,0.00,0.080,1,0,445168,47.1,20.4,027e with scan enable leaves of 24 loads and branches of 8; band 67.6%; 103.37 mW; hold under 024h's; IR drop 0.35%
 027k,2026-12-24,55ca629,90 MHz grade,sign-off,0.141,0.00,0.097,0,0,445406,47.1,20.4,027j with hold repaired to 0.12 ns; band 67.6%; IR drop 0.34%; views +0.1406 ns; kept
 028,2026-12-24,d996b21,all six,sign-off,,,,,0,,,,release 1.5: make signoff --record from a clean checkout ended with exit 0 then --release on each; SIGNOFF PASS on all six; views within 1.6 ps of sign-off; five 1.4 layouts byte-identical; grade band 67.6% at 103.38 mW and 118.6 mW tracking
+029a,2026-12-24,4fd6a07,wide derivative,sign-off,0.510,0.00,0.132,2,0,451420,36.6,20.2,first layout in 3117.88 x 1240.32 um; 94.41 mW; IR 0.12%; electrical fails on the reset bypass select slew (0.83 ns) and the rst_n input buffer; band 54.8%
+029b,2026-12-24,trial,wide derivative,placement,,,,,,,,,rst_n buffered before the bypass mux is kept: the reset tree found no bypass mux (FLW-0971)
+029c,2026-12-24,8e4cdc0,wide derivative,routed,0.50,,0.150,6,,,36.6,20.2,select driver made inv_8: every slew passes at sign-off; rst_n input buffer still missing; 6 gcell edges over by 6 tracks
+029d,2026-12-24,trial,wide derivative,placement,,,,,,,,,rst_n buffered after the bypass mux is kept: FLW-0971 again
