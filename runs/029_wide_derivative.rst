@@ -57,15 +57,15 @@ foot of the middle channel.
 =============================== ================ ================
 figure                          029a             029c
 =============================== ================ ================
-setup at ss (sign-off)          +0.510 ns        +0.5 ns (flow)
-hold at ff (sign-off)           +0.132 ns        +0.150 ns (flow)
-power at the workload           94.41 mW         not run
-static IR drop, VDD / VSS       0.12% / 0.12%    not run
+setup at ss (sign-off)          +0.510 ns        +0.537 ns
+hold at ff (sign-off)           +0.132 ns        +0.132 ns
+power at the workload           94.41 mW         94.66 mW
+static IR drop, VDD / VSS       0.12% / 0.12%    0.12% / 0.12%
 clock latency at ss, mean       2.90 ns          see checks
 band density                    54.8%            see checks
 plan's / usual utilization      36.6% / 20.2%    same netlist
 global route overflow           2 edges, 2 tr.   6 edges, 6 tr.
-wire length                     2.52 m           not run
+wire length                     2.52 m           2.45 m
 slew at ss                      16 pins over     pass
 ``rst_n`` input buffer          missing          missing
 =============================== ================ ================
@@ -81,5 +81,5 @@ What was not run
 Release sign-off with ``--record``, the views comparison with sign-off
 (``make compare-views``), the reset tree report, the gating report, the
 band-area table and the tracking run's power were not run on either layout.
-029c's figures marked "flow" are the router's own estimate after global
-routing. The overflow, the ``rst_n`` buffer and the record are open.
+029c was signed off in part (electrical, slack, power, routing and IR
+drop). The overflow, the ``rst_n`` buffer and the record are open.
