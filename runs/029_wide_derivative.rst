@@ -61,8 +61,8 @@ setup at ss (sign-off)          +0.510 ns        +0.537 ns
 hold at ff (sign-off)           +0.132 ns        +0.132 ns
 power at the workload           94.41 mW         94.66 mW
 static IR drop, VDD / VSS       0.12% / 0.12%    0.12% / 0.12%
-clock latency at ss, mean       2.90 ns          see checks
-band density                    54.8%            see checks
+clock latency at ss, mean       2.90 ns          not run
+band density                    54.8%            55.6%
 plan's / usual utilization      36.6% / 20.2%    same netlist
 global route overflow           2 edges, 2 tr.   6 edges, 6 tr.
 wire length                     2.52 m           2.45 m
