@@ -30,9 +30,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     logic        csb1_q;
     logic [8:0]  addr1_q;
     logic        collision;
+    logic        held_row;
+    realtime     clk0_rise;
+    realtime     clk1_rise;
 
     // PORT 0
     always @(posedge clk0) begin
+        clk0_rise <= $realtime;
         csb0_q   <= csb0;
         web0_q   <= web0;
         wmask0_q <= wmask0;
@@ -41,12 +45,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         dout0    <= #(HOLD_DELAY) 'x;
     end
 
+    // The macro registers the port 1 select on the clock and keeps the selected row's port 1 word line on, with its
+    // bit lines unprecharged, for as long as that clock rests low. A write into that row through port 0 then fights
+    // the port 1 bit lines and is not guaranteed, so it lands as unknown data. The port 1 clock counts as stopped when
+    // its last rise lies more than the hold delay before this write's, so that skew between the two clock pins does
+    // not count. An unknown select counts as selected, as after power-up.
+    assign held_row = (csb1_q !== 1'b1) && ((clk0_rise - clk1_rise) > HOLD_DELAY) && (addr1_q[8:2] == addr0_q[8:2]);
+
     // The write lands through a nonblocking update, so a port 1 read at the same falling edge sees the old word.
     always @(negedge clk0) begin
         if (!csb0_q && !web0_q) begin
             for (int lane = 0; lane < 4; lane++) begin
                 if (wmask0_q[lane]) begin
-                    memory[addr0_q][lane*8 +: 8] <= din0_q[lane*8 +: 8];
+                    memory[addr0_q][lane*8 +: 8] <= held_row ? 8'bx : din0_q[lane*8 +: 8];
                 end
             end
         end
@@ -57,6 +68,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
     // PORT 1
     always @(posedge clk1) begin
+        clk1_rise <= $realtime;
         csb1_q  <= csb1;
         addr1_q <= addr1;
         dout1   <= #(HOLD_DELAY) 'x;
