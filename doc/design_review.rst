@@ -302,12 +302,15 @@ cells). The findings and what became of them:
        macro's port 1 stops, still selected, while the write-back of word 511
        reaches port 0.
      - medium
-     - No fix. The macro reads only on an edge of its own port clock, so a
-       stale port 1 select with the clock stopped reads nothing. The
-       collision that the model reports is a read of a word written in the
-       same cycle, and a port 1 edge always registers a fresh select first.
-       The write side is the one that needs the extra edge.
-     - the bench's 16 runs on RTL and netlist
+     - The read gate stays open for the cycle after each read and through
+       the core reset, as the write gate does after a write. The macro
+       keeps port 1's row selected while its clock rests low, and a port 0
+       write into that row (the write-back of the last point read, a drain's
+       zero write while rd_ready stalls, the clear after power-up) is not
+       guaranteed at the slow corner.
+     - the bench, whose SRAM model makes such a write unknown; faults
+       ``sram_read_deselect_missing`` and
+       ``fast_sram_read_deselect_missing``, caught by the bench
    * - P2
      - The workload never needs the write deselect edge. At L = 513 a hi
        macro's word 0 is written once and read 513 cycles later with no write

@@ -162,3 +162,7 @@ needs = ["build/fast/final/cpa_engine.def", "build/fast/views/cpa_engine.v", "bu
 [[fault]]
 patch = "tests/faults/fast_sram_deselect_missing.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fast_sram_read_deselect_missing.patch"
+fails = "bench"

@@ -160,3 +160,7 @@ needs = ["build/final_lp/final/cpa_engine.def", "build/final_lp/views/cpa_engine
 [[fault]]
 patch = "tests/faults/sram_deselect_missing.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_read_deselect_missing.patch"
+fails = "bench"

@@ -14,15 +14,20 @@ module sram_512x32 (
     logic write_clk;
     logic read_clk;
     logic write_en_q;
+    logic read_en_q;
 
-    // The macro registers its select on the clock, so after a write port 0 would stay selected while
-    // its clock is stopped, and a later read of the same word would count as a collision. The write
-    // gate stays open for one more cycle to clock in the deselect.
+    // The macro registers each port's select on that port's clock and keeps the selected row open while
+    // the clock rests low. Port 0 would then stay selected after a write, and port 1 would hold the word
+    // line of the row last read on, against which a port 0 write into that row is not guaranteed. Each
+    // gate stays open for one more cycle to clock in the deselect, and the read gate runs throughout the
+    // core reset, so that no port 1 select survives power-up or a reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_en_q <= 1'b0;
+            read_en_q  <= 1'b0;
         end else begin
             write_en_q <= write_en;
+            read_en_q  <= read_en;
         end
     end
 
@@ -36,7 +41,7 @@ module sram_512x32 (
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_en),
+        .enable      (read_en || read_en_q || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
