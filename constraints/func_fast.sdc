@@ -72,11 +72,13 @@ set_output_delay {*}$host_outside -max 5.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
-# rst_n is asserted asynchronously and reaches only the two stages of
-# u_core_reset_sync, so it is bounded to one core period with no hold check.
+# rst_n clears the two stages of u_core_reset_sync at once, and through the
+# second stage's output every core register in functional mode. Its release
+# is taken only by those two stages, so it is bounded to one core period with
+# no hold check.
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# host_rst_n likewise reaches only u_host_reset_sync, within one host period.
+# host_rst_n acts the same way through u_host_reset_sync, within one host period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports host_rst_n]
 

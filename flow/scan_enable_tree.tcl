@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SCAN ENABLE TREE
-# scan_en is held by case analysis in both modes, so repair does not buffer its nets, and timing
-# repair removes and merges buffers put on them by hand. The tree is therefore built here, from the
+# The layout is timed in functional mode, in which case analysis holds scan_en, so repair does not
+# buffer its nets, and timing repair removes and merges buffers put on them by hand. Sign-off times
+# scan_en in shift. The tree is therefore built here, from the
 # port to every scan enable pin, and marked dont_touch. Groups are formed by place, and each buffer
 # sits on the member nearest its group's centre, so that it lands in a placeable area. Leaf groups
 # stay within 200 um and no load lies over 250 um from its driver, which keeps every net near 0.3 ns
