@@ -113,8 +113,13 @@ them in phase.
 the block through two-stage synchronizers in their own domain, so the chip
 needs no reset synchronization of its own. Each reset port is timed to its
 synchronizer within one period of its clock, with no hold check.
-``host_rst_n`` must stay low for at least one ``host_clk`` cycle
-(:doc:`interface`, Resets). In shift mode both resets are held high.
+``host_rst_n`` must stay low for at least one ``host_clk`` cycle and four
+``clk`` cycles, so that the core has dropped the acknowledge of an
+interrupted transfer before the host side leaves reset. ``rst_n`` must stay
+low for at least two ``host_clk`` cycles, so that a repeated read cannot
+reload its data while the host side takes it. At the rated clocks these are
+53.3 ns (44.4 ns in the 90 MHz grade) and 40 ns (:doc:`interface`, Resets).
+In shift mode both resets are held high.
 
 Port timing
 -----------

@@ -237,6 +237,8 @@ while the logic behind it is in reset.
   the reset if the host side had not yet taken the first acknowledge, and the
   value before it if it had. The host sees one handshake in either case,
   because the host side keeps ``reg_ack`` high until ``reg_req`` falls.
+- ``rst_n`` must stay low for at least two ``host_clk`` cycles, so that a
+  repeated read cannot reload its data while the host side takes it.
 
 ``host_rst_n`` alone (host):
 
@@ -246,9 +248,8 @@ while the logic behind it is in reset.
   core has seen is performed once, with the address and data that were held,
   because the holds have no reset. Either way the core's state stays
   consistent, and the host must repeat an interrupted transfer.
-- A request raised right after the reset is taken once the core has dropped
-  the acknowledge of an interrupted transfer. This relies on ``host_rst_n``
-  staying low for at least one host cycle, because the host side's acknowledge
-  synchronizer restarts from zero and needs two host edges to see a stale
-  acknowledge, which the core drops within three core cycles.
+- ``host_rst_n`` must stay low for at least one ``host_clk`` cycle and four
+  ``clk`` cycles, so that the core has dropped the acknowledge of an
+  interrupted transfer before the host side leaves reset. A request raised
+  right after the reset is then taken as a new transfer.
 - The datapath and the readout stream carry on undisturbed.
