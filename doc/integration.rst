@@ -119,7 +119,9 @@ interrupted transfer before the host side leaves reset. ``rst_n`` must stay
 low for at least two ``host_clk`` cycles, so that a repeated read cannot
 reload its data while the host side takes it. At the rated clocks these are
 53.3 ns (44.4 ns in the 90 MHz grade) and 40 ns (:doc:`interface`, Resets).
-In shift mode both resets are held high.
+A reset's assertion changes its domain's outputs at once, asynchronously to
+their clock, so the receiver of each port must be reset with it or ignore the
+port from the assertion on. In shift mode both resets are held high.
 
 Port timing
 -----------

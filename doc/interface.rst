@@ -221,8 +221,11 @@ grid slip in the window before the burst       the gain is unchanged, and the bu
 Resets
 ------
 
-Each domain's reset acts on its own registers only. No port accepts a transfer
-while the logic behind it is in reset.
+Each domain's reset acts on its own registers only. A reset's assertion
+changes its domain's outputs at once, asynchronously to their clock, so the
+receiver of each port must be reset with it or ignore the port from the
+assertion on. No port accepts a transfer while the logic behind it is in
+reset.
 
 ``rst_n`` alone (core):
 
