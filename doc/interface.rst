@@ -237,9 +237,10 @@ reset.
 - If the core had performed an access and ``reg_req`` is still high when the
   reset ends, the access is performed a second time. A write then lands in the
   freshly reset register with the same value. A read returns the value after
-  the reset if the host side had not yet taken the first acknowledge, and the
-  value before it if it had. The host sees one handshake in either case,
-  because the host side keeps ``reg_ack`` high until ``reg_req`` falls.
+  the reset if the host side had not yet taken the first acknowledge when the
+  access is repeated, and the value before it if it had. The host sees one
+  handshake in either case, because the host side keeps ``reg_ack`` high
+  until ``reg_req`` falls.
 - ``rst_n`` must stay low for at least two ``host_clk`` cycles, so that a
   repeated read cannot reload its data while the host side takes it.
 
