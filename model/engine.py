@@ -19,10 +19,11 @@ UNITY = 1024
 GAIN_MAX = 4095
 WINDOW_MARGIN = 16
 
-# The divide loads g_next 15 edges after the close edge, in its 16th cycle. That
-# is the latest edge at which a window ending 16 points before L still reaches
-# the next wrap in F at one point per cycle.
-DIVIDE_CYCLES = 16
+# The divide loads g_next at the 12th edge counting the close's own. A window
+# that ends 16 points before L puts the next wrap in F no earlier than 12
+# cycles after the close, with a point per cycle and a slip ahead at every
+# third edge, which slip_hold allows.
+DIVIDE_CYCLES = 12
 
 ADDRESS = dict(ID=0x00, CONTROL=0x04, STATUS=0x08, RECORD_LENGTH=0x0C, RUN_LENGTH=0x10,
                GRID_STEP=0x14, PERIOD_NOM=0x18, CARRIER_INC=0x1C, CARRIER_GAIN=0x20,

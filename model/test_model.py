@@ -646,3 +646,46 @@ def test_normalized_run_after_a_plain_run_waits_for_a_measured_interferogram():
     assert gain_of_wrap_at(rows, normalized_start) == (gain, 1)
     assert rows[measured[-1] + 1][MEASURED] == 0
     assert rows[measured[-1] + 2][MEASURED] == 1
+
+
+def run_to_point(engine, index, samples):
+    """Run until the grid has just delivered point `index`."""
+    while not (engine.c["pt_valid"] and engine.c["pt_index"] == index):
+        engine.core_edge(0, 0, *samples(engine.cycle), 1)
+
+
+# A PHASE_OFFSET write reaches the slip test at the third point after it. One step of offset
+# slips once, and four steps slip four times, at every third edge, the first at the close.
+@pytest.mark.parametrize("steps, close_index, close_to_wrap", [(1, 48, 15), (4, 49, 12)])
+def test_slips_ahead_after_the_close_leave_the_next_interferogram_its_gain(
+        steps, close_index, close_to_wrap):
+    length, start, width, target = 64, 0, 48, 12000
+    step = 2**32 // length
+    engine = normalized(length, start, width, target, runs=4)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    samples = swelling([3000, 5000, 2000, 4000], length)
+    run_until(engine, engine.cycle + 6 * length, samples)
+    skipped = 49 if steps == 1 else 48
+    run_to_point(engine, skipped - 3, samples)
+    written = engine.cycle
+    slips = engine.read_register(ADDRESS["SLIP_COUNT"])
+    engine.write_register(ADDRESS["PHASE_OFFSET"], -steps * step)
+    run_until(engine, engine.cycle + 3 * length, samples)
+    assert engine.read_register(ADDRESS["SLIP_COUNT"]) - slips == steps
+
+    rows = engine.trace_rows
+    close = next(p for p, row in enumerate(rows)
+                 if row[0] > written and row[F_VALID] and row[F_INDEX] >= start + width)
+    wrap = next(p for p in range(close + 1, len(rows)) if rows[p][F_VALID] and rows[p][F_WRAP])
+    assert rows[close][F_INDEX] == close_index
+    assert rows[wrap][0] - rows[close][0] == close_to_wrap
+    assert all(rows[p][F_VALID] for p in range(close, wrap + 1))
+    assert any(cycle < rows[close][0] for cycle in run_starts(engine))
+    assert rows[wrap][0] + 3 not in {event["cycle"] for event in engine.run_log}
+
+    group = next(group for group in interferograms(rows) if close in group)
+    gain = expected_gain(target, window_peak(rows, group, start, width))
+    assert rows[wrap][G_NEXT] == gain != rows[group[0] + 1][GAIN]
+    assert rows[wrap + 1][GAIN] == gain and rows[wrap + 1][MEASURED] == 1
+    following = next(group for group in interferograms(rows) if group[0] == wrap)
+    assert point_gains(rows, following) == {gain}

@@ -24,10 +24,9 @@ module normalizer (
     output logic               norm_sat_event
 );
 
-    localparam logic [11:0] UNITY         = 12'd1024;
-    localparam logic [11:0] GAIN_MAX      = 12'd4095;
-    localparam logic [3:0]  COUNTS        = 4'd15;
-    localparam logic [3:0]  QUOTIENT_BITS = 4'd12;
+    localparam logic [11:0] UNITY    = 12'd1024;
+    localparam logic [11:0] GAIN_MAX = 12'd4095;
+    localparam logic [3:0]  COUNTS   = 4'd11;
 
     logic wrap;
     logic wrap_enable;
@@ -206,25 +205,31 @@ module normalizer (
     end
 
     // DIVIDER
-    // Restoring division of target * 1024 by the peak, one quotient bit per cycle in the first twelve of the
-    // fifteen counts. g_next is loaded only at the last count, so that a new gain always lands 15 cycles
-    // after the close. A quotient of 4096 or more shows as target >= 4 * peak at the close.
+    // Restoring division of target * 1024 by the peak, one quotient bit per edge from the close's own edge on.
+    // The twelfth edge loads g_next with the last bit straight from the compare, so that the gain is in place
+    // for a wrap 12 points after the close, the earliest that slips ahead allow. A quotient of 4096 or more
+    // shows as target >= 4 * peak at the close. The close's compares take peak, which equals peak_next there
+    // except at a wrap, whose zero peak loads nothing.
     logic [16:0] divide_peak;
     logic [16:0] remainder;
-    logic [11:0] quotient;
-    logic [1:0]  dividend_low;
+    logic [10:0] quotient;
+    logic        dividend_low;
     logic [3:0]  divide_count;
     logic        saturated;
 
     logic        saturate;
+    logic [17:0] first_difference;
+    logic        first_fits;
     logic [17:0] shifted;
     logic        fits;
     logic        g_next_load;
 
-    assign saturate    = 17'(target[15:2]) >= peak_next;
-    assign shifted     = {remainder, dividend_low[1]};
-    assign fits        = shifted >= 18'(divide_peak);
-    assign g_next_load = divide_busy && (divide_count == 4'd1) && (divide_peak != '0);
+    assign saturate         = 17'(target[15:2]) >= peak;
+    assign first_difference = 18'(target[15:1]) - 18'(peak);
+    assign first_fits       = !first_difference[17];
+    assign shifted          = {remainder, dividend_low};
+    assign fits             = shifted >= 18'(divide_peak);
+    assign g_next_load      = divide_busy && (divide_count == 4'd1) && (divide_peak != '0);
 
     always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -239,23 +244,22 @@ module normalizer (
             g_next_peak  <= '0;
         end else begin
             if (g_next_load) begin
-                g_next      <= saturated ? GAIN_MAX : quotient;
+                g_next      <= saturated ? GAIN_MAX : {quotient, fits};
                 g_next_peak <= divide_peak;
             end
             if (close) begin
                 divide_busy  <= 1'b1;
                 divide_peak  <= peak_next;
-                remainder    <= 17'(target[15:2]);
-                dividend_low <= target[1:0];
+                remainder    <= first_fits ? first_difference[16:0] : 17'(target[15:1]);
+                quotient     <= 11'(first_fits);
+                dividend_low <= target[0];
                 divide_count <= COUNTS;
                 saturated    <= saturate;
             end else if (divide_busy) begin
                 divide_count <= divide_count - 4'd1;
-                if (divide_count > COUNTS - QUOTIENT_BITS) begin
-                    remainder    <= 17'(fits ? shifted - 18'(divide_peak) : shifted);
-                    quotient     <= {quotient[10:0], fits};
-                    dividend_low <= {dividend_low[0], 1'b0};
-                end
+                remainder    <= 17'(fits ? shifted - 18'(divide_peak) : shifted);
+                quotient     <= {quotient[9:0], fits};
+                dividend_low <= 1'b0;
                 if (divide_count == 4'd1) begin
                     divide_busy <= 1'b0;
                 end
