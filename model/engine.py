@@ -113,7 +113,7 @@ NORMALIZER_RESET = dict(
     f_valid=0, f_index=0, f_wrap=0, f_i=0, f_q=0,
     gain=UNITY, n1_valid=0, n1_index=0, n1_wrap=0, n1_i=0, n1_q=0,
     peak=0, window_open=0, g_next=UNITY,
-    divide_busy=0, divide_count=0, divide_peak=0, divide_target=0,
+    divide_busy=0, divide_count=0, divide_peak=0, divide_target=0, close_fits=0,
     wrap_enabled=0, measured=0,
 )
 
@@ -834,7 +834,7 @@ class Engine:
         # MEASURED
         if wrap:
             n["measured"] = 1 if (o["wrap_enabled"] and not o["window_open"]
-                                  and not o["divide_busy"]) else 0
+                                  and not o["divide_busy"] and o["close_fits"]) else 0
             n["wrap_enabled"] = o["norm_enable"]
 
         # PEAK AND DIVIDE
@@ -865,6 +865,7 @@ class Engine:
                     n["divide_count"] = DIVIDE_CYCLES - 1
                     n["divide_peak"] = peak
                     n["divide_target"] = o["norm_target"]
+                    n["close_fits"] = 1 if limit + WINDOW_MARGIN <= o["active_length"] else 0
                 n["window_open"] = window_open
         return saturated if o["n1_valid"] else 0
 

@@ -689,3 +689,16 @@ def test_slips_ahead_after_the_close_leave_the_next_interferogram_its_gain(
     assert rows[wrap + 1][GAIN] == gain and rows[wrap + 1][MEASURED] == 1
     following = next(group for group in interferograms(rows) if group[0] == wrap)
     assert point_gains(rows, following) == {gain}
+
+
+@pytest.mark.parametrize("end, fits", [(48, True), (49, False)])
+def test_only_a_window_that_fits_counts_as_measured(end, fits):
+    length, start, target = 64, 10, 5000
+    engine = normalized(length, start, end - start, target)
+    run(engine, 12 * length, samples=swelling([3000, 4000], length))
+    rows = engine.trace_rows
+    groups = interferograms(rows)
+    for before, after in zip(groups[2:], groups[3:]):
+        gain = expected_gain(target, window_peak(rows, before, start, end - start))
+        assert rows[after[0]][G_NEXT] == gain
+        assert rows[after[0] + 1][MEASURED] == fits

@@ -335,6 +335,7 @@ module cpa_engine (
             .window_start   (window_start),
             .window_length  (window_length),
             .target         (target),
+            .active_length  (active_length),
             .a0_valid       (a0_valid),
             .a0_index       (a0_index),
             .a0_wrap        (a0_wrap),

@@ -13,6 +13,7 @@ module normalizer (
     input  logic [9:0]         window_start,
     input  logic [9:0]         window_length,
     input  logic [15:0]        target,
+    input  logic [10:0]        active_length,
     output logic               a0_valid,
     output logic [9:0]         a0_index,
     output logic               a0_wrap,
@@ -136,16 +137,21 @@ module normalizer (
     logic [10:0] window_end;
     logic        in_window;
     logic        beyond;
+    logic        window_fits;
 
-    assign window_end = 11'(window_start) + 11'(window_length);
-    assign in_window  = (f_index >= window_start) && (11'(f_index) < window_end);
-    assign beyond     = 11'(f_index) >= window_end;
+    assign window_end  = 11'(window_start) + 11'(window_length);
+    assign in_window   = (f_index >= window_start) && (11'(f_index) < window_end);
+    assign beyond      = 11'(f_index) >= window_end;
+    assign window_fits = 12'(window_end) + 12'd16 <= 12'(active_length);
 
     // MEASURED
     // Both run on the wrap clock rather than the measure clock, so that a wrap with ENABLE low clears measured.
+    // measured also needs a window that fitted L at its close, so that a start never depends on how soon the
+    // divide ends.
     logic wrap_enabled;
     logic window_open;
     logic divide_busy;
+    logic close_fits;
 
     always_ff @(posedge wrap_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -153,7 +159,7 @@ module normalizer (
             measured     <= 1'b0;
         end else begin
             wrap_enabled <= enable;
-            measured     <= wrap_enabled && !window_open && !divide_busy;
+            measured     <= wrap_enabled && !window_open && !divide_busy && close_fits;
         end
     end
 
@@ -234,6 +240,7 @@ module normalizer (
     always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             divide_busy  <= 1'b0;
+            close_fits   <= 1'b0;
             divide_peak  <= '0;
             remainder    <= '0;
             quotient     <= '0;
@@ -249,6 +256,7 @@ module normalizer (
             end
             if (close) begin
                 divide_busy  <= 1'b1;
+                close_fits   <= window_fits;
                 divide_peak  <= peak_next;
                 remainder    <= first_fits ? first_difference[16:0] : 17'(target[15:1]);
                 quotient     <= 11'(first_fits);
