@@ -67,7 +67,7 @@
       "+cases=build/fast/src/tests/cases/ +case=final/dark",
       "+cases=build/fast/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/fast/src/tests/cases/ +case=final/toggle",
-      "+cases=build/fast/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/fast/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },
   "spec": "build/fast/src/doc/specification.rst",

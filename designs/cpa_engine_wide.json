@@ -68,7 +68,7 @@
       "+cases=build/wide/src/tests/cases/ +case=final/dark",
       "+cases=build/wide/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/wide/src/tests/cases/ +case=final/toggle",
-      "+cases=build/wide/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/wide/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },
   "spec": "build/wide/src/doc/specification.rst",

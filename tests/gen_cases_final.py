@@ -1097,6 +1097,183 @@ def finish_host_reset(sc):
     return expect_pages(sc, result, classes, peaks)
 
 
+# SLIPS AHEAD AFTER THE CLOSE
+# A window that ends 16 points before L, with the grid slipping ahead between the close and the
+# wrap. Each plan step gives the interferogram of a run, counted from its boundary, the point that
+# its first slip skips, and the number of slips. The first step slips once, just after the close
+# in mid-run. The second slips four times at every third edge, the first at the close itself, so
+# that the wrap that ends the run comes 12 points after the close.
+CLOSE_LENGTH = 64
+CLOSE_WINDOW = (0, 48)
+CLOSE_TARGET = 16000
+CLOSE_INDEX = 24
+CLOSE_AMPLITUDES = (2600.0, 3400.0, 3000.0)
+CLOSE_PLAN = ((1, 49, 1), (3, 48, 4))
+# F's index at the close, and its points from the close to the wrap, the close included
+CLOSE_POINTS = ((48, 15), (49, 12))
+
+
+def close_amplitude(k):
+    return np.asarray(CLOSE_AMPLITUDES)[np.asarray(k, dtype=int) % len(CLOSE_AMPLITUDES)]
+
+
+def slips_after_close(shift, centre=40.0, slips=()):
+    """Slips ahead after the window's close, each followed by a read of NORM_GAIN.
+
+    slips holds (at, PHASE_OFFSET value, at of the read) for each plan step. The bursts cycle
+    through three amplitudes, so that every interferogram gets a gain of its own.
+    """
+    length = CLOSE_LENGTH
+    sc = burst_scenario("slips_after_close", 3600, length, centre, 2.0, close_amplitude, seed=29)
+    norm_setup(sc, shift, length, 4, CLOSE_WINDOW, CLOSE_TARGET)
+    sc.calibrate = (700, 1000)
+    sc.write(SLIP_COUNT, 0, at=1100)
+    for at, value, read_at in slips:
+        sc.write(PHASE_OFFSET, value, at=at)
+        if read_at is not None:
+            sc.read(NORM_GAIN, at=read_at)
+    sc.write(CONTROL, 0, at=3100)
+    sc.read(STATUS, at=3400)
+    sc.read(SLIP_COUNT)
+    sc.field_check(SLIP_COUNT, 0xFFFFFFFF, sum(count for _, _, count in CLOSE_PLAN))
+    sc.target, sc.runs = CLOSE_TARGET, 4
+    return sc
+
+
+def land_write(build, aim, value, name):
+    """The `at` of a write whose register `name` takes `value` at core cycle `aim` exactly, or None.
+
+    The host clock reaches only some core edges, so a miss is no error here.
+    """
+    at = aim - 20
+    for _ in range(4):
+        column = traced(build([(at, value)]), [name])["columns"][name]
+        change = next(k for k in range(at, len(column))
+                      if column[k] == value and column[k - 1] != value)
+        if change == aim:
+            return at
+        at += aim - change
+    for candidate in (at - 1, at + 1, at - 2, at + 2):
+        column = traced(build([(candidate, value)]), [name])["columns"][name]
+        change = next(k for k in range(candidate, len(column))
+                      if column[k] == value and column[k - 1] != value)
+        if change == aim:
+            return candidate
+    return None
+
+
+def close_columns(sc):
+    names = ["pt_valid", "pt_index", "pt_wrap", "active", "remaining", "psi_err", "phase_offset",
+             "f_valid", "f_index", "f_wrap", "f_i", "f_q", "active_step"]
+    return traced(sc, names)["columns"]
+
+
+def place_close_slip(build, slips, step, after):
+    """Aim one plan step's PHASE_OFFSET write at the grid point that its first slip must skip.
+
+    A write reaches the slip test at the third point after its access edge, and psi_err one step
+    above the slip count gives that many slips. Runs are tried from `after` on until the write
+    lands exactly. Returns (at, value, read_at) and the grid edge of the first slip.
+    """
+    interferogram, skipped, slips_wanted = step
+    columns = close_columns(build(slips))
+    valid, index, wrap = columns["pt_valid"], columns["pt_index"], columns["pt_wrap"]
+    boundaries = [k for k in range(after, len(valid)) if valid[k] and wrap[k]
+                  and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0)]
+    for boundary in boundaries[:6]:
+        wraps = [k for k in range(boundary, len(valid)) if valid[k] and wrap[k]]
+        first = wraps[interferogram]
+        slip = next(k for k in range(first, wraps[interferogram + 1])
+                    if valid[k] and index[k] == skipped)
+        error = base.signed32(columns["psi_err"][slip - 1])
+        value = (columns["phase_offset"][slip - 1] + error
+                 - (slips_wanted + 1) * columns["active_step"][slip]) & 0xFFFFFFFF
+        at = land_write(lambda more: build(slips + [(when, word, None) for when, word in more]),
+                        slip - 3, value, "phase_offset")
+        if at is not None:
+            return (at, value, None), slip
+    raise RuntimeError(f"slips_after_close: no write lands three edges before point {skipped}")
+
+
+def close_to_wrap(columns, slip):
+    """F's index at the first close after the grid edge `slip`, its points from that close to the
+    next wrap, the close included, and the cycle of that wrap at F."""
+    valid, index = columns["f_valid"], columns["f_index"]
+    close = next(k for k in range(slip, len(valid))
+                 if valid[k] and index[k] >= sum(CLOSE_WINDOW))
+    wrap = next(k for k in range(close + 1, len(valid)) if valid[k] and columns["f_wrap"][k])
+    return (index[close], sum(valid[close:wrap])), wrap
+
+
+def f_bursts(columns):
+    """Core cycle of F's largest |I| + |Q| in every complete interferogram."""
+    valid, wrap = columns["f_valid"], columns["f_wrap"]
+    wraps = [k for k in range(len(valid)) if valid[k] and wrap[k]]
+    bursts = []
+    for first, last in zip(wraps, wraps[1:]):
+        magnitude = [(abs(columns["f_i"][k]) + abs(columns["f_q"][k]), k)
+                     for k in range(first, last) if valid[k]]
+        bursts.append(max(magnitude)[1])
+    return bursts
+
+
+def finish_slips_after_close(sc):
+    """Place the burst, then each slip write and its read, then class the pages.
+
+    Every page peaks at the target times the sum of its bursts' amplitudes over those of the
+    bursts before them, except the page of the mid-run slip, whose bursts lie on two points.
+    """
+    shift = sc.shift
+    sc = placed(lambda shift, centre=sc.centre: slips_after_close(shift, centre), shift,
+                CLOSE_INDEX, (700, 700 + CLOSE_LENGTH))
+    centre = sc.centre
+
+    def build(slips):
+        return slips_after_close(shift, centre, slips)
+
+    slips, edges, wraps, after = [], [], [], 1200
+    for step, points in zip(CLOSE_PLAN, CLOSE_POINTS):
+        slip, edge = place_close_slip(build, slips, step, after)
+        counted, wrap = close_to_wrap(close_columns(build(slips + [slip])), edge)
+        if counted != points:
+            raise RuntimeError(f"slips_after_close: the close and its points to the wrap after "
+                               f"the slip at {edge} are {counted}, not {points}")
+        slips.append((slip[0], slip[1], wrap + 20))
+        edges.append(edge)
+        wraps.append(wrap)
+        after = wrap + CLOSE_LENGTH
+    sc = build(slips)
+    sc.shift = shift
+
+    columns = close_columns(sc)
+    slip_edges = [k for k in range(1, len(columns["pt_index"])) if columns["pt_valid"][k]
+                  and columns["pt_index"][k] != columns["pt_index"][k - 1] + 1
+                  and not columns["pt_wrap"][k]]
+    expected = [edges[0]] + [edges[1] + 3 * k for k in range(CLOSE_PLAN[1][2])]
+    if [edge for edge in slip_edges if edge > 1200] != expected:
+        raise RuntimeError(f"slips_after_close: the grid slips at {slip_edges}")
+
+    # the wrap after each step takes the gain of the window just closed, and no start waits
+    start, length = CLOSE_WINDOW
+    gains = traced(sc, ["gain"])["columns"]["gain"]
+    for wrap in wraps:
+        before = max(k for k in range(wrap) if columns["f_valid"][k] and columns["f_wrap"][k])
+        peak = max(abs(columns["f_i"][k]) + abs(columns["f_q"][k]) for k in range(before, wrap)
+                   if columns["f_valid"][k] and start <= columns["f_index"][k] < start + length)
+        if gains[wrap + 1] != min(CLOSE_TARGET * UNITY // peak, GAIN_MAX):
+            raise RuntimeError(f"slips_after_close: the wrap at {wrap} takes the gain "
+                               f"{gains[wrap + 1]} for a peak of {peak}")
+    result = simulate(sc.case(), revision=REVISION)
+    if any(event["event"] == "waiting" for event in result["runs"] if event["cycle"] > 1200):
+        raise RuntimeError("slips_after_close: a start waits for a measured interferogram")
+    bursts = f_bursts(columns)
+    classes = ratio_classes(sc, result, bursts, lambda cycle: True, close_amplitude, 0)
+    for page, start in enumerate(base.run_starts(result)[:len(result["pages"])]):
+        if start - 8 <= edges[0] < start - 8 + sc.runs * sc.period:
+            del classes[page]
+    return expect_pages(sc, result, classes)
+
+
 # name: (scenario, step after calibration)
 CASES = dict(
     workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
@@ -1104,7 +1281,8 @@ CASES = dict(
     burst_late=(burst_late, finish_burst_late), burst_early=(burst_early, finish_burst_early),
     min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
     saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
-    enable_after_off=(enable_after_off, finish_enable_after_off))
+    enable_after_off=(enable_after_off, finish_enable_after_off),
+    slips_after_close=(slips_after_close, finish_slips_after_close))
 
 
 # Base scenarios with the same host operations in both revisions and no core reset, which cuts

@@ -68,7 +68,7 @@
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },
   "spec": "build/final_lp_eco/src/doc/specification.rst",
