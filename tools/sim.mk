@@ -52,6 +52,7 @@ bench-four-state:
 # ONE CASE
 bench-case: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	@test -n "$(CASE)" || { echo "give CASE=<folder of tests/cases>"; exit 1; }
+	@mkdir -p $(dir $(BENCH_DIR)/verilator/$(CASE).log)
 	$(BENCH_DIR)/verilator/$(BENCH_TOP) +case=$(CASE) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$(CASE).log 2>&1; \
 	  grep -v '^- ' $(BENCH_DIR)/verilator/$(CASE).log | tail -n 25; grep -q '^BENCH PASS' $(BENCH_DIR)/verilator/$(CASE).log
 
