@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan was fixed before the RTL was written. A second set of cases against
-the same plan (S1 to S6) followed. Each row names the test or run that covers
-it. The testbench runs are those of :doc:`verification`.
+the same plan (S1 to S6) followed, and S7 against the final revisions' RTL.
+Each row names the test or run that covers it. The testbench runs are those
+of :doc:`verification`.
 
 Findings
 --------
@@ -183,6 +184,24 @@ Second set of cases
      - A run with normalization on starts only at a wrap that ends one
        complete interferogram measured with the bit set.
      - final revision bench run ``final/enable_after_off``
+   * - S7
+     - L = 64, N = 4, a window at 0 to 47 that ends 16 points before L, one
+       point per cycle, during a normalized run. A slip ahead just after the
+       close skips index 49, so the wrap reaches F 15 cycles after the close,
+       one edge before the divide loaded g_next. The next interferogram is
+       scaled by the gain of the one before, NORM_GAIN shows it, and the
+       interferogram does not count as measured. With slip_hold the 16
+       indices after the close can pass in 12 points.
+     - medium
+     - The divide decides the first quotient bit at the close's own edge and
+       loads g_next at the 12th edge, which a wrap 12 points after the close
+       still meets. The fit rule START + LENGTH + 16 <= L stays. An
+       interferogram also needs a window that fitted at its close to count as
+       measured, so that no start depends on how soon the divide ends.
+     - final revision bench runs ``final/slips_after_close`` (one slip after
+       the close in mid-run, and four from the close to a boundary 12 points
+       later) and ``final/min_window``, and the model tests of both slip
+       patterns and of a window that ends 15 points before L
 
 Review of the NORM_PEAK change
 ------------------------------

@@ -210,6 +210,12 @@ NORM_WINDOW written with START at or beyond L  the run keeps its gain to its end
 during a run                                   start is refused (NORM_REFUSED)
 grid slip in the window before the burst       the gain is unchanged, and the burst moves by
                                                one index
+grid slips ahead between the window's close    the next interferogram takes the gain of the
+and the wrap                                   window just closed, for every window that ends
+                                               at least 16 points before L
+NORM_WINDOW moved onto a window that fits,     the interferogram of that close does not count
+after the close of one that does not           as measured, so the next start waits one
+                                               interferogram
 ``rst_n`` during a normalized run              the normalizer's settings and gain are lost,
                                                and after a new setup the first run waits for a
                                                measured interferogram

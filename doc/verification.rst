@@ -428,7 +428,7 @@ Not covered
 
 The 90 MHz grade (:doc:`specification`, 90 MHz grade) keeps the low-power
 ECO's function, so it is judged by the ECO's patched bench, unweakened:
-the same testbench, the same fourteen cases and twelve runs, E2's pair
+the same testbench, the same fifteen cases and twelve runs, E2's pair
 reads, the writes while running and the tracking run. Its RTL is in
 ``rtl/fast/`` (``designs/cpa_engine_fast.json``). Sign-off adds
 ``+period_ns=11.111`` to every run.
@@ -752,10 +752,13 @@ after the other.
    * - ``+case=final/min_window``
      - 32, 32, 2; 128, 256 and 384, 1
      - At the smallest L, a window at 11 to 16 ends 15 points before L and
-       is refused. A window at 11 to 15 ends exactly 16 points before L, so
-       the divide has no more than the 16 cycles that it may take. START is
-       11, so that bits 0, 1 and 3 of it enter the fit sum on both sides of
-       the boundary. Twenty pages at the target, DROPPED_COUNT stays 0.
+       is refused. A window at 11 to 15 ends exactly 16 points before L, the
+       smallest margin that the fit test accepts. It is written 3 cycles
+       after a close of the refused window, whose interferogram does not
+       count as measured although its divide ends before the wrap, so the
+       first start waits one interferogram. START is 11, so that bits 0, 1
+       and 3 of it enter the fit sum on both sides of the boundary. Twenty
+       pages at the target, DROPPED_COUNT stays 0.
        Then, with the normalizer still on, the slow segments of the base
        slips run on the same cycles: two runs at 2 and two at 3 cycles per
        point, each with a slip back at point 40, so that the repeated index
@@ -821,6 +824,31 @@ after the other.
        0x00010001.
      - S6
      -
+   * - ``+case=final/slips_after_close``
+     - 64, 64, 4
+     - A window at 0 to 47, which ends 16 points before L, on bursts at
+       point 24 whose amplitudes cycle through 2,600, 3,400 and 3,000, at a
+       target of 16,000. Two PHASE_OFFSET writes, each placed so that the
+       register changes exactly three edges before the grid point that it
+       must skip, give one slip ahead just after the close in a run's second
+       interferogram (15 points from the close to the wrap), and later four
+       slips, at the close itself and at every third edge after it, in a
+       run's last one (12 points from the close to the wrap at the
+       boundary). NORM_GAIN is read after each of those wraps and must give
+       the gain of the window just closed, and the next run starts without
+       waiting. SLIP_COUNT reads 5. Every page but one is checked for its
+       peak. The page of the mid-run slip is not, because its bursts lie on
+       two points.
+     - S7
+     -
+
+``final/slips_after_close`` (3,600 cycles) is not among the twelve runs of
+the final revision, the low-power revision and the final revision's ECO.
+Their benches are at sign-off's limit of twelve runs, and their testbench
+plays one case a run, so it runs there with ``make REVISION=<revision>
+bench-case CASE=final/slips_after_close``. The benches that play ``+then``
+(the low-power revision's ECO, the 90 MHz grade and the wide derivative)
+play it after ``final/enable_after_off`` in sign-off's bench.
 
 A line coverage build of the RTL in Verilator reaches every line of the final
 revision with these twelve runs, and every branch except the accumulator's
@@ -832,16 +860,18 @@ Not covered in the final revision
 - SUM_SAT, for the reasons given for the base revision. The two changes of
   the mutation check that show at no port in the base revision (a pt_index
   bit between points and the drain queue's page select) survive here too.
-- The divider's latency is seen only as a bound. The smallest window shows
-  that it ends within 16 cycles, and a slower divider makes those runs wait.
+- The divider's latency is seen only as a bound. ``final/slips_after_close``
+  shows that g_next is loaded within 12 cycles of a close, and a slower
+  divider scales the interferogram after a slip with the gain before it.
 - A loop reset during a normalized run, ENABLE cleared for part of a window
   or across a wrap, and a slip at the burst. The ECO's bench covers all three
   as segments of its runs (``final/host_reset``, ``final/toggle`` and
   ``final/enable_after_off``). They passed on the final revision's RTL before
   the NORM_PEAK reads were added, and pass on the ECO's. Its notes are in the patched copy's
   verification plan (``eco/norm_peak``, built into ``build/final_eco/src``).
-- The four-state simulator ran the twelve runs of each revision on the RTL.
-  The netlists of the final revision were not simulated.
+- The four-state simulator ran the twelve runs of each revision on the RTL,
+  and ``final/slips_after_close`` on the revisions whose bench leaves it
+  out. The netlists of the final revision were not simulated.
 
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
 (about 60 s), and ``python3 -m model.case check tests/cases/final/<run>``
