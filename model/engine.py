@@ -19,10 +19,11 @@ UNITY = 1024
 GAIN_MAX = 4095
 WINDOW_MARGIN = 16
 
-# The divide loads g_next 15 edges after the close edge, in its 16th cycle. That
-# is the latest edge at which a window ending 16 points before L still reaches
-# the next wrap in F at one point per cycle.
-DIVIDE_CYCLES = 16
+# The divide loads g_next at the 12th edge counting the close's own. A window
+# that ends 16 points before L puts the next wrap in F no earlier than 12
+# cycles after the close, with a point per cycle and a slip ahead at every
+# third edge, which slip_hold allows.
+DIVIDE_CYCLES = 12
 
 ADDRESS = dict(ID=0x00, CONTROL=0x04, STATUS=0x08, RECORD_LENGTH=0x0C, RUN_LENGTH=0x10,
                GRID_STEP=0x14, PERIOD_NOM=0x18, CARRIER_INC=0x1C, CARRIER_GAIN=0x20,
@@ -112,7 +113,7 @@ NORMALIZER_RESET = dict(
     f_valid=0, f_index=0, f_wrap=0, f_i=0, f_q=0,
     gain=UNITY, n1_valid=0, n1_index=0, n1_wrap=0, n1_i=0, n1_q=0,
     peak=0, window_open=0, g_next=UNITY,
-    divide_busy=0, divide_count=0, divide_peak=0, divide_target=0,
+    divide_busy=0, divide_count=0, divide_peak=0, divide_target=0, close_fits=0,
     wrap_enabled=0, measured=0,
 )
 
@@ -833,7 +834,7 @@ class Engine:
         # MEASURED
         if wrap:
             n["measured"] = 1 if (o["wrap_enabled"] and not o["window_open"]
-                                  and not o["divide_busy"]) else 0
+                                  and not o["divide_busy"] and o["close_fits"]) else 0
             n["wrap_enabled"] = o["norm_enable"]
 
         # PEAK AND DIVIDE
@@ -864,6 +865,7 @@ class Engine:
                     n["divide_count"] = DIVIDE_CYCLES - 1
                     n["divide_peak"] = peak
                     n["divide_target"] = o["norm_target"]
+                    n["close_fits"] = 1 if limit + WINDOW_MARGIN <= o["active_length"] else 0
                 n["window_open"] = window_open
         return saturated if o["n1_valid"] else 0
 
