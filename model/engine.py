@@ -677,7 +677,12 @@ class Engine:
             n["seq_len"] = drain_length
             n["seq_addr"] = address
             n["seq_active"] = 1
-            if len(buf) + in_flight - leaving <= 3:
+
+            # A point of this page and address in A1 to A3 is written at the capture edge of a read
+            # issued now or later, so the read waits until the point has reached A4.
+            pending = any(o[stage + "_valid"] and o[stage + "_page"] == drain_page
+                          and o[stage + "_index"] == address for stage in ("a1", "a2", "a3"))
+            if len(buf) + in_flight - leaving <= 3 and not pending:
                 last = 1 if address == drain_length - 1 else 0
                 n["dr_valid"] = 1
                 n["dr_page"] = drain_page

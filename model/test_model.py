@@ -290,6 +290,76 @@ def test_overrun_with_rd_ready_low():
     assert beats_as_pages(result["beats"]) == expected[:len(pages)]
 
 
+def cut_run(points, runs, revision):
+    """Runs at L = 32 and one point per cycle, the second cut to `points` by a loop reset.
+
+    The loop reset is written one or two edges after the grid's wrap that starts the second run's
+    last interferogram, so that the grid gives that interferogram `points` points and then a wrap.
+    At N = 1 the second run starts from idle, after RUN was cleared and the first page drained.
+    """
+    length = 32
+    step = 2**32 // length
+    engine = started([("RECORD_LENGTH", length), ("GRID_STEP", step), ("RATE_INC", step),
+                      ("RUN_LENGTH", runs - 1), ("CONTROL", 2)], revision=revision)
+    engine.trace(ACCUMULATOR_TRACE)
+    samples = noise(13)
+    beats = []
+
+    def edge():
+        engine.core_edge(0, 0, *samples(engine.cycle), 1)
+        if engine.beat is not None:
+            beats.append(engine.beat + (engine.cycle - 1,))
+
+    def grid_wrap():
+        while True:
+            edge()
+            if engine.c["pt_valid"] and engine.c["pt_wrap"]:
+                return
+
+    grid_wrap()
+    for _ in range(10):
+        edge()
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    if runs == 1:
+        for _ in range(2):
+            grid_wrap()
+        engine.write_register(ADDRESS["CONTROL"], 0)
+        for _ in range(3):
+            grid_wrap()
+        for _ in range(10):
+            edge()
+        engine.write_register(ADDRESS["CONTROL"], 1)
+        grid_wrap()
+    else:
+        for _ in range(2 * runs):
+            grid_wrap()
+    for _ in range(points - 1):
+        edge()
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    for _ in range(6 * length):
+        edge()
+    return engine, beats
+
+
+@pytest.mark.parametrize("revision", ["base", "final"])
+@pytest.mark.parametrize("runs", [1, 2])
+@pytest.mark.parametrize("points", [1, 2])
+def test_run_cut_to_one_or_two_points_drains_every_sum(points, runs, revision):
+    engine, beats = cut_run(points, runs, revision)
+    ends = [event for event in engine.run_log if event["event"] == "end"]
+    assert len(ends) >= 3
+    rows = engine.trace_rows
+    cut = ends[1]
+    last_wrap = max(row[0] for row in rows
+                    if row[1] and row[2] == cut["page"] and row[3] == 0 and row[0] < cut["cycle"])
+    assert [row[3] for row in rows if row[1] and row[2] == cut["page"]
+            and last_wrap <= row[0] < cut["cycle"]] == list(range(points))
+    expected = reference_pages(rows, engine.run_log)
+    drained = beats_as_pages(beats)
+    assert len(drained) >= 3
+    assert drained == expected[:len(drained)]
+
+
 # REGISTER PORT
 def test_record_length_and_period_nom_clamps():
     case = blank_case(2500)
