@@ -127,6 +127,9 @@ module cpa_engine (
     logic [9:0]                 dz_addr;
     logic                       drain_last_issue;
     logic                       drain_last_page;
+    logic [2:0]                 pending_valid;
+    logic [2:0]                 pending_page;
+    logic [2:0][9:0]            pending_index;
 
     reset_sync u_core_reset_sync (
         .clk       (clk),
@@ -394,6 +397,9 @@ module cpa_engine (
         .run_end_page       (run_end_page),
         .run_end_length     (run_end_length),
         .read_data          (read_data),
+        .pending_valid      (pending_valid),
+        .pending_page       (pending_page),
+        .pending_index      (pending_index),
         .overrun_event      (overrun_event),
         .dropped_event      (dropped_event),
         .sum_sat_event      (sum_sat_event),
@@ -410,6 +416,9 @@ module cpa_engine (
         .run_end_page     (run_end_page),
         .run_end_length   (run_end_length),
         .read_data        (read_data),
+        .pending_valid    (pending_valid),
+        .pending_page     (pending_page),
+        .pending_index    (pending_index),
         .rd_data          (rd_data),
         .rd_valid         (rd_valid),
         .rd_last          (rd_last),

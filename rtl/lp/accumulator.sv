@@ -31,6 +31,9 @@ module accumulator (
     output logic                       run_end_page,
     output logic [10:0]                run_end_length,
     output logic [1:0][1:0][1:0][31:0] read_data,          // [page][I, Q][lo, hi]
+    output logic [2:0]                 pending_valid,      // [A1, A2, A3]
+    output logic [2:0]                 pending_page,
+    output logic [2:0][9:0]            pending_index,
     output logic                       overrun_event,
     output logic                       dropped_event,
     output logic                       sum_sat_event,
@@ -228,6 +231,11 @@ module accumulator (
             a3_q     <= a2_q;
         end
     end
+
+    // POINTS NOT YET WRITTEN
+    assign pending_valid = {a3_valid, a2_valid, a1_valid};
+    assign pending_page  = {a3_page, a2_page, a1_page};
+    assign pending_index = {a3_index, a2_index, a1_index};
 
     // READ DATA REGISTERS
     // A macro's output changes only after a read, so each pair's register loads in the cycle after

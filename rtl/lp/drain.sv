@@ -8,6 +8,9 @@ module drain (
     input  logic                       run_end_page,
     input  logic [10:0]                run_end_length,
     input  logic [1:0][1:0][1:0][31:0] read_data,          // [page][I, Q][lo, hi]
+    input  logic [2:0]                 pending_valid,      // [A1, A2, A3]
+    input  logic [2:0]                 pending_page,
+    input  logic [2:0][9:0]            pending_index,
     output logic [63:0]                rd_data,
     output logic                       rd_valid,
     output logic                       rd_last,
@@ -44,6 +47,8 @@ module drain (
     logic [9:0]  head_addr;
     logic [10:0] head_length;
     logic        head_last;
+    logic [2:0]  head_match;
+    logic        head_pending;
     logic        issue;
 
     // credit
@@ -95,11 +100,22 @@ module drain (
 
     assign head_last = ({1'b0, head_addr} == (head_length - 11'd1));
 
+    // A point in A1 to A3 is written at or after the capture edge of a read issued now, so a read of
+    // its page and address waits until it has reached A4. Only a run cut short meets this.
+    always_comb begin
+        for (int stage = 0; stage < 3; stage++) begin
+            head_match[stage] = pending_valid[stage] && (pending_page[stage] == head_page)
+                                && (pending_index[stage] == head_addr);
+        end
+    end
+
+    assign head_pending = |head_match;
+
     // CREDIT
     assign leaving   = rd_valid && rd_ready;
     assign in_flight = 4'(dr_valid) + 4'(d2_valid) + 4'(d3_valid);
     assign occupancy = 4'(buffer_count) + in_flight - 4'(leaving);
-    assign issue     = head_valid && (occupancy <= CREDIT_LIMIT);
+    assign issue     = head_valid && (occupancy <= CREDIT_LIMIT) && !head_pending;
 
     assign drain_last_issue = issue && head_last;
     assign drain_last_page  = head_page;
