@@ -66,7 +66,8 @@
       "+case=core_reset",
       "+case=host_reset",
       "+case=fraction",
-      "+case=rate_loop"
+      "+case=rate_loop",
+      "+case=cut_runs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,7 +58,7 @@
     "plusargs": [
       "+cases=build/fast/src/tests/cases/ +case=final/workload",
       "+cases=build/fast/src/tests/cases/ +case=final/pages",
-      "+cases=build/fast/src/tests/cases/ +case=final/registers",
+      "+cases=build/fast/src/tests/cases/ +case=final/registers +then=final/cut_runs",
       "+cases=build/fast/src/tests/cases/ +case=final/core_reset",
       "+cases=build/fast/src/tests/cases/ +case=final/host_reset",
       "+cases=build/fast/src/tests/cases/ +case=final/burst_late",

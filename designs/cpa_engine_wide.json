@@ -59,7 +59,7 @@
     "plusargs": [
       "+case=final/workload",
       "+cases=build/wide/src/tests/cases/ +case=final/pages",
-      "+cases=build/wide/src/tests/cases/ +case=final/registers",
+      "+cases=build/wide/src/tests/cases/ +case=final/registers +then=final/cut_runs",
       "+cases=build/wide/src/tests/cases/ +case=final/core_reset",
       "+cases=build/wide/src/tests/cases/ +case=final/host_reset",
       "+cases=build/wide/src/tests/cases/ +case=final/burst_late",

@@ -217,10 +217,16 @@ Runs
 ----
 
 Every run starts from reset, waits for the clear, and configures the block
-in the order of the interface's run sequence. The twelve runs take 68,200
-core cycles together. They simulate in 0.6 s in the sign-off bench check, and
-in about 1.3 s of wall time in Verilator, one after the other, with each run's
-start included.
+in the order of the interface's run sequence. The thirteen runs take 71,600
+core cycles together. The first twelve simulate in 0.6 s in the sign-off bench
+check, and in about 1.3 s of wall time in Verilator, one after the other, with
+each run's start included, and ``cut_runs`` adds about 5% to both.
+
+Sign-off's design check takes twelve runs at most, so it fails on the base and
+final revisions and on the low-power revision and the first ECO, whose benches
+play one case per run. The benches of the low-power ECO, the 90 MHz grade and
+the wide derivative play ``final/cut_runs`` after ``final/registers`` in one
+run, so they keep twelve.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +346,18 @@ start included.
        be back at its index on the last four pages, as on the pages before.
      - S2
      -
+   * - ``+case=cut_runs``
+     - 32, 32, 2 then 1
+     - Four runs whose last interferogram a write of RUN and LOOP_RESET cuts
+       to one or two points, with ``rd_ready`` high. The write is aimed at
+       the grid's wrap that starts that interferogram or the edge after it,
+       so that the run ends with point 0 in A2 or A3 and the drain's first
+       read waits for its write. Two cuts are in runs at N = 2. Before each
+       of the other two, RUN is cleared and N = 1 written, so that the same
+       write starts a run from idle and cuts it, and the run after the next
+       is dropped. STATUS (OVERRUN) and DROPPED_COUNT are read at the end.
+     - F1
+     -
 
 R4 and R11 are covered by the floorplan and timing checks, and R9 and R10 by
 the final revision's runs, since the normalizer is not built yet.
@@ -409,7 +427,7 @@ Not covered
   every point, one addition every three cycles, and no wrap ends the run.
   The cubic's weights add up to at most 1.25 in magnitude, so a point is
   below 1.25 x 19,638 = 24,548 and a sum needs more than 87,400 additions,
-  about 262,000 core cycles. That is four times all twelve runs together,
+  about 262,000 core cycles. That is 3.7 times all thirteen runs together,
   which the gate-level simulations repeat. A full-scale constant input,
   about 16,380 per point, would need 393,000 cycles.
 - The scan chains are exercised by the scan shift simulation, not by this
@@ -428,7 +446,7 @@ Not covered
 
 The 90 MHz grade (:doc:`specification`, 90 MHz grade) keeps the low-power
 ECO's function, so it is judged by the ECO's patched bench, unweakened:
-the same testbench, the same fourteen cases and twelve runs, E2's pair
+the same testbench, the same fifteen cases and twelve runs, E2's pair
 reads, the writes while running and the tracking run. Its RTL is in
 ``rtl/fast/`` (``designs/cpa_engine_fast.json``). Sign-off adds
 ``+period_ns=11.111`` to every run.
@@ -519,7 +537,7 @@ Low-power revision
 
 The low-power revision (:doc:`specification`, Power) keeps the final
 revision's function at its ports, so the final revision's bench judges it
-unchanged: the same testbench, cases and twelve runs, with the workload run
+unchanged: the same testbench, cases and thirteen runs, with the workload run
 giving the power figure. Its RTL is the final revision's with copies of the
 changed modules in ``rtl/lp/``, listed in ``designs/cpa_engine_lp.json``.
 
@@ -666,9 +684,9 @@ malformed line, a missing peak.hex and a listed page that is never drained.
 Runs
 ~~~~
 
-The twelve runs take 88,800 core cycles together. They simulate in 0.8 s in
-the sign-off bench check, and in about 1.5 s of wall time in Verilator, one
-after the other.
+The thirteen runs take 92,200 core cycles together. The first twelve simulate
+in 0.8 s in the sign-off bench check, and in about 1.5 s of wall time in
+Verilator, one after the other, and ``final/cut_runs`` adds about 4% to both.
 
 .. list-table::
    :header-rows: 1
@@ -703,6 +721,12 @@ after the other.
        read-only NORM_GAIN with all ones (it reads 0x400). The host clock at
        20.1 ns, and the final revision's register sweep.
      - R1, R5
+     -
+   * - ``+case=final/cut_runs``
+     - 32, 32, 2 then 1
+     - The base cut runs with the normalizer at unity gain, each cut aimed on
+       the final revision's trace, where A0 is two edges later.
+     - F1
      -
    * - ``+case=final/core_reset``
      - 128, 128, 1 then 2
@@ -840,7 +864,7 @@ Not covered in the final revision
   ``final/enable_after_off``). They passed on the final revision's RTL before
   the NORM_PEAK reads were added, and pass on the ECO's. Its notes are in the patched copy's
   verification plan (``eco/norm_peak``, built into ``build/final_eco/src``).
-- The four-state simulator ran the twelve runs of each revision on the RTL.
+- The four-state simulator ran every run of each revision on the RTL.
   The netlists of the final revision were not simulated.
 
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases

@@ -1043,13 +1043,115 @@ def finish_rate_loop(sc):
     return sc
 
 
+# core cycle from which each cut is aimed, points left in the cut interferogram, N of its run
+CUT_PLAN = ((1300, 1, 2), (1700, 2, 2), (2300, 1, 1), (2900, 2, 1))
+CUT_LENGTH = 32
+CUT_SEARCH = 200              # cycles after the aim in which the cut's wrap must lie
+CUT_PROBE_EDGES = 8           # core edges from a write's first host edge to its access, a guess
+CUT_MOVES = 4                 # moves of a write before its wrap is given up
+ACCUMULATOR_STAGES = ("a1", "a2", "a3")
+
+
+def cut_runs(shift, cuts=None):
+    """Runs at L = T = 32 whose last interferogram a loop reset cuts to one or two points.
+
+    Each cut is one write of RUN and LOOP_RESET, whose access lands on the grid's wrap that starts
+    the run's last interferogram or one edge after it. The grid then gives that interferogram one
+    or two points and a wrap, which ends the run while its last points are still on their way to
+    the macros. The first two cuts are in runs at N = 2. Before each of the last two, RUN is
+    cleared and N = 1 written, so that the same write starts a run from idle and cuts it.
+    """
+    length = period = CUT_LENGTH
+    sc = Scenario("cut_runs", 3400, seed=11)
+    sc.samples(interferogram(period, 10.0, 2.0, 2500.0), 0.0, noise=300.0)
+    quiet(sc, shift, length, period, 2)
+    sc.calibrate = (700, 900)
+    for (aim, _, runs), at in zip(CUT_PLAN, cuts or [aim for aim, _, _ in CUT_PLAN]):
+        if runs == 1:
+            sc.write(CONTROL, 0, at=aim - 300)
+            sc.write(RUN_LENGTH, 0, at=aim - 150)
+        sc.write(CONTROL, RUN | LOOP_RESET, at=at)
+    sc.read(STATUS, at=3300)
+    sc.read(DROPPED_COUNT)
+    return sc
+
+
+def cut_wraps(columns, aim, runs):
+    """Grid wraps after `aim` that start a run's last interferogram if a write of RUN lands there.
+
+    At N = 2 that is the second wrap of a run (active, one interferogram remaining). At N = 1 it
+    is a wrap with no run active, because the write's RUN starts the run there.
+    """
+    def last(edge):
+        if runs == 1:
+            return not columns["active"][edge]
+        return columns["active"][edge] and columns["remaining"][edge] == 1
+    return [edge for edge in range(aim, aim + CUT_SEARCH)
+            if columns["pt_valid"][edge] and columns["pt_wrap"][edge] and last(edge)]
+
+
+def check_cut(sc, result, number, wrap, points):
+    """Stop unless the cut run ends with every point of its last interferogram still in A1 to A3,
+    which is where the drain's first reads of the page meet them."""
+    columns = result["columns"]
+    end = next(event for event in result["runs"]
+               if event["event"] == "end" and event["cycle"] > wrap)
+    before = end["cycle"] - 1
+    flight = [columns[stage + "_index"][before] for stage in ACCUMULATOR_STAGES
+              if columns[stage + "_valid"][before]
+              and columns[stage + "_page"][before] == end["page"]]
+    if not set(range(points)) <= set(flight):
+        raise RuntimeError(f"{sc.name}: cut {number} ends its run at edge {end['cycle']} with "
+                           f"points {flight} in flight, not 0 to {points - 1}")
+
+
+def finish_cut_runs(sc, scenario=None):
+    """Aim each cut at its wrap, on the trace of the case with the cuts before it placed.
+
+    A write's access edge follows its first host edge, so the write is moved by the distance
+    between its access and the edge aimed at until it lands there. A wrap that no host edge
+    reaches is given up for the next one.
+    """
+    scenario = scenario or cut_runs
+    names = ["lr", "pt_valid", "pt_wrap", "active", "remaining"]
+    cuts = [sc.cycles] * len(CUT_PLAN)
+    wraps = []
+    for number, (aim, points, runs) in enumerate(CUT_PLAN):
+        columns = traced(scenario(sc.shift, cuts), names)["columns"]
+        for wrap in cut_wraps(columns, aim, runs):
+            wanted = wrap + points - 1
+            at = wanted - CUT_PROBE_EDGES
+            for _ in range(CUT_MOVES):
+                cuts[number] = at
+                columns = traced(scenario(sc.shift, cuts), names)["columns"]
+                access = first_edge(columns, "lr", at)
+                if access == wanted:
+                    break
+                at += wanted - access
+            if access == wanted:
+                wraps.append(wrap)
+                break
+        else:
+            raise RuntimeError(f"{sc.name}: no host edge lands cut {number} on its wrap")
+
+    shift = sc.shift
+    sc = scenario(shift, cuts)
+    stages = [f"{stage}_{name}" for stage in ACCUMULATOR_STAGES
+              for name in ("valid", "page", "index")]
+    result = traced(sc, stages)
+    for number, ((_, points, _), wrap) in enumerate(zip(CUT_PLAN, wraps)):
+        check_cut(sc, result, number, wrap, points)
+    return sc
+
+
 # name: (scenario, step after calibration)
 CASES = dict(workload=(workload, None), slips=(slips, finish_slips),
              slips_half=(slips_half, add_slips), pages=(pages, None),
              min_length=(min_length, None), length_change=(length_change, None),
              scale=(scale, None), registers=(registers, None),
              core_reset=(core_reset, finish_core_reset), host_reset=(host_reset, finish_host_reset),
-             fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop))
+             fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop),
+             cut_runs=(cut_runs, finish_cut_runs))
 
 
 def build(name, verbose=False):

@@ -285,6 +285,12 @@ def slow_grid(sc, at):
     sc.read(STATUS)
 
 
+def finish_cut_runs(sc):
+    """The base cut runs, aimed on the final revision's trace, in which A0 is two edges later."""
+    with final_model():
+        return base.finish_cut_runs(sc)
+
+
 # BASE SCENARIOS, NORMALIZER OFF
 def registers(shift):
     """The base register run, with the final revision's registers in place of the unlisted one.
@@ -1101,6 +1107,7 @@ def finish_host_reset(sc):
 CASES = dict(
     workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
     core_reset=(core_reset, finish_core_reset), host_reset=(host_reset, finish_host_reset),
+    cut_runs=(base.cut_runs, finish_cut_runs),
     burst_late=(burst_late, finish_burst_late), burst_early=(burst_early, finish_burst_early),
     min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
     saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
