@@ -720,3 +720,36 @@ before it, so its findings were checked against that layout too.
        unrotated macros with the write edges of each pair facing one channel,
        rows on the met3 grid, and both utilizations reported.
      - ``check-floorplan`` and ``targets`` of the derivative
+
+Defects found in the RTL
+------------------------
+
+These defects were found in the RTL against the interface after the reviews
+above. Each came with a failing case, and each row names the test that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - L = 32, N = 2, one point per cycle, ``rd_ready`` high. A loop reset
+       one or two edges after the wrap that starts a run's last
+       interferogram leaves that interferogram one or two points, and the
+       drain's first read of the page is captured before the write of point
+       0 or at the same edge. The first beats lack the last points or carry
+       undefined data. A run at N = 1 started from idle and cut the same way
+       fails too.
+     - medium
+     - The drain issues a read only at an edge at which no point of its page
+       and index is in A1 to A3 (:doc:`specification`, Drain). The first
+       reads of a normal run never meet such a point, so its drain timing is
+       unchanged. A cut page drains one or two cycles late, which at N = 1
+       drops the run after the next one and sets OVERRUN.
+     - bench runs ``cut_runs`` and ``final/cut_runs``, which fail without
+       the fix, and the model test of runs cut to one or two points

@@ -191,7 +191,11 @@ read at the edge at which a status bit or      the read returns the value before
 counter changes                                the change shows in the next read
 run end while the other page drains            overrun, as in `Run sequence`_
 loop reset during a run                        the next point is a wrap and counts as a
-                                               fall of the run's index
+                                               fall of the run's index. A run cut to one or
+                                               two points in its last interferogram drains
+                                               up to two cycles late, so at N = 1 and one
+                                               point per cycle the run after the next one
+                                               is dropped (OVERRUN)
 ============================================== ===============================================
 
 In the final revision, the normalizer meets other requests as follows. The
