@@ -481,7 +481,7 @@ compare-slacks:
 # PROJECT CHECKS
 # Every check runs, and the target fails at the end if any of them missed.
 CHECKS = $(BUILD)/checks
-CHECK_NAMES = scan_shift reset_x clocks_ss_100C_1v60 clocks_ff_n40C_1v95 targets
+CHECK_NAMES = scan_shift reset_x clocks_ss_100C_1v60 clocks_ff_n40C_1v95 targets bench_added
 
 # $(1) name, $(2) command
 define run_check
@@ -506,6 +506,7 @@ checks: views
 	$(call run_check,clocks_ff_n40C_1v95,$(call clock_check,ff_n40C_1v95))
 	$(call run_check,targets,$(PYTHON) scripts/targets.py $(BUILD)/final/cpa_engine.def $(VIEW_DIR)/cpa_engine.v \
 	  --netlist $(SYNTH_NETLIST) --max-utilization $(MAX_UTILIZATION) $(TARGET_FLAGS) $(SETTINGS_FLAGS))
+	$(call run_check,bench_added,$(MAKE) --no-print-directory bench-added)
 	@{ echo "Views in $(VIEW_DIR):"; ls -l $(VIEW_DIR) | awk 'NR > 1 && $$9 !~ /\.log$$/ { print "  " $$5 "  " $$9 }'; echo; \
 	  for name in $(CHECK_NAMES); do \
 	    echo "$$name: exit $$(cat $(CHECKS)/$$name.status)"; \
@@ -600,24 +601,51 @@ checks-wide:
 signoff-revision: gds checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
+# RUNS BEYOND SIGN-OFF'S TWELVE
+# Sign-off takes at most twelve bench runs, and the base and final benches play one case a run, so the
+# cases added for the loop reset and divide defects run here, on the revision's bench, in CI and in
+# every revision's checks. The benches that play a second case with +then play them in sign-off too.
+ADDED_CASES_BASE = cut_runs
+ADDED_CASES_FINAL = final/cut_runs final/slips_after_close
+ADDED_CASES = $(if $(filter base,$(THIS_REVISION)),$(ADDED_CASES_BASE),$(ADDED_CASES_FINAL))
+ADDED_CASE_DIR = $(if $(filter final_eco final_lp_eco fast wide,$(THIS_REVISION)),+cases=$(BUILD)/src/tests/cases/)
+
+.PHONY: bench-added
+bench-added: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/added
+	@failed=0; for case in $(ADDED_CASES); do \
+	  log=$(BENCH_DIR)/added/$$(echo $$case | tr / _).log; \
+	  $(BENCH_DIR)/verilator/$(BENCH_TOP) $(ADDED_CASE_DIR) +case=$$case +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && [ $$status = 0 ]; then echo "PASS  bench $$case"; \
+	  else echo "FAIL  bench $$case: $${verdict:-no verdict}, exit $$status ($$log)"; failed=1; fi; \
+	done; test $$failed = 0
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(PYTHON) -m pytest -q model
 	signoff run signoff/cpa_engine.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) REVISION=base bench-added
 	signoff run signoff/cpa_engine_norm.toml --only lock,design,bench
+	$(MAKE) $(FINAL) bench-added
 	$(MAKE) place check-floorplan equivalence
 	signoff run signoff/cpa_engine.toml --early $(BUILD)/place/cpa_engine.def
 	$(MAKE) $(FINAL) synth
 	signoff run signoff/cpa_engine_norm.toml --early build/final_rev/synth/cpa_engine.v
 	$(MAKE) REVISION=final_eco eco-source
 	signoff run signoff/cpa_engine_norm_eco1.toml --only lock,design,bench
+	$(MAKE) REVISION=final_eco bench-added
 	signoff run signoff/cpa_engine_lp.toml --only lock,design,bench
+	$(MAKE) REVISION=final_lp bench-added
 	$(MAKE) REVISION=final_lp_eco eco-source
 	signoff run signoff/cpa_engine_lp_eco1.toml --only lock,design,bench
+	$(MAKE) REVISION=final_lp_eco bench-added
 	$(MAKE) REVISION=fast eco-source
 	signoff run signoff/cpa_engine_fast.toml --only lock,design,bench
+	$(MAKE) REVISION=fast bench-added
 	$(MAKE) REVISION=wide eco-source
 	signoff run signoff/cpa_engine_wide.toml --only lock,design,bench
+	$(MAKE) REVISION=wide bench-added
 	$(MAKE) lockstep lockstep-fault lockstep-fast lockstep-fast-fault
 
 # PICTURE

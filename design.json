@@ -66,8 +66,7 @@
       "+case=core_reset",
       "+case=host_reset",
       "+case=fraction",
-      "+case=rate_loop",
-      "+case=cut_runs"
+      "+case=rate_loop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,6 @@
       "+case=final/workload",
       "+case=final/pages",
       "+case=final/registers",
-      "+case=final/cut_runs",
       "+case=final/core_reset",
       "+case=final/host_reset",
       "+case=final/burst_late",

@@ -59,7 +59,6 @@
       "+cases=build/final_eco/src/tests/cases/ +case=final/workload",
       "+cases=build/final_eco/src/tests/cases/ +case=final/pages",
       "+cases=build/final_eco/src/tests/cases/ +case=final/registers",
-      "+cases=build/final_eco/src/tests/cases/ +case=final/cut_runs",
       "+cases=build/final_eco/src/tests/cases/ +case=final/core_reset",
       "+cases=build/final_eco/src/tests/cases/ +case=final/host_reset",
       "+cases=build/final_eco/src/tests/cases/ +case=final/burst_late",
