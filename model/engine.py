@@ -67,11 +67,12 @@ def _core_reset_values():
         theta_b=0, lo_bc=0, lo_bs=0, tb_c=0, tb_s=0, b_level=0, b_corr=0,
         s_prod=0, s_acc=0, s_ofs=0,
         psi_err=0, g_prop=0, g_inc=0, g_int=ONE, period=ONE,
-        r=0, mu=0, pt_valid=0, pt_index=0, pt_wrap=0, li=1023, ni=0, slip_hold=0,
+        r=0, mu=0, pt_valid=0, pt_index=0, pt_wrap=0, pt_take=0, li=1023, ni=0, slip_hold=0,
         grid_phase=0,
-        active_length=1024, active_step=0x00400000, active_run_length=0,
+        active_length=1024, active_step=0x00400000,
+        grid_active=0, grid_remaining=0, takes_pending=0,
         clearing=1, clr_valid=0, clr_addr=0, busy0=1, busy1=1,
-        active=0, run_page=0, remaining=0, next_page=0, run_l=0,
+        active=0, run_page=0, next_page=0, run_l=0, run_boundary=0, run_started=0,
         seq_active=0, seq_page=0, seq_addr=0, seq_len=0,
         q_valid=0, q_page=0, q_len=0,
         dz_valid=0, dz_page=0, dz_addr=0,
@@ -88,7 +89,8 @@ def _core_reset_values():
             values[f"{name}_s{stage}"] = 0
         values[f"k2q_s{stage}"] = values[f"k1q_s{stage}"] = values[f"k0q_s{stage}"] = 0
         values[f"valid_s{stage}"] = values[f"index_s{stage}"] = values[f"wrap_s{stage}"] = 0
-    values.update(a0_valid=0, a0_index=0, a0_wrap=0)
+        values[f"take_s{stage}"] = 0
+    values.update(a0_valid=0, a0_index=0, a0_wrap=0, a0_take=0)
     for stage in ("a1", "a2", "a3"):
         values.update({f"{stage}_valid": 0, f"{stage}_page": 0, f"{stage}_index": 0,
                        f"{stage}_i": 0, f"{stage}_q": 0})
@@ -109,8 +111,8 @@ CORE_RESET = _core_reset_values()
 NORMALIZER_RESET = dict(
     norm_enable=0, norm_start=0, norm_length=0, norm_target=0, norm_sat=0, norm_refused=0,
     en_active=0,
-    f_valid=0, f_index=0, f_wrap=0, f_i=0, f_q=0,
-    gain=UNITY, n1_valid=0, n1_index=0, n1_wrap=0, n1_i=0, n1_q=0,
+    f_valid=0, f_index=0, f_wrap=0, f_take=0, f_i=0, f_q=0,
+    gain=UNITY, n1_valid=0, n1_index=0, n1_wrap=0, n1_take=0, n1_i=0, n1_q=0,
     peak=0, window_open=0, g_next=UNITY,
     divide_busy=0, divide_count=0, divide_peak=0, divide_target=0,
     wrap_enabled=0, measured=0,
@@ -156,6 +158,7 @@ class Engine:
         self.beat = None
         self.run_log = []
         self.drain_log = []
+        self.taken = []
         self.forward_disable = False
         self._trace_names = None
         self.trace_rows = []
@@ -188,6 +191,7 @@ class Engine:
         self.core_pin_low = bool(low)
         if low:
             self.c.update(self.core_reset)
+            self.taken = []
 
     def set_host_reset(self, low):
         self.host_pin_low = bool(low)
@@ -475,7 +479,7 @@ class Engine:
         length = o["active_length"]
         step = o["active_step"]
         r = o["r"]
-        slip_ahead = slip_back = 0
+        slip_ahead = slip_back = take = 0
         n["grid_phase"] = (o["ni"] * step) & M32
         r_next = ((r + o["period"] - ONE) if r < ONE else (r - ONE)) & M32
         n["r"] = r_next
@@ -505,20 +509,34 @@ class Engine:
             n["pt_wrap"] = wrap
             n["li"] = index
             n["ni"] = ni_next
-            if wrap and (not o["active"] or o["remaining"] == 0):
+            if wrap and (not o["grid_active"] or o["grid_remaining"] == 0):
+                take = 1
                 new_length = o["record_length"]
                 n["active_length"] = new_length
                 n["active_step"] = o["grid_step"]
-                n["active_run_length"] = o["run_length"]
                 if self.final:
                     n["en_active"] = o["norm_enable"]
                 if new_length != length:
                     n["g_int"] = s32(o["period_nom"])
                     n["period"] = o["period_nom"]
                     interval_sat = False
+                n["grid_active"] = 1
+                n["grid_remaining"] = o["run_length"]
+                self.taken.append(o["run_length"] + 1)
+            elif wrap:
+                n["grid_remaining"] = o["grid_remaining"] - 1
         else:
             n["pt_valid"] = 0
             n["pt_wrap"] = 0
+        n["pt_take"] = take
+
+        # RUN VIEW
+        pending = o["takes_pending"]
+        if o["run_boundary"] and not o["run_started"] and pending == 1 and not take:
+            n["grid_active"] = 0
+        n["takes_pending"] = pending + take - o["run_boundary"]
+        if not 0 <= n["takes_pending"] <= 3:
+            raise ModelError(f"cycle {self.cycle}: {n['takes_pending']} takes in flight")
 
         # LOOP RESET
         if loop_reset:
@@ -554,45 +572,46 @@ class Engine:
         run_end = 0
         end_page = end_length = 0
         overrun = dropped = norm_refused = 0
-        belongs = 0
+        boundary = start = belongs = 0
         page = o["run_page"]
         if o["a0_valid"]:
             active = o["active"]
-            if o["a0_wrap"]:
-                if active and o["remaining"] != 0:
-                    n["remaining"] = o["remaining"] - 1
-                    belongs = 1
-                else:
-                    if active:
-                        run_end = 1
-                        end_page = o["run_page"]
-                        end_length = o["run_l"]
-                        n["active"] = 0
-                        self.run_log.append(dict(event="end", cycle=self.cycle, page=end_page,
-                                                 length=end_length))
-                    held = self._start_held(o) if o["run"] and self.final else None
-                    if held == "refused":
-                        norm_refused = 1
-                    if o["run"] and held is None:
-                        next_page = o["next_page"]
-                        if not o["busy" + str(next_page)]:
-                            n["active"] = 1
-                            n["run_page"] = next_page
-                            n["next_page"] = 1 - next_page
-                            n["busy" + str(next_page)] = 1
-                            n["remaining"] = o["active_run_length"]
-                            n["run_l"] = o["active_length"]
-                            belongs = 1
-                            page = next_page
-                            self.run_log.append(dict(event="start", cycle=self.cycle,
-                                                     page=next_page,
-                                                     length=o["active_length"],
-                                                     interferograms=o["active_run_length"] + 1))
-                        else:
-                            dropped = 1
-                            overrun = run_end
+            if o["a0_wrap"] and o["a0_take"]:
+                boundary = 1
+                if not self.taken:
+                    raise ModelError(f"cycle {self.cycle}: a boundary that the grid never took")
+                interferograms = self.taken.pop(0)
+                if active:
+                    run_end = 1
+                    end_page = o["run_page"]
+                    end_length = o["run_l"]
+                    n["active"] = 0
+                    self.run_log.append(dict(event="end", cycle=self.cycle, page=end_page,
+                                             length=end_length))
+                held = self._start_held(o) if o["run"] and self.final else None
+                if held == "refused":
+                    norm_refused = 1
+                if o["run"] and held is None:
+                    next_page = o["next_page"]
+                    if not o["busy" + str(next_page)]:
+                        start = 1
+                        n["active"] = 1
+                        n["run_page"] = next_page
+                        n["next_page"] = 1 - next_page
+                        n["busy" + str(next_page)] = 1
+                        n["run_l"] = o["active_length"]
+                        belongs = 1
+                        page = next_page
+                        self.run_log.append(dict(event="start", cycle=self.cycle,
+                                                 page=next_page, length=o["active_length"],
+                                                 interferograms=interferograms))
+                    else:
+                        dropped = 1
+                        overrun = run_end
             elif active:
                 belongs = 1
+        n["run_boundary"] = boundary
+        n["run_started"] = start
         n["a1_valid"] = belongs
         n["a1_page"] = page
         n["a1_index"] = o["a0_index"]
@@ -800,14 +819,16 @@ class Engine:
         n["valid_s1"] = o["pt_valid"]
         n["index_s1"] = o["pt_index"]
         n["wrap_s1"] = o["pt_wrap"]
+        n["take_s1"] = o["pt_take"]
         for stage in range(2, stages + 1):
-            for name in ("valid_s", "index_s", "wrap_s"):
+            for name in ("valid_s", "index_s", "wrap_s", "take_s"):
                 n[name + str(stage)] = o[name + str(stage - 1)]
         last = str(stages)
         out = self.farrow_out
         n[out + "_valid"] = o["valid_s" + last]
         n[out + "_index"] = o["index_s" + last]
         n[out + "_wrap"] = o["wrap_s" + last]
+        n[out + "_take"] = o["take_s" + last]
 
     def _normalizer(self, o, n):
         """F to N1 to A0, the peak finder and the divider. Returns the NORM_SAT event."""
@@ -818,7 +839,7 @@ class Engine:
         if wrap:
             gain = o["g_next"] if o["en_active"] else UNITY
             n["gain"] = gain
-        for name in ("valid", "index", "wrap"):
+        for name in ("valid", "index", "wrap", "take"):
             n["n1_" + name] = o["f_" + name]
             n["a0_" + name] = o["n1_" + name]
         saturated = 0

@@ -290,6 +290,58 @@ def test_overrun_with_rd_ready_low():
     assert beats_as_pages(result["beats"]) == expected[:len(pages)]
 
 
+# LOOP RESET DURING A RUN
+def run_until_start(engine):
+    while not any(event["event"] == "start" for event in engine.run_log):
+        engine.core_edge(0, 0, 0, 0, 1)
+
+
+def run_until_wrap(engine):
+    engine.core_edge(0, 0, 0, 0, 1)
+    while not engine.c["pt_wrap"]:
+        engine.core_edge(0, 0, 0, 0, 1)
+
+
+@pytest.mark.parametrize("revision, delay", [("base", 3), ("base", 6), ("final", 3), ("final", 8)])
+def test_loop_reset_behind_an_uncounted_wrap_starts_the_written_run(revision, delay):
+    engine = started([("RECORD_LENGTH", 32), ("GRID_STEP", 0), ("RUN_LENGTH", 1), ("CONTROL", 2)],
+                     revision=revision)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run_until_start(engine)
+    run(engine, 5)
+    engine.write_register(ADDRESS["RECORD_LENGTH"], 40)
+    engine.write_register(ADDRESS["RUN_LENGTH"], 0)
+    run_until_wrap(engine)
+    run(engine, delay - 1)
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 300)
+    starts = [(event["length"], event["interferograms"]) for event in engine.run_log
+              if event["event"] == "start"]
+    assert starts[:3] == [(32, 2), (40, 1), (40, 1)]
+    assert [drain["length"] for drain in engine.drain_log[:3]] == [32, 40, 40]
+
+
+def test_loop_reset_behind_a_take_counts_its_wrap_in_the_new_run():
+    # RECORD_LENGTH is written through the backdoor, closer to the loop reset than the port allows.
+    engine = started([("RECORD_LENGTH", 32), ("GRID_STEP", 0), ("RUN_LENGTH", 1), ("CONTROL", 2)])
+    run(engine, 100)
+    engine.trace(["pt_wrap", "active_length"])
+    run_until_wrap(engine)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    engine.write_register(ADDRESS["RECORD_LENGTH"], 40)
+    run(engine, 2)
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 200)
+    rows = engine.trace_rows
+    wraps = [row[0] for row in rows if row[1]]
+    assert wraps[2] - wraps[1] == 32
+    assert [row[2] for row in rows if row[0] in wraps[:3]] == [32, 32, 40]
+    starts = [(event["length"], event["interferograms"]) for event in engine.run_log
+              if event["event"] == "start"]
+    assert starts[:2] == [(32, 2), (40, 2)]
+    assert [drain["length"] for drain in engine.drain_log[:1]] == [32]
+
+
 # REGISTER PORT
 def test_record_length_and_period_nom_clamps():
     case = blank_case(2500)

@@ -5,11 +5,11 @@ module accumulator (
     input  logic                       a0_valid,
     input  logic [9:0]                 a0_index,
     input  logic                       a0_wrap,
+    input  logic                       a0_take,
     input  logic signed [15:0]         a0_i,
     input  logic signed [15:0]         a0_q,
     input  logic                       run,
     input  logic [10:0]                active_length,
-    input  logic [15:0]                active_run_length,
     input  logic                       dr_valid,
     input  logic                       dr_page,
     input  logic [9:0]                 dr_addr,
@@ -23,7 +23,8 @@ module accumulator (
     input  logic [9:0]                 window_start,
     input  logic [9:0]                 window_length,
     output logic                       run_active,
-    output logic                       run_remaining_zero,
+    output logic                       run_boundary,
+    output logic                       run_started,
     output logic                       accum_page,
     output logic                       clearing,
     output logic                       run_end,
@@ -42,7 +43,6 @@ module accumulator (
     logic        active;
     logic        run_page;
     logic        next_page;
-    logic [15:0] remaining;
     logic [10:0] run_l;
     logic [1:0]  busy;
     logic [1:0]  busy_next;
@@ -121,8 +121,9 @@ module accumulator (
     assign norm_fits = 12'(window_start) + 12'(window_length) + 12'd16 <= 12'(active_length);
     assign norm_hold = norm_enable_active && (!norm_fits || !norm_measured);
 
+    // The grid tags the wraps at which it took the configuration, and those are the boundaries.
     assign wrap     = a0_valid && a0_wrap;
-    assign boundary = wrap && (!active || (remaining == 16'd0));
+    assign boundary = wrap && a0_take;
     assign run_end  = boundary && active;
     assign start    = boundary && run && !norm_hold && !busy[next_page];
 
@@ -152,7 +153,6 @@ module accumulator (
             active    <= 1'b0;
             run_page  <= 1'b0;
             next_page <= 1'b0;
-            remaining <= '0;
             run_l     <= '0;
             busy      <= 2'b11;
         end else begin
@@ -161,21 +161,28 @@ module accumulator (
                 active    <= 1'b1;
                 run_page  <= next_page;
                 next_page <= !next_page;
-                remaining <= active_run_length;
                 run_l     <= active_length;
             end else if (boundary) begin
                 active <= 1'b0;
-            end else if (wrap && active) begin
-                remaining <= remaining - 16'd1;
             end
         end
     end
 
-    assign run_active         = active;
-    assign run_remaining_zero = (remaining == 16'd0);
-    assign accum_page         = run_page;
-    assign run_end_page       = run_page;
-    assign run_end_length     = run_l;
+    // Registered for the way back to the grid's run view.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_boundary <= 1'b0;
+            run_started  <= 1'b0;
+        end else begin
+            run_boundary <= boundary;
+            run_started  <= start;
+        end
+    end
+
+    assign run_active     = active;
+    assign accum_page     = run_page;
+    assign run_end_page   = run_page;
+    assign run_end_length = run_l;
 
     // CLEAR
     // The clear counts its address in the A4 write register, whose sums are zero with no point in A3.

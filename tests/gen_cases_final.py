@@ -736,11 +736,9 @@ TOGGLE_PLAN = ((1, 0, 64), (0, 1, 64), (1, 3, -10), (0, 5, 3), (1, 7, 3))
 
 def grid_boundaries(sc):
     """Grid edges that load a boundary's wrap, and the traced registers."""
-    names = ["pt_valid", "pt_wrap", "active", "remaining", "norm_enable"]
+    names = ["pt_take", "norm_enable"]
     columns = traced(sc, names)["columns"]
-    edges = [k for k in range(1, len(columns["pt_valid"]))
-             if columns["pt_valid"][k] and columns["pt_wrap"][k]
-             and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0)]
+    edges = [k for k in range(1, len(columns["pt_take"])) if columns["pt_take"][k]]
     return edges, columns
 
 
@@ -878,10 +876,8 @@ def finish_enable_after_off(sc):
     slips = []
     for after, steps in ((3900, 2), (4600, -1)):
         columns = traced(enable_after_off(shift, centre, writes, step, slips),
-                         ["pt_valid", "pt_wrap", "active", "remaining"])["columns"]
-        first = next(k for k in range(after, len(columns["pt_valid"]))
-                     if columns["pt_valid"][k] and columns["pt_wrap"][k]
-                     and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0))
+                         ["pt_take"])["columns"]
+        first = next(k for k in range(after, len(columns["pt_take"])) if columns["pt_take"][k])
         value = (shift["offset"] + steps * round(TURN / sc.period)) & 0xFFFFFFFF
         found = aim_writes(lambda more: enable_after_off(
             shift, centre, writes, step, slips + [(at, steps) for at, _ in more]),

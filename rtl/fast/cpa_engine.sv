@@ -95,12 +95,13 @@ module cpa_engine (
     logic               pt_valid;
     logic [9:0]         pt_index;
     logic               pt_wrap;
+    logic               pt_take;
     logic [10:0]        active_length;
-    logic [15:0]        active_run_length;
     logic               en_active;
     logic               f_valid;
     logic [9:0]         f_index;
     logic               f_wrap;
+    logic               f_take;
     logic signed [15:0] f_i;
     logic signed [15:0] f_q;
 
@@ -112,11 +113,13 @@ module cpa_engine (
     logic               a0_valid;
     logic [9:0]         a0_index;
     logic               a0_wrap;
+    logic               a0_take;
     logic signed [15:0] a0_i;
     logic signed [15:0] a0_q;
 
     // ACCUMULATOR AND DRAIN
-    logic                       run_remaining_zero;
+    logic                       run_boundary;
+    logic                       run_started;
     logic                       run_end;
     logic                       run_end_page;
     logic [10:0]                run_end_length;
@@ -289,16 +292,16 @@ module cpa_engine (
         .run_length         (run_length),
         .lock_level         (lock_level),
         .loop_reset         (loop_reset),
-        .run_active         (run_active),
-        .run_remaining_zero (run_remaining_zero),
+        .run_boundary       (run_boundary),
+        .run_started        (run_started),
         .norm_enable        (norm_enable),
         .mu                 (mu),
         .mu_live            (mu_live),
         .pt_valid           (pt_valid),
         .pt_index           (pt_index),
         .pt_wrap            (pt_wrap),
+        .pt_take            (pt_take),
         .active_length      (active_length),
-        .active_run_length  (active_run_length),
         .en_active          (en_active),
         .rate_locked        (rate_locked),
         .interval_sat_event (interval_sat_event),
@@ -320,9 +323,11 @@ module cpa_engine (
         .pt_valid (pt_valid),
         .pt_index (pt_index),
         .pt_wrap  (pt_wrap),
+        .pt_take  (pt_take),
         .a0_valid (f_valid),
         .a0_index (f_index),
         .a0_wrap  (f_wrap),
+        .a0_take  (f_take),
         .a0_i     (f_i),
         .a0_q     (f_q)
     );
@@ -337,6 +342,7 @@ module cpa_engine (
             .f_valid        (f_valid),
             .f_index        (f_index),
             .f_wrap         (f_wrap),
+            .f_take         (f_take),
             .f_i            (f_i),
             .f_q            (f_q),
             .en_active      (en_active),
@@ -347,6 +353,7 @@ module cpa_engine (
             .a0_valid       (a0_valid),
             .a0_index       (a0_index),
             .a0_wrap        (a0_wrap),
+            .a0_take        (a0_take),
             .a0_i           (a0_i),
             .a0_q           (a0_q),
             .gain           (gain),
@@ -363,6 +370,7 @@ module cpa_engine (
         assign a0_valid           = f_valid;
         assign a0_index           = f_index;
         assign a0_wrap            = f_wrap;
+        assign a0_take            = f_take;
         assign a0_i               = f_i;
         assign a0_q               = f_q;
         assign gain               = '0;
@@ -381,11 +389,11 @@ module cpa_engine (
         .a0_valid           (a0_valid),
         .a0_index           (a0_index),
         .a0_wrap            (a0_wrap),
+        .a0_take            (a0_take),
         .a0_i               (a0_i),
         .a0_q               (a0_q),
         .run                (run),
         .active_length      (active_length),
-        .active_run_length  (active_run_length),
         .dr_valid           (dr_valid),
         .dr_page            (dr_page),
         .dr_addr            (dr_addr),
@@ -399,7 +407,8 @@ module cpa_engine (
         .window_start       (window_start),
         .window_length      (window_length),
         .run_active         (run_active),
-        .run_remaining_zero (run_remaining_zero),
+        .run_boundary       (run_boundary),
+        .run_started        (run_started),
         .accum_page         (accum_page),
         .clearing           (clearing),
         .run_end            (run_end),

@@ -12,9 +12,11 @@ module farrow #(
     input  logic               pt_valid,
     input  logic [9:0]         pt_index,
     input  logic               pt_wrap,
+    input  logic               pt_take,
     output logic               a0_valid,
     output logic [9:0]         a0_index,
     output logic               a0_wrap,
+    output logic               a0_take,
     output logic signed [15:0] a0_i,
     output logic signed [15:0] a0_q
 );
@@ -31,6 +33,7 @@ module farrow #(
     logic               valid_d [1:DEPTH-1];
     logic [9:0]         index_d [1:DEPTH-1];
     logic               wrap_d [1:DEPTH-1];
+    logic               take_d [1:DEPTH-1];
 
     // Bits 16 to 1 of the last Horner stage plus k0, which A0 keeps.
     logic signed [15:0] out_sum [2];
@@ -53,6 +56,7 @@ module farrow #(
                 valid_d[stage] <= 1'b0;
                 index_d[stage] <= '0;
                 wrap_d[stage] <= 1'b0;
+                take_d[stage] <= 1'b0;
             end
         end else begin
             for (int lane = 0; lane < 2; lane++) begin
@@ -63,10 +67,12 @@ module farrow #(
             valid_d[1] <= pt_valid;
             index_d[1] <= pt_index;
             wrap_d[1] <= pt_wrap;
+            take_d[1] <= pt_take;
             for (int stage = 2; stage < DEPTH; stage++) begin
                 valid_d[stage] <= valid_d[stage-1];
                 index_d[stage] <= index_d[stage-1];
                 wrap_d[stage] <= wrap_d[stage-1];
+                take_d[stage] <= take_d[stage-1];
             end
         end
     end
@@ -304,12 +310,14 @@ module farrow #(
             a0_valid <= 1'b0;
             a0_index <= '0;
             a0_wrap <= 1'b0;
+            a0_take <= 1'b0;
             a0_i <= '0;
             a0_q <= '0;
         end else begin
             a0_valid <= valid_d[DEPTH-1];
             a0_index <= index_d[DEPTH-1];
             a0_wrap <= wrap_d[DEPTH-1];
+            a0_take <= take_d[DEPTH-1];
             a0_i <= out_sum[0];
             a0_q <= out_sum[1];
         end

@@ -6,6 +6,7 @@ module normalizer (
     input  logic               f_valid,
     input  logic [9:0]         f_index,
     input  logic               f_wrap,
+    input  logic               f_take,
     input  logic signed [15:0] f_i,
     input  logic signed [15:0] f_q,
     input  logic               en_active,
@@ -16,6 +17,7 @@ module normalizer (
     output logic               a0_valid,
     output logic [9:0]         a0_index,
     output logic               a0_wrap,
+    output logic               a0_take,
     output logic signed [15:0] a0_i,
     output logic signed [15:0] a0_q,
     output logic [11:0]        gain,
@@ -51,6 +53,7 @@ module normalizer (
     logic               n1_valid;
     logic [9:0]         n1_index;
     logic               n1_wrap;
+    logic               n1_take;
     logic signed [27:0] n1_i;
     logic signed [27:0] n1_q;
     logic [11:0]        g_next;
@@ -92,12 +95,14 @@ module normalizer (
             n1_valid <= 1'b0;
             n1_index <= '0;
             n1_wrap  <= 1'b0;
+            n1_take  <= 1'b0;
             n1_i     <= '0;
             n1_q     <= '0;
         end else begin
             n1_valid <= f_valid;
             n1_index <= f_index;
             n1_wrap  <= f_wrap;
+            n1_take  <= f_take;
             n1_i     <= 28'(f_i) * signed'({16'd0, point_gain});
             n1_q     <= 28'(f_q) * signed'({16'd0, point_gain});
         end
@@ -122,12 +127,14 @@ module normalizer (
             a0_valid <= 1'b0;
             a0_index <= '0;
             a0_wrap  <= 1'b0;
+            a0_take  <= 1'b0;
             a0_i     <= '0;
             a0_q     <= '0;
         end else begin
             a0_valid <= n1_valid;
             a0_index <= n1_index;
             a0_wrap  <= n1_wrap;
+            a0_take  <= n1_take;
             a0_i     <= sat_i ? {rounded_i[17], {15{!rounded_i[17]}}} : rounded_i[15:0];
             a0_q     <= sat_q ? {rounded_q[17], {15{!rounded_q[17]}}} : rounded_q[15:0];
         end

@@ -17,16 +17,16 @@ module rate_loop (
     input  logic [15:0]        run_length,
     input  logic signed [15:0] lock_level,
     input  logic               loop_reset,
-    input  logic               run_active,
-    input  logic               run_remaining_zero,
+    input  logic               run_boundary,
+    input  logic               run_started,
     input  logic               norm_enable,
     output logic [15:0]        mu,
     output logic               mu_live,  // mu may be nonzero after the next edge, registered
     output logic               pt_valid,
     output logic [9:0]         pt_index,
     output logic               pt_wrap,
+    output logic               pt_take,
     output logic [10:0]        active_length,
-    output logic [15:0]        active_run_length,
     output logic               en_active,
     output logic               rate_locked,
     output logic               interval_sat_event,
@@ -211,6 +211,9 @@ module rate_loop (
     logic [9:0]  ni;
     logic [1:0]  slip_hold;
     logic [31:0] active_step;
+    logic        grid_active;     // a run as the grid sees it
+    logic [15:0] grid_remaining;  // interferograms of that run after the current one
+    logic [1:0]  takes_pending;   // takes not yet met by the run control
 
     logic [31:0]        r_next;
     logic               point;
@@ -256,7 +259,7 @@ module rate_loop (
         end
     end
 
-    assign take = point && index_fall && (!run_active || run_remaining_zero);
+    assign take = point && index_fall && (!grid_active || grid_remaining == '0);
     assign length_take = take && (record_length != active_length);
 
     assign slip_ahead_event = point && slip_ahead;
@@ -313,17 +316,18 @@ module rate_loop (
             pt_valid <= 1'b0;
             pt_index <= '0;
             pt_wrap <= 1'b0;
+            pt_take <= 1'b0;
             li <= 10'd1023;
             ni <= '0;
             slip_hold <= '0;
             grid_phase <= '0;
             active_length <= 11'd1024;
             active_step <= 32'h0040_0000;
-            active_run_length <= '0;
             en_active <= 1'b0;
         end else begin
             pt_valid <= point;
             pt_wrap <= point && index_fall;
+            pt_take <= take;
             if (point) begin
                 pt_index <= delivered;
             end
@@ -346,9 +350,37 @@ module rate_loop (
             if (take) begin
                 active_length <= record_length;
                 active_step <= grid_step;
-                active_run_length <= run_length;
                 en_active <= norm_enable;
             end
+        end
+    end
+
+    // RUN VIEW
+    // The grid takes the configuration before the wraps ahead of it reach the run control, so it counts the
+    // run's wraps itself and assumes that a run starts at every take. The run control reports each boundary
+    // that it meets, and one at which no run starts ends the view unless a later take is on its way.
+    logic view_ends;
+
+    assign view_ends = run_boundary && !run_started && (takes_pending == 2'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_active <= 1'b0;
+            grid_remaining <= '0;
+            takes_pending <= '0;
+        end else begin
+            if (take) begin
+                grid_active <= 1'b1;
+                grid_remaining <= run_length;
+            end else begin
+                if (view_ends) begin
+                    grid_active <= 1'b0;
+                end
+                if (point && index_fall) begin
+                    grid_remaining <= grid_remaining - 16'd1;
+                end
+            end
+            takes_pending <= takes_pending + 2'(take) - 2'(run_boundary);
         end
     end
 
