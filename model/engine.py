@@ -68,7 +68,7 @@ def _core_reset_values():
         s_prod=0, s_acc=0, s_ofs=0,
         psi_err=0, g_prop=0, g_inc=0, g_int=ONE, period=ONE,
         r=0, mu=0, pt_valid=0, pt_index=0, pt_wrap=0, pt_take=0, li=1023, ni=0, slip_hold=0,
-        grid_phase=0,
+        after_reset=0, grid_phase=0,
         active_length=1024, active_step=0x00400000,
         grid_active=0, grid_remaining=0, takes_pending=0,
         clearing=1, clr_valid=0, clr_addr=0, busy0=1, busy1=1,
@@ -493,7 +493,8 @@ class Engine:
                 slip_ahead = 1
                 index = ni + 1 if ni + 1 != length else 0
                 ni_next = index + 1 if index + 1 != length else 0
-            elif hold == 0 and psi_err < -limit and li < length:
+            elif (hold == 0 and psi_err < -limit and li < length
+                  and not (o["after_reset"] and o["grid_active"])):
                 slip_back = 1
                 index = li
                 ni_next = ni
@@ -509,6 +510,7 @@ class Engine:
             n["pt_wrap"] = wrap
             n["li"] = index
             n["ni"] = ni_next
+            n["after_reset"] = 0
             if wrap and (not o["grid_active"] or o["grid_remaining"] == 0):
                 take = 1
                 new_length = o["record_length"]
@@ -543,6 +545,7 @@ class Engine:
             n["theta"] = n["theta_b"] = n["c_int"] = n["c_corr"] = n["b_corr"] = 0
             n["s_acc"] = n["r"] = n["ni"] = n["slip_hold"] = 0
             n["li"] = 1023
+            n["after_reset"] = 1
             n["g_int"] = s32(o["period_nom"])
             n["period"] = o["period_nom"]
             interval_sat = False

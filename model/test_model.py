@@ -291,9 +291,9 @@ def test_overrun_with_rd_ready_low():
 
 
 # LOOP RESET DURING A RUN
-def run_until_start(engine):
+def run_until_start(engine, samples=None):
     while not any(event["event"] == "start" for event in engine.run_log):
-        engine.core_edge(0, 0, 0, 0, 1)
+        engine.core_edge(0, 0, *(samples(engine.cycle) if samples else (0, 0)), 1)
 
 
 def run_until_wrap(engine):
@@ -340,6 +340,40 @@ def test_loop_reset_behind_a_take_counts_its_wrap_in_the_new_run():
               if event["event"] == "start"]
     assert starts[:2] == [(32, 2), (40, 2)]
     assert [drain["length"] for drain in engine.drain_log[:1]] == [32]
+
+
+@pytest.mark.parametrize("revision", ["base", "final"])
+def test_loop_reset_during_a_run_at_l_1024_gives_a_wrap(revision):
+    engine = started([("RUN_LENGTH", 1), ("PHASE_OFFSET", 0x10000000), ("CONTROL", 2)],
+                     revision=revision)
+    samples = noise(5)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    engine.trace(["pt_valid", "pt_index", "pt_wrap", "a1_valid", "a1_index"])
+    run_until_start(engine, samples)
+    while engine.c["pt_index"] != 200:
+        engine.core_edge(0, 0, *samples(engine.cycle), 1)
+    reset = engine.cycle
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 4000, samples=samples, start=engine.cycle)
+    rows = [row for row in engine.trace_rows if row[0] >= reset]
+    points = [row for row in rows if row[1]]
+    assert points[0][2:4] == [0, 1]
+    assert not [row for row in rows[:20] if row[4] and row[5] == 1023]
+    wraps = [row[0] for row in points if row[3]]
+    end = next(event["cycle"] for event in engine.run_log if event["event"] == "end")
+    assert wraps[1] < end < wraps[2]
+
+
+def test_loop_reset_with_no_run_at_l_1024_may_repeat_index_1023():
+    engine = started([("PHASE_OFFSET", 0x10000000), ("CONTROL", 2)])
+    run(engine, 600)
+    engine.write_register(ADDRESS["SLIP_COUNT"], 0)
+    engine.write_register(ADDRESS["CONTROL"], 2)
+    engine.trace(["pt_valid", "pt_index", "pt_wrap"])
+    run(engine, 10)
+    points = [row for row in engine.trace_rows if row[1]]
+    assert points[0][2:4] == [1023, 0] and points[1][2:4] == [0, 1]
+    assert engine.read_register(ADDRESS["SLIP_COUNT"]) >> 16 >= 1
 
 
 # REGISTER PORT

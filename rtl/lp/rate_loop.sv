@@ -214,6 +214,7 @@ module rate_loop (
     logic        grid_active;     // a run as the grid sees it
     logic [15:0] grid_remaining;  // interferograms of that run after the current one
     logic [1:0]  takes_pending;   // takes not yet met by the run control
+    logic        after_reset;     // no point since a loop reset
 
     logic [31:0]        r_next;
     logic               point;
@@ -236,7 +237,10 @@ module rate_loop (
     assign ahead_margin = 35'(psi_err) - signed'(35'(active_step)) - signed'(35'(active_step >> 1));
     assign back_margin = 35'(psi_err) + signed'(35'(active_step)) + signed'(35'(active_step >> 1));
     assign slip_ahead = slip_hold == '0 && ahead_margin > 0;
-    assign slip_back = slip_hold == '0 && back_margin < 0 && 11'(li) < active_length;
+    // li < L keeps the first point after reset from repeating index 1023 below L = 1024. The first point
+    // after a loop reset during a run must be a wrap at any L, so it never slips back.
+    assign slip_back = slip_hold == '0 && back_margin < 0 && 11'(li) < active_length
+                       && !(after_reset && grid_active);
 
     // Next indices, each wrapping at L.
     assign ni_plus_one = (11'(ni) + 11'd1 == active_length) ? '0 : ni + 10'd1;
@@ -320,6 +324,7 @@ module rate_loop (
             li <= 10'd1023;
             ni <= '0;
             slip_hold <= '0;
+            after_reset <= 1'b0;
             grid_phase <= '0;
             active_length <= 11'd1024;
             active_step <= 32'h0040_0000;
@@ -335,10 +340,12 @@ module rate_loop (
                 li <= 10'd1023;
                 ni <= '0;
                 slip_hold <= '0;
+                after_reset <= 1'b1;
             end else begin
                 if (point) begin
                     li <= delivered;
                     ni <= ni_next;
+                    after_reset <= 1'b0;
                 end
                 if (slip_ahead_event || slip_back_event) begin
                     slip_hold <= 2'd2;
