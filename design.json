@@ -66,7 +66,9 @@
       "+case=core_reset",
       "+case=host_reset",
       "+case=fraction",
-      "+case=rate_loop"
+      "+case=rate_loop",
+      "+case=loop_reset_take",
+      "+case=loop_reset_slip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,8 +66,8 @@
       "+cases=build/fast/src/tests/cases/ +case=final/min_window",
       "+cases=build/fast/src/tests/cases/ +case=final/dark",
       "+cases=build/fast/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/fast/src/tests/cases/ +case=final/toggle",
-      "+cases=build/fast/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/fast/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
+      "+cases=build/fast/src/tests/cases/ +case=final/enable_after_off +then=final/loop_reset_slip"
     ]
   },
   "spec": "build/fast/src/doc/specification.rst",

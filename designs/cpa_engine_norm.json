@@ -67,7 +67,9 @@
       "+case=final/dark",
       "+case=final/saturation",
       "+case=final/toggle",
-      "+case=final/enable_after_off"
+      "+case=final/enable_after_off",
+      "+case=final/loop_reset_take",
+      "+case=final/loop_reset_slip"
     ]
   },
   "spec": "doc/specification.rst",

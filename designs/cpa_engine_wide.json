@@ -67,8 +67,8 @@
       "+cases=build/wide/src/tests/cases/ +case=final/min_window",
       "+cases=build/wide/src/tests/cases/ +case=final/dark",
       "+cases=build/wide/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/wide/src/tests/cases/ +case=final/toggle",
-      "+cases=build/wide/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/wide/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
+      "+cases=build/wide/src/tests/cases/ +case=final/enable_after_off +then=final/loop_reset_slip"
     ]
   },
   "spec": "build/wide/src/doc/specification.rst",

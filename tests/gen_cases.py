@@ -1043,13 +1043,175 @@ def finish_rate_loop(sc):
     return sc
 
 
+# LOOP RESETS DURING A RUN
+# Edges from the grid's load of a run's second wrap to the loop reset. The last one puts the loop
+# reset's wrap into the grid register at the edge at which the run control takes the first wrap
+# from A0, six stages behind it.
+TAKE_DELAYS = (3, 6)
+TAKE_EPISODES = (900, 1300)   # core cycles from which each episode waits for a run start
+TAKE_LENGTHS = (32, 40)       # L of the runs before and after each loop reset
+
+
+def loop_reset_take(shift, times=(), delays=TAKE_DELAYS):
+    """Loop resets in a run's second interferogram, before its first wrap has reached A0.
+
+    Runs of N = 2 at L = 32 take one point per cycle on an open grid with no tones. In a run's
+    first interferogram the host writes L = 40 and N = 1, and the loop reset follows the grid's
+    load of the second wrap by a few edges. The run that starts at the loop reset's wrap must take
+    the written values. L = 32 and N = 2 are then written back for the next episode. times holds
+    the core cycles of each episode's first write and of its loop reset. The host clock runs at
+    the core clock's period, so that three writes fit between a run's start and its loop reset.
+    """
+    first, second = TAKE_LENGTHS
+    sc = Scenario("loop_reset_take", 1900, seed=31)
+    sc.host_clock(2 * PERIOD_PS, PERIOD_PS // 3)
+    sc.samples(lambda t: np.zeros(len(t)), 0.0, noise=2000.0)
+    sc.write(RECORD_LENGTH, first)
+    sc.write(GRID_STEP, 0)
+    sc.write(PERIOD_NOM, ONE)
+    sc.write(RUN_LENGTH, 1)
+    sc.write(CONTROL, LOOP_RESET)
+    sc.write(CONTROL, RUN, at=600)
+    sc.calibrate = (600, 700)
+    for episode, start in enumerate(TAKE_EPISODES):
+        write_at, reset_at = times[episode] if episode < len(times) else (start, start + 40)
+        sc.write(RECORD_LENGTH, second, at=write_at)
+        sc.write(RUN_LENGTH, 0)
+        sc.write(CONTROL, RUN | LOOP_RESET, at=reset_at)
+        sc.write(RUN_LENGTH, 1, at=reset_at + 150)
+        sc.write(RECORD_LENGTH, first)
+    sc.write(CONTROL, 0, at=1650)
+    sc.read(STATUS, at=1800)
+    sc.read(DROPPED_COUNT)
+    sc.field_check(DROPPED_COUNT, 0xFFFF, 0)
+    sc.delays = delays
+    return sc
+
+
+def aim_write(build, at, name, value, edge):
+    """Core cycle for the write that build(at) places, so that the model's register `name`
+    takes `value` at core edge `edge`."""
+    for _ in range(8):
+        column = traced(build(at), [name])["columns"][name]
+        change = next(k for k in range(max(at, 1), len(column))
+                      if column[k] == value and column[k - 1] != value)
+        if change == edge:
+            return at
+        at += edge - change
+    raise RuntimeError(f"the write of {name} = {value} misses edge {edge}")
+
+
+def finish_loop_reset_take(sc):
+    """Place each episode on a run's start and second wrap, then check what each loop reset gives.
+
+    RECORD_LENGTH takes its value two edges after the run's start took the configuration, and
+    the loop reset is the edge `delay` after the grid loaded the second wrap.
+    """
+    shift, delays = sc.shift, sc.delays
+    times = []
+    for (start, delay) in zip(TAKE_EPISODES, delays):
+        late = (start + 300, start + 360)
+        columns = traced(loop_reset_take(shift, times + [late], delays), ["pt_take"])["columns"]
+        take = first_edge(columns, "pt_take", start)
+        write_at = aim_write(lambda at: loop_reset_take(shift, times + [(at, at + 60)], delays),
+                             take - 4, "record_length", TAKE_LENGTHS[1], take + 2)
+        columns = traced(loop_reset_take(shift, times + [(write_at, write_at + 60)], delays),
+                         ["pt_wrap"])["columns"]
+        wrap = first_edge(columns, "pt_wrap", take + 1)
+        reset_at = aim_write(lambda at: loop_reset_take(shift, times + [(write_at, at)], delays),
+                             write_at + 30, "lr", 1, wrap + delay - 1)
+        times.append((write_at, reset_at))
+    sc = loop_reset_take(shift, times, delays)
+    sc.shift = shift
+
+    result = traced(sc, ["pt_take", "pt_wrap", "lr", "a0_valid", "a0_wrap"])
+    columns = result["columns"]
+    starts = [event for event in result["runs"] if event["event"] == "start"]
+    for start, (write_at, _) in zip(TAKE_EPISODES, times):
+        take = first_edge(columns, "pt_take", start)
+        wrap = first_edge(columns, "pt_wrap", take + 1)
+        reset = first_edge(columns, "lr", wrap) + 1
+        cut = first_edge(columns, "pt_wrap", reset)
+        arrival = next(k for k in range(wrap, len(columns["a0_wrap"]))
+                       if columns["a0_valid"][k] and columns["a0_wrap"][k])
+        if cut > arrival + 1:
+            raise RuntimeError(f"loop_reset_take: the wrap at edge {cut} follows the run "
+                               f"control's decision on the wrap of edge {wrap}")
+        run = next(event for event in starts if event["cycle"] > cut)
+        if (run["length"], run["interferograms"]) != (TAKE_LENGTHS[1], 1):
+            raise RuntimeError(f"loop_reset_take: the run after the loop reset at edge {reset} "
+                               f"takes L = {run['length']} and N = {run['interferograms']}")
+    return sc
+
+
+SLIP_OFFSET = 0x10000000      # puts psi_err far below -LIMIT on the open grid at L = 1024
+SLIP_INDEX = 200              # grid index at the loop reset during the run
+
+
+def loop_reset_slip(shift, resets=(1900, 3900)):
+    """Loop resets at L = 1024 on an open grid that slips back at every third point.
+
+    A loop reset at point 200 of a run's first interferogram must give a wrap at the next point,
+    which the run counts as its fall, and no point of the cut interferogram may land at index
+    1023. RUN is then cleared, and a loop reset with no run active slips back to index 1023, which
+    belongs to no run.
+    """
+    sc = Scenario("loop_reset_slip", 5600, seed=32)
+    sc.samples(lambda t: np.zeros(len(t)), 0.0, noise=2000.0)
+    sc.write(GRID_GAIN, 0)
+    sc.write(PHASE_OFFSET, SLIP_OFFSET)
+    sc.write(PERIOD_NOM, ONE)
+    sc.write(RUN_LENGTH, 1)
+    sc.write(CONTROL, LOOP_RESET)
+    sc.write(CONTROL, RUN)
+    sc.calibrate = (600, 700)
+    sc.write(CONTROL, RUN | LOOP_RESET, at=resets[0])
+    sc.write(CONTROL, 0, at=resets[0] + 200)
+    sc.write(CONTROL, LOOP_RESET, at=resets[1])
+    sc.read(SLIP_COUNT, at=5300)
+    sc.read(STATUS)
+    sc.read(DROPPED_COUNT)
+    sc.field_check(DROPPED_COUNT, 0xFFFF, 0)
+    return sc
+
+
+def finish_loop_reset_slip(sc):
+    """Put the loop reset during the run on point 200, then check the first point after each."""
+    shift = sc.shift
+    names = ["pt_valid", "pt_index", "pt_wrap", "psi_err", "slip_hold", "active_step", "lr",
+             "active"]
+    columns = traced(sc, names)["columns"]
+    running = first_edge(columns, "active", 0)
+    point = first_edge(columns, "pt_index", running, SLIP_INDEX)
+    at = aim_write(lambda at: loop_reset_slip(shift, (at, 3900)), point - 10, "lr", 1, point - 1)
+    sc = loop_reset_slip(shift, (at, 3900))
+    sc.shift = shift
+
+    columns = traced(sc, names)["columns"]
+    for reset, wrap, index in ((first_edge(columns, "lr", running) + 1, 1, 0),
+                               (first_edge(columns, "lr", 3900) + 1, 0, 1023)):
+        edge = first_edge(columns, "pt_valid", reset)
+        step = columns["active_step"][edge - 1]
+        error = signed32(columns["psi_err"][edge - 1])
+        if error >= -(step + (step >> 1)) or columns["slip_hold"][edge - 1]:
+            raise RuntimeError(f"loop_reset_slip: the point at edge {edge} could not slip back")
+        if (columns["pt_wrap"][edge], columns["pt_index"][edge]) != (wrap, index):
+            raise RuntimeError(f"loop_reset_slip: the point at edge {edge} gives index "
+                               f"{columns['pt_index'][edge]}, wrap {columns['pt_wrap'][edge]}")
+    if columns["active"][first_edge(columns, "lr", 3900)]:
+        raise RuntimeError("loop_reset_slip: a run is active at the second loop reset")
+    return sc
+
+
 # name: (scenario, step after calibration)
 CASES = dict(workload=(workload, None), slips=(slips, finish_slips),
              slips_half=(slips_half, add_slips), pages=(pages, None),
              min_length=(min_length, None), length_change=(length_change, None),
              scale=(scale, None), registers=(registers, None),
              core_reset=(core_reset, finish_core_reset), host_reset=(host_reset, finish_host_reset),
-             fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop))
+             fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop),
+             loop_reset_take=(loop_reset_take, finish_loop_reset_take),
+             loop_reset_slip=(loop_reset_slip, finish_loop_reset_slip))
 
 
 def build(name, verbose=False):

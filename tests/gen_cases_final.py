@@ -1093,6 +1093,25 @@ def finish_host_reset(sc):
     return expect_pages(sc, result, classes, peaks)
 
 
+# LOOP RESETS DURING A RUN
+# The grid register leads A0 by eight stages here, so the last delay is eight edges.
+TAKE_DELAYS = (3, 8)
+
+
+def loop_reset_take(shift, times=()):
+    return base.loop_reset_take(shift, times, TAKE_DELAYS)
+
+
+def finish_loop_reset_take(sc):
+    with final_model():
+        return base.finish_loop_reset_take(sc)
+
+
+def finish_loop_reset_slip(sc):
+    with final_model():
+        return base.finish_loop_reset_slip(sc)
+
+
 # name: (scenario, step after calibration)
 CASES = dict(
     workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
@@ -1100,7 +1119,9 @@ CASES = dict(
     burst_late=(burst_late, finish_burst_late), burst_early=(burst_early, finish_burst_early),
     min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
     saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
-    enable_after_off=(enable_after_off, finish_enable_after_off))
+    enable_after_off=(enable_after_off, finish_enable_after_off),
+    loop_reset_take=(loop_reset_take, finish_loop_reset_take),
+    loop_reset_slip=(base.loop_reset_slip, finish_loop_reset_slip))
 
 
 # Base scenarios with the same host operations in both revisions and no core reset, which cuts

@@ -67,8 +67,8 @@
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/min_window",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off +then=final/loop_reset_slip"
     ]
   },
   "spec": "build/final_lp_eco/src/doc/specification.rst",

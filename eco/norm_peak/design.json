@@ -67,7 +67,9 @@
       "+cases=build/final_eco/src/tests/cases/ +case=final/dark",
       "+cases=build/final_eco/src/tests/cases/ +case=final/saturation",
       "+cases=build/final_eco/src/tests/cases/ +case=final/toggle",
-      "+cases=build/final_eco/src/tests/cases/ +case=final/enable_after_off"
+      "+cases=build/final_eco/src/tests/cases/ +case=final/enable_after_off",
+      "+cases=build/final_eco/src/tests/cases/ +case=final/loop_reset_take",
+      "+cases=build/final_eco/src/tests/cases/ +case=final/loop_reset_slip"
     ]
   },
   "spec": "build/final_eco/src/doc/specification.rst",
