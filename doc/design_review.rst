@@ -720,3 +720,46 @@ before it, so its findings were checked against that layout too.
        unrotated macros with the write edges of each pair facing one channel,
        rows on the met3 grid, and both utilizations reported.
      - ``check-floorplan`` and ``targets`` of the derivative
+
+Grid and run control defects
+----------------------------
+
+Two defects of the grid and the run control show only with a loop reset
+during a run, which the interface allows. Each row names the runs that
+reproduce it. They fail on the RTL from before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Runs of N = 2 at L = 32, one point per cycle. L = 40 and N = 1 are
+       written in a run's first interferogram, and a loop reset follows the
+       grid's load of the second wrap by 3 to 6 edges (3 to 8 in the final
+       revision). The grid took its decision from the run control's count,
+       which had not yet seen the wrap before, so the next run started with
+       L = 32 and N = 2, and the written values came one run late.
+     - medium
+     - The grid counts the run's interferograms in its own run view and tags
+       each take, which travels with its wrap to A0. The run control takes
+       exactly the tagged wraps as boundaries and reports each back, and a
+       boundary that starts no run ends the view.
+     - bench runs ``loop_reset_take`` and ``final/loop_reset_take``, and the
+       model tests of a loop reset behind an uncounted wrap and behind a take
+   * - F2
+     - L = 1,024, N = 2, an open grid with PHASE_OFFSET = 0x10000000 and a
+       loop reset at point 200 of a run. psi_err lies far below -LIMIT at the
+       first point after the reset, and li = 1023 is below L, so the grid
+       slipped back and added that point to index 1023 of the running page.
+       The wrap came one point later.
+     - medium
+     - The slip back is held off at the first point after a loop reset while
+       the grid's run view holds a run. With no run the point can still
+       repeat index 1023, which belongs to no run.
+     - bench runs ``loop_reset_slip`` and ``final/loop_reset_slip``, and the
+       model tests at L = 1,024 with a run and without one

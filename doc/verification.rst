@@ -62,6 +62,9 @@ runs the register port at these relations to ``clk``:
    * - ``registers``, ``final/registers``
      - 20.1 ns, 100 ps
      - slides the other way by 201 ps every two host cycles, in 67 ps steps
+   * - ``loop_reset_take``, ``final/loop_reset_take``
+     - 13.333 ns, 4,444 ps
+     - locked at one ``clk`` period, host edges 4.4 and 11.1 ns after ``clk``
 
 A locked period of 39,999 half picoseconds alternates between 19,999 and
 20,000 ps, so that it stays exactly 1.5 periods of 13,333 ps. Each of the
@@ -217,10 +220,9 @@ Runs
 ----
 
 Every run starts from reset, waits for the clear, and configures the block
-in the order of the interface's run sequence. The twelve runs take 68,200
-core cycles together. They simulate in 0.6 s in the sign-off bench check, and
-in about 1.3 s of wall time in Verilator, one after the other, with each run's
-start included.
+in the order of the interface's run sequence. The fourteen runs take 75,700
+core cycles together, a few seconds in the sign-off bench check against its
+limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +342,28 @@ start included.
        be back at its index on the last four pages, as on the pages before.
      - S2
      -
+   * - ``+case=loop_reset_take``
+     - 32, 32, 2 then 1
+     - Runs of N = 2 on an open grid with no tones. L = 40 and N = 1 are
+       written in a run's first interferogram, and a loop reset lands 3 and,
+       the second time, 6 edges after the grid loads the run's second wrap,
+       while that wrap is still on its way to A0. The run that starts at the
+       loop reset's wrap takes L = 40 and N = 1, and its page drains 40
+       beats. L = 32 and N = 2 are written back in between. The host clock
+       runs at the core clock's period, faster than its functional 20 ns, so
+       that three writes fit between a run's start and its loop reset.
+     - F1
+     -
+   * - ``+case=loop_reset_slip``
+     - 1,024, 1,536, 2
+     - L = 1,024 on an open grid with PHASE_OFFSET = 0x10000000, so that
+       psi_err lies far below -LIMIT and the grid slips back at every third
+       point. A loop reset at point 200 of a run's first interferogram gives
+       a wrap at the next point, which the run counts, and no point of the
+       cut interferogram lands at index 1023. RUN is then cleared, and a loop
+       reset with no run slips back to index 1023, which belongs to no run.
+     - F2
+     -
 
 R4 and R11 are covered by the floorplan and timing checks, and R9 and R10 by
 the final revision's runs, since the normalizer is not built yet.
@@ -409,9 +433,9 @@ Not covered
   every point, one addition every three cycles, and no wrap ends the run.
   The cubic's weights add up to at most 1.25 in magnitude, so a point is
   below 1.25 x 19,638 = 24,548 and a sum needs more than 87,400 additions,
-  about 262,000 core cycles. That is four times all twelve runs together,
-  which the gate-level simulations repeat. A full-scale constant input,
-  about 16,380 per point, would need 393,000 cycles.
+  about 262,000 core cycles. That is three and a half times all fourteen
+  runs together, which the gate-level simulations repeat. A full-scale
+  constant input, about 16,380 per point, would need 393,000 cycles.
 - The scan chains are exercised by the scan shift simulation, not by this
   bench. Of the two reset bypasses, the bench checks the core domain's only.
 - Two changes drawn by the mutation check show at no port. A pt_index bit
@@ -428,7 +452,7 @@ Not covered
 
 The 90 MHz grade (:doc:`specification`, 90 MHz grade) keeps the low-power
 ECO's function, so it is judged by the ECO's patched bench, unweakened:
-the same testbench, the same fourteen cases and twelve runs, E2's pair
+the same testbench, the same sixteen cases and twelve runs, E2's pair
 reads, the writes while running and the tracking run. Its RTL is in
 ``rtl/fast/`` (``designs/cpa_engine_fast.json``). Sign-off adds
 ``+period_ns=11.111`` to every run.
@@ -462,9 +486,10 @@ core edge within 1 ps in a few thousand cycles, which the model refuses. The
 grade's cases therefore run the host clock at 72/41 core periods (19.51 ns,
 41 phases 271 ps apart, each at least 135 ps from a core edge), the
 register, workload and tracking runs at 20.008 ns (488 steps of 41 ps, so
-that its edges take all 271 phases 41 ps apart), and the two locked runs at
-1.5 core periods as before. Sign-off's power check needs the host clock at
-its own period in the runs that it prices, which the 20.008 ns clock is. The
+that its edges take all 271 phases 41 ps apart), the two locked runs at
+1.5 core periods as before, and ``final/loop_reset_take`` at one core period,
+as at 13.333 ns. Sign-off's power check needs the host clock at its own
+period in the runs that it prices, which the 20.008 ns clock is. The
 tracking run (``final/burst_early`` then ``final/tracking``) takes it in both
 of its cases, because the check reads the host clock over the whole run.
 
@@ -519,7 +544,7 @@ Low-power revision
 
 The low-power revision (:doc:`specification`, Power) keeps the final
 revision's function at its ports, so the final revision's bench judges it
-unchanged: the same testbench, cases and twelve runs, with the workload run
+unchanged: the same testbench, cases and fourteen runs, with the workload run
 giving the power figure. Its RTL is the final revision's with copies of the
 changed modules in ``rtl/lp/``, listed in ``designs/cpa_engine_lp.json``.
 
@@ -666,9 +691,8 @@ malformed line, a missing peak.hex and a listed page that is never drained.
 Runs
 ~~~~
 
-The twelve runs take 88,800 core cycles together. They simulate in 0.8 s in
-the sign-off bench check, and in about 1.5 s of wall time in Verilator, one
-after the other.
+The fourteen runs take 96,300 core cycles together, a few seconds in the
+sign-off bench check against its limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +845,21 @@ after the other.
        0x00010001.
      - S6
      -
+   * - ``+case=final/loop_reset_take``
+     - 32, 32, 2 then 1
+     - The base run with the normalizer at unity gain, whose second loop
+       reset lands 8 edges after the grid loads the run's second wrap, as
+       many as the grid register leads A0 here.
+     - F1
+     -
+   * - ``+case=final/loop_reset_slip``
+     - 1,024, 1,536, 2
+     - The base run with the normalizer at unity gain.
+     - F2
+     -
 
 A line coverage build of the RTL in Verilator reaches every line of the final
-revision with these twelve runs, and every branch except the accumulator's
+revision with these fourteen runs, and every branch except the accumulator's
 two SUM_SAT clamps and an arm that NORMALIZE switches off.
 
 Not covered in the final revision
@@ -840,7 +876,7 @@ Not covered in the final revision
   ``final/enable_after_off``). They passed on the final revision's RTL before
   the NORM_PEAK reads were added, and pass on the ECO's. Its notes are in the patched copy's
   verification plan (``eco/norm_peak``, built into ``build/final_eco/src``).
-- The four-state simulator ran the twelve runs of each revision on the RTL.
+- The four-state simulator ran the fourteen runs of each revision on the RTL.
   The netlists of the final revision were not simulated.
 
 ``python3 tests/gen_cases_final.py`` rebuilds the final revision's cases
