@@ -64,9 +64,9 @@
       "+cases=build/fast/src/tests/cases/ +case=final/burst_late",
       "+cases=build/fast/src/tests/cases/ +case=final/burst_early +then=final/tracking",
       "+cases=build/fast/src/tests/cases/ +case=final/min_window",
-      "+cases=build/fast/src/tests/cases/ +case=final/dark",
+      "+cases=build/fast/src/tests/cases/ +case=final/dark +then=final/loop_reset_slip",
       "+cases=build/fast/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/fast/src/tests/cases/ +case=final/toggle",
+      "+cases=build/fast/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
       "+cases=build/fast/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },

@@ -65,9 +65,9 @@
       "+cases=build/wide/src/tests/cases/ +case=final/burst_late",
       "+cases=build/wide/src/tests/cases/ +case=final/burst_early +then=final/tracking",
       "+cases=build/wide/src/tests/cases/ +case=final/min_window",
-      "+cases=build/wide/src/tests/cases/ +case=final/dark",
+      "+cases=build/wide/src/tests/cases/ +case=final/dark +then=final/loop_reset_slip",
       "+cases=build/wide/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/wide/src/tests/cases/ +case=final/toggle",
+      "+cases=build/wide/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
       "+cases=build/wide/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },

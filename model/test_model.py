@@ -360,6 +360,92 @@ def test_run_cut_to_one_or_two_points_drains_every_sum(points, runs, revision):
     assert drained == expected[:len(drained)]
 
 
+# LOOP RESET DURING A RUN
+def run_until_start(engine, samples=None):
+    while not any(event["event"] == "start" for event in engine.run_log):
+        engine.core_edge(0, 0, *(samples(engine.cycle) if samples else (0, 0)), 1)
+
+
+def run_until_wrap(engine):
+    engine.core_edge(0, 0, 0, 0, 1)
+    while not engine.c["pt_wrap"]:
+        engine.core_edge(0, 0, 0, 0, 1)
+
+
+@pytest.mark.parametrize("revision, delay", [("base", 3), ("base", 6), ("final", 3), ("final", 8)])
+def test_loop_reset_behind_an_uncounted_wrap_starts_the_written_run(revision, delay):
+    engine = started([("RECORD_LENGTH", 32), ("GRID_STEP", 0), ("RUN_LENGTH", 1), ("CONTROL", 2)],
+                     revision=revision)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    run_until_start(engine)
+    run(engine, 5)
+    engine.write_register(ADDRESS["RECORD_LENGTH"], 40)
+    engine.write_register(ADDRESS["RUN_LENGTH"], 0)
+    run_until_wrap(engine)
+    run(engine, delay - 1)
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 300)
+    starts = [(event["length"], event["interferograms"]) for event in engine.run_log
+              if event["event"] == "start"]
+    assert starts[:3] == [(32, 2), (40, 1), (40, 1)]
+    assert [drain["length"] for drain in engine.drain_log[:3]] == [32, 40, 40]
+
+
+def test_loop_reset_behind_a_take_counts_its_wrap_in_the_new_run():
+    # RECORD_LENGTH is written through the backdoor, closer to the loop reset than the port allows.
+    engine = started([("RECORD_LENGTH", 32), ("GRID_STEP", 0), ("RUN_LENGTH", 1), ("CONTROL", 2)])
+    run(engine, 100)
+    engine.trace(["pt_wrap", "active_length"])
+    run_until_wrap(engine)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    engine.write_register(ADDRESS["RECORD_LENGTH"], 40)
+    run(engine, 2)
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 200)
+    rows = engine.trace_rows
+    wraps = [row[0] for row in rows if row[1]]
+    assert wraps[2] - wraps[1] == 32
+    assert [row[2] for row in rows if row[0] in wraps[:3]] == [32, 32, 40]
+    starts = [(event["length"], event["interferograms"]) for event in engine.run_log
+              if event["event"] == "start"]
+    assert starts[:2] == [(32, 2), (40, 2)]
+    assert [drain["length"] for drain in engine.drain_log[:1]] == [32]
+
+
+@pytest.mark.parametrize("revision", ["base", "final"])
+def test_loop_reset_during_a_run_at_l_1024_gives_a_wrap(revision):
+    engine = started([("RUN_LENGTH", 1), ("PHASE_OFFSET", 0x10000000), ("CONTROL", 2)],
+                     revision=revision)
+    samples = noise(5)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    engine.trace(["pt_valid", "pt_index", "pt_wrap", "a1_valid", "a1_index"])
+    run_until_start(engine, samples)
+    while engine.c["pt_index"] != 200:
+        engine.core_edge(0, 0, *samples(engine.cycle), 1)
+    reset = engine.cycle
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 4000, samples=samples, start=engine.cycle)
+    rows = [row for row in engine.trace_rows if row[0] >= reset]
+    points = [row for row in rows if row[1]]
+    assert points[0][2:4] == [0, 1]
+    assert not [row for row in rows[:20] if row[4] and row[5] == 1023]
+    wraps = [row[0] for row in points if row[3]]
+    end = next(event["cycle"] for event in engine.run_log if event["event"] == "end")
+    assert wraps[1] < end < wraps[2]
+
+
+def test_loop_reset_with_no_run_at_l_1024_may_repeat_index_1023():
+    engine = started([("PHASE_OFFSET", 0x10000000), ("CONTROL", 2)])
+    run(engine, 600)
+    engine.write_register(ADDRESS["SLIP_COUNT"], 0)
+    engine.write_register(ADDRESS["CONTROL"], 2)
+    engine.trace(["pt_valid", "pt_index", "pt_wrap"])
+    run(engine, 10)
+    points = [row for row in engine.trace_rows if row[1]]
+    assert points[0][2:4] == [1023, 0] and points[1][2:4] == [0, 1]
+    assert engine.read_register(ADDRESS["SLIP_COUNT"]) >> 16 >= 1
+
+
 # REGISTER PORT
 def test_record_length_and_period_nom_clamps():
     case = blank_case(2500)

@@ -742,11 +742,9 @@ TOGGLE_PLAN = ((1, 0, 64), (0, 1, 64), (1, 3, -10), (0, 5, 3), (1, 7, 3))
 
 def grid_boundaries(sc):
     """Grid edges that load a boundary's wrap, and the traced registers."""
-    names = ["pt_valid", "pt_wrap", "active", "remaining", "norm_enable"]
+    names = ["pt_take", "norm_enable"]
     columns = traced(sc, names)["columns"]
-    edges = [k for k in range(1, len(columns["pt_valid"]))
-             if columns["pt_valid"][k] and columns["pt_wrap"][k]
-             and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0)]
+    edges = [k for k in range(1, len(columns["pt_take"])) if columns["pt_take"][k]]
     return edges, columns
 
 
@@ -884,10 +882,8 @@ def finish_enable_after_off(sc):
     slips = []
     for after, steps in ((3900, 2), (4600, -1)):
         columns = traced(enable_after_off(shift, centre, writes, step, slips),
-                         ["pt_valid", "pt_wrap", "active", "remaining"])["columns"]
-        first = next(k for k in range(after, len(columns["pt_valid"]))
-                     if columns["pt_valid"][k] and columns["pt_wrap"][k]
-                     and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0))
+                         ["pt_take"])["columns"]
+        first = next(k for k in range(after, len(columns["pt_take"])) if columns["pt_take"][k])
         value = (shift["offset"] + steps * round(TURN / sc.period)) & 0xFFFFFFFF
         found = aim_writes(lambda more: enable_after_off(
             shift, centre, writes, step, slips + [(at, steps) for at, _ in more]),
@@ -1280,6 +1276,25 @@ def finish_slips_after_close(sc):
     return expect_pages(sc, result, classes)
 
 
+# LOOP RESETS DURING A RUN
+# The grid register leads A0 by eight stages here, so the last delay is eight edges.
+TAKE_DELAYS = (3, 8)
+
+
+def loop_reset_take(shift, times=()):
+    return base.loop_reset_take(shift, times, TAKE_DELAYS)
+
+
+def finish_loop_reset_take(sc):
+    with final_model():
+        return base.finish_loop_reset_take(sc)
+
+
+def finish_loop_reset_slip(sc):
+    with final_model():
+        return base.finish_loop_reset_slip(sc)
+
+
 # name: (scenario, step after calibration)
 CASES = dict(
     workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
@@ -1289,7 +1304,9 @@ CASES = dict(
     min_window=(min_window, finish_min_window), dark=(dark, finish_dark),
     saturation=(saturation, finish_saturation), toggle=(toggle, finish_toggle),
     enable_after_off=(enable_after_off, finish_enable_after_off),
-    slips_after_close=(slips_after_close, finish_slips_after_close))
+    slips_after_close=(slips_after_close, finish_slips_after_close),
+    loop_reset_take=(loop_reset_take, finish_loop_reset_take),
+    loop_reset_slip=(base.loop_reset_slip, finish_loop_reset_slip))
 
 
 # Base scenarios with the same host operations in both revisions and no core reset, which cuts

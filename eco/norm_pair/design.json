@@ -65,9 +65,9 @@
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_late",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_early +then=final/tracking",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/min_window",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark +then=final/loop_reset_slip",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation +then=final/pair",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/enable_after_off +then=final/slips_after_close"
     ]
   },
