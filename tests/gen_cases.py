@@ -1080,12 +1080,13 @@ def cut_wraps(columns, aim, runs):
     """Grid wraps after `aim` that start a run's last interferogram if a write of RUN lands there.
 
     At N = 2 that is the second wrap of a run (active, one interferogram remaining). At N = 1 it
-    is a wrap with no run active, because the write's RUN starts the run there.
+    is a wrap with no run active, because the write's RUN starts the run there. The grid's run view
+    is read from the edge before the wrap, which updates it.
     """
     def last(edge):
         if runs == 1:
-            return not columns["active"][edge]
-        return columns["active"][edge] and columns["remaining"][edge] == 1
+            return not columns["grid_active"][edge - 1]
+        return columns["grid_active"][edge - 1] and columns["grid_remaining"][edge - 1] == 1
     return [edge for edge in range(aim, aim + CUT_SEARCH)
             if columns["pt_valid"][edge] and columns["pt_wrap"][edge] and last(edge)]
 
@@ -1113,7 +1114,7 @@ def finish_cut_runs(sc, scenario=None):
     reaches is given up for the next one.
     """
     scenario = scenario or cut_runs
-    names = ["lr", "pt_valid", "pt_wrap", "active", "remaining"]
+    names = ["lr", "pt_valid", "pt_wrap", "grid_active", "grid_remaining"]
     cuts = [sc.cycles] * len(CUT_PLAN)
     wraps = []
     for number, (aim, points, runs) in enumerate(CUT_PLAN):
@@ -1141,6 +1142,7 @@ def finish_cut_runs(sc, scenario=None):
     result = traced(sc, stages)
     for number, ((_, points, _), wrap) in enumerate(zip(CUT_PLAN, wraps)):
         check_cut(sc, result, number, wrap, points)
+    return sc
 
 
 # LOOP RESETS DURING A RUN

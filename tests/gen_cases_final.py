@@ -1165,7 +1165,7 @@ def land_write(build, aim, value, name):
 
 
 def close_columns(sc):
-    names = ["pt_valid", "pt_index", "pt_wrap", "active", "remaining", "psi_err", "phase_offset",
+    names = ["pt_valid", "pt_index", "pt_wrap", "grid_active", "grid_remaining", "psi_err", "phase_offset",
              "f_valid", "f_index", "f_wrap", "f_i", "f_q", "active_step"]
     return traced(sc, names)["columns"]
 
@@ -1181,7 +1181,7 @@ def place_close_slip(build, slips, step, after):
     columns = close_columns(build(slips))
     valid, index, wrap = columns["pt_valid"], columns["pt_index"], columns["pt_wrap"]
     boundaries = [k for k in range(after, len(valid)) if valid[k] and wrap[k]
-                  and (not columns["active"][k - 1] or columns["remaining"][k - 1] == 0)]
+                  and (not columns["grid_active"][k - 1] or columns["grid_remaining"][k - 1] == 0)]
     for boundary in boundaries[:6]:
         wraps = [k for k in range(boundary, len(valid)) if valid[k] and wrap[k]]
         first = wraps[interferogram]
