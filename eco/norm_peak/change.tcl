@@ -7,11 +7,11 @@ proc register_pin {name pin} {
 }
 
 # G_NEXT_PEAK
-# Loaded with divide_peak where g_next is loaded and ENABLE is set. _06039_ is the load of g_next.
+# Loaded with divide_peak where g_next is loaded and ENABLE is set. _05548_ is the load of g_next.
 eco_net peak_load
 eco_cell peak_load [list \
-    a21o [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] A2 _06039_ X peak_load] \
-    o21a [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] B1 _06039_ X peak_load]]
+    a21o [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] A2 _05548_ X peak_load] \
+    o21a [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] B1 _05548_ X peak_load]]
 eco_net peak_load_fanout
 eco_cell peak_load_fanout {buf {A peak_load X peak_load_fanout}} [list [register_pin "$normalizer.divide_peak\[8\]\$_DFFE_PP0P_" Q]]
 
