@@ -22,7 +22,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre_lp.tcl
 
 # DOWNSIZING
 # After the repairs on global routes, cells with setup slack to spare get a smaller drive. The
-# margin sits on top of the constraints' 0.4 ns of uncertainty.
+# margin sits on top of the constraints' 0.4 ns of uncertainty. At 0.5 ns the band came to 68.1%
+# with the loop reset and divide mends, over the floorplan check's 68%.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post_lp.tcl
-export DOWNSIZE_SETUP_MARGIN = 0.5
+export DOWNSIZE_SETUP_MARGIN = 0.2
 export DOWNSIZE_SLEW_MARGIN = 30

@@ -38,3 +38,7 @@ export PIN_SPACING_TRACKS = 20
 # Its reset bypass mux came out of synthesis as an inverting mux (mux2i), whose select driver lay
 # 545 um away with 0.83 ns of slew at ss (run 029a), so the select fix takes both kinds.
 export RESET_SELECT_MUXES = *__mux2*
+
+# DOWNSIZING
+# The band has room, so the derivative keeps 0.5 ns of setup slack through a downsized cell.
+export DOWNSIZE_SETUP_MARGIN = 0.5
