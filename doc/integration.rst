@@ -7,6 +7,12 @@ normalization, and the final one's low-power revision) share the outline, the
 pin positions and the supply straps, so any of them can be dropped into the
 same place in the chip.
 
+We give each figure with the run that made it. Release 1.7 laid every
+configuration out again with the mended RTL (run 032), and the README gives
+that run's timing, power, IR drop and floorplan figures. The power, IR drop,
+clock and reset figures below are those of the runs that they name, on the
+layouts of releases 1.1 to 1.6, and were not measured again for release 1.7.
+
 Outline and pins
 ----------------
 

@@ -87,3 +87,10 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 030d,2026-12-24,trial,wide derivative,routed,0.50,,0.150,4,0,,,,global placement's routability mode: the same layout as 030c byte for byte; taken out
 030e,2026-12-24,57b82e7,wide derivative,sign-off,0.495,0.00,0.106,1,0,455900,,,row gap 66.26 um: lower row 0.03 um above a routing grid line; 94.03 mW; IR 0.13%; 28 checks pass; record open until the release run
 031,2026-12-24,75daa34,wide derivative,release sign-off,0.495,0.00,0.106,1,0,455901,36.3,20.2,release 1.6: SIGNOFF PASS with --release on all seven; 94.03 mW; IR 0.13%; band 54.8%; views within 0.0007 ns; six earlier layouts byte-identical to release 1.5
+032a,2026-12-25,3800c0a,base,sign-off,0.702,0.00,0.100,1,0,415794,42.8,18.5,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 127.27 mW; band 62.9%
+032b,2026-12-25,3800c0a,final,sign-off,0.732,0.00,0.134,2,0,461130,45.7,19.8,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 130.34 mW; band 69.2%
+032c,2026-12-25,3800c0a,final ECO,sign-off,0.732,0.00,0.135,1,0,461130,45.7,19.8,release 1.7 candidate with the five RTL mends: SIGNOFF FAIL on electrical; 130.35 mW; band 69.2%
+032d,2026-12-25,3800c0a,low-power,sign-off,0.261,0.00,0.139,4,0,447249,46.0,19.9,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 92.68 mW; band 67.9%
+032e,2026-12-25,3800c0a,low-power ECO,sign-off,0.261,0.00,0.130,1,0,449734,46.4,20.1,release 1.7 candidate with the five RTL mends: SIGNOFF FAIL on goals; 92.71 mW; band 68.0%
+032f,2026-12-25,3800c0a,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453335,47.4,20.5,release 1.7 candidate with the five RTL mends: SIGNOFF FAIL on electrical; 103.06 mW; band 68.8%
+032g,2026-12-25,3800c0a,wide derivative,sign-off,0.508,0.00,0.126,5,0,464093,36.3,20.2,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 95.08 mW; band 55.6%
