@@ -427,11 +427,17 @@ foreach entry $used {
 # a chain of free spares that pass the value on (buf_8, a21o through B1 and mux2 through A0, their
 # other inputs tied low), each within its driver's reach of the one before. The copies of a net are
 # shared by nearby pins, up to a few pins a copy.
+# A design net already carries wire to its own loads, so its driver reaches a pin only while the
+# half-perimeter of the net's pins, the new one included, stays within the reach. The nets behind
+# the design's own buffers and inverter pairs carry the same value and serve as copies. Design cells
+# of drive 2 get the drive 2 spares' 150 um, and those of drive 4 and more 250 um.
 set repeater_pins {buf {A X} a21o {B1 X} mux2 {A0 X}}
-set reach_um {buf 400 nor2 70 nand2 150 inv 150 a21o 150 o21a 150 mux2 150 flop 150 existing 80}
-set copy_loads {buf 8 nor2 2 nand2 4 inv 4 a21o 4 o21a 4 mux2 4 flop 4 existing 4}
+set reach_um {buf 400 nor2 70 nand2 150 inv 150 a21o 150 o21a 150 mux2 150 flop 150 existing 80
+    existing_x2 150 existing_x4 250}
+set copy_loads {buf 8 nor2 2 nand2 4 inv 4 a21o 4 o21a 4 mux2 4 flop 4 existing 4 existing_x2 4 existing_x4 4}
 set copies {}
 set chain_count 0
+set design_copy_count 0
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -443,7 +449,10 @@ proc driver_kind {inst} {
     if {[dict exists $free_kind_of $name] && [dict exists $reach_um [dict get $free_kind_of $name]]} {
         return [dict get $free_kind_of $name]
     }
-    return existing
+    if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive] || $drive < 2} {
+        return existing
+    }
+    return [expr {$drive < 4 ? "existing_x2" : "existing_x4"}]
 }
 
 # Kinds of the spares, for their reach as drivers
@@ -452,8 +461,72 @@ foreach entry $used {
     dict set free_kind_of [[lindex $entry 2] getName] [lindex $entry 1]
 }
 
+# Nets behind the design's own buffers and inverter pairs, which carry the root's value
+proc buffer_copies {root} {
+    set nets [list [list $root 0]]
+    set seen [list $root]
+    set index 0
+    while {$index < [llength $nets]} {
+        lassign [lindex $nets $index] net parity
+        incr index
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]
+                || ![regexp {__(?:clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+                continue
+            }
+            set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+            if {$output ne "NULL" && $output ni $seen && [$output getSigType] eq "SIGNAL"} {
+                lappend seen $output
+                lappend nets [list $output [expr {($parity + ($kind eq "inv")) % 2}]]
+            }
+        }
+    }
+    return [lmap entry $nets {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
+}
+
+proc grow {box point} {
+    lassign $point x y
+    if {![llength $box]} {
+        return [list $x $y $x $y]
+    }
+    lassign $box left bottom right top
+    return [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}]]
+}
+
+# The box of a design net's pins that stay where they are
+proc pin_box {net} {
+    global pins_to_feed
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $pins_to_feed} {
+            set box [grow $box [center [$iterm getInst]]]
+        }
+    }
+    return $box
+}
+
+# Wire that a copy needs to take in a point: from its driver for a spare's copy, and the half-perimeter
+# of its pins with the point for a design net
+proc span {copy point} {
+    lassign $copy net driver_point kind loads box
+    if {![llength $box]} {
+        return [distance $driver_point $point]
+    }
+    lassign [grow $box $point] left bottom right top
+    return [expr {$right - $left + $top - $bottom}]
+}
+
+proc add_load {copy point} {
+    lassign $copy net driver_point kind loads box
+    if {[llength $box]} {
+        set box [grow $box $point]
+    }
+    return [list $net $driver_point $kind [expr {$loads + 1}] $box]
+}
+
 proc feed {iterm} {
-    global copies reach_um copy_loads dbu free repeater_pins used chain_count free_kind_of block
+    global copies reach_um copy_loads dbu free repeater_pins used chain_count free_kind_of block design_copy_count
     set net [$iterm getNet]
     set driver [net_driver $net]
     if {$driver eq "NULL" || [tie_net $net]} {
@@ -462,8 +535,16 @@ proc feed {iterm} {
     set target [center [$iterm getInst]]
     set key [$net getName]
     if {![dict exists $copies $key]} {
-        set kind [driver_kind [$driver getInst]]
-        dict set copies $key [list [list $net [center [$driver getInst]] $kind 0]]
+        if {[dict exists $free_kind_of [[$driver getInst] getName]]} {
+            dict set copies $key [list [list $net [center [$driver getInst]] [driver_kind [$driver getInst]] 0 {}]]
+        } else {
+            set entries {}
+            foreach copy_net [buffer_copies $net] {
+                set copy_driver [[net_driver $copy_net] getInst]
+                lappend entries [list $copy_net [center $copy_driver] [driver_kind $copy_driver] 0 [pin_box $copy_net]]
+            }
+            dict set copies $key $entries
+        }
     }
 
     # The nearest copy in reach with room for a pin
@@ -471,10 +552,11 @@ proc feed {iterm} {
     set best_distance Inf
     set index 0
     foreach copy [dict get $copies $key] {
-        lassign $copy copy_net point kind loads
+        lassign $copy copy_net point kind loads box
         set gap [distance $point $target]
-        # A copy shares its loads within half its reach, so that its wire stays within reach.
-        if {$gap <= [dict get $reach_um $kind] * $dbu / 2 && $loads < [dict get $copy_loads $kind] && $gap < $best_distance} {
+        # A spare's copy shares its loads within half its reach, so that its wire stays within reach.
+        set limit [expr {[dict get $reach_um $kind] * $dbu / ([llength $box] ? 1 : 2)}]
+        if {[span $copy $target] <= $limit && $loads < [dict get $copy_loads $kind] && $gap < $best_distance} {
             set best $index
             set best_distance $gap
         }
@@ -484,8 +566,11 @@ proc feed {iterm} {
         set copy [lindex [dict get $copies $key] $best]
         if {[lindex $copy 0] ne $net} {
             connect_pin [$iterm getInst] [[$iterm getMTerm] getName] [lindex $copy 0]
+            if {[llength [lindex $copy 4]]} {
+                incr design_copy_count
+            }
         }
-        dict set copies $key [lreplace [dict get $copies $key] $best $best [lreplace $copy 3 3 [expr {[lindex $copy 3] + 1}]]]
+        dict set copies $key [lreplace [dict get $copies $key] $best $best [add_load $copy $target]]
         return
     }
 
@@ -503,9 +588,9 @@ proc feed {iterm} {
     }
     set copy [lindex [dict get $copies $key] $start]
     while {1} {
-        lassign $copy copy_net point kind loads
+        lassign $copy copy_net point kind loads box
         set reach [expr {[dict get $reach_um $kind] * $dbu}]
-        if {[distance $point $target] <= $reach && $loads < [dict get $copy_loads $kind]} {
+        if {[span $copy $target] <= $reach && $loads < [dict get $copy_loads $kind]} {
             break
         }
         set choice ""
@@ -521,7 +606,7 @@ proc feed {iterm} {
                 if {$repeater_kind ne "buf" && $left > [dict get $reach_um $repeater_kind] * $dbu} {
                     continue
                 }
-                if {[distance $point $spot] <= $reach && $left < $choice_left
+                if {[span $copy $spot] <= $reach && $left < $choice_left
                     && ($left < [distance $point $target] || $loads >= [dict get $copy_loads $kind])} {
                     set choice $spare
                     set choice_kind $repeater_kind
@@ -568,17 +653,20 @@ proc feed {iterm} {
         lappend used [list reach_$copy_name $choice_kind $choice 0]
         dict set free_kind_of [$choice getName] $choice_kind
         set copies_list [dict get $copies $key]
-        set copies_list [lreplace $copies_list $start $start [lreplace $copy 3 3 [expr {$loads + 1}]]]
-        lappend copies_list [list $new [center $choice] $choice_kind 0]
+        set copies_list [lreplace $copies_list $start $start [add_load $copy [center $choice]]]
+        lappend copies_list [list $new [center $choice] $choice_kind 0 {}]
         set start [expr {[llength $copies_list] - 1}]
         dict set copies $key $copies_list
         set copy [lindex $copies_list $start]
     }
     if {$copy_net ne $net} {
         connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $copy_net
+        if {[llength $box]} {
+            incr design_copy_count
+        }
     }
     set copies_list [dict get $copies $key]
-    dict set copies $key [lreplace $copies_list $start $start [lreplace $copy 3 3 [expr {[lindex $copy 3] + 1}]]]
+    dict set copies $key [lreplace $copies_list $start $start [add_load $copy $target]]
 }
 
 set pins_to_feed {}
@@ -592,7 +680,7 @@ foreach iterm $connected {
 foreach iterm $pins_to_feed {
     feed $iterm
 }
-puts "Reach: $chain_count repeaters"
+puts "Reach: $chain_count repeaters, $design_copy_count inputs on a buffered copy of their net"
 
 # REROUTE
 # The wires of every net whose pins changed are removed, and the router gives them new ones. Cells,
