@@ -38,8 +38,12 @@ endif
 # The low-power revision's layout settings add to the others' and leave them as they are. Its ECO
 # keeps them, and the 90 MHz grade and the wide derivative add their own.
 LOW_POWER = $(filter final_lp final_lp_eco fast wide,$(THIS_REVISION))
-FLOW_CONFIG = $(if $(filter fast wide,$(THIS_REVISION)),flow/config_$(THIS_REVISION).mk,$(if $(LOW_POWER),flow/config_lp.mk,flow/config.mk))
-SETTINGS_FLAGS = $(if $(LOW_POWER),--settings $(FLOW_CONFIG))
+# The final revision and its first ECO downsize cells after global routing, as the low-power one does.
+FINAL_LAYOUT = $(filter final final_eco,$(THIS_REVISION))
+FINAL_CONFIG = $(if $(FINAL_LAYOUT),flow/config_final.mk,flow/config.mk)
+FLOW_CONFIG = $(if $(filter fast wide,$(THIS_REVISION)),flow/config_$(THIS_REVISION).mk,$(if $(LOW_POWER),flow/config_lp.mk,$(FINAL_CONFIG)))
+SETTINGS_FLAGS = $(if $(LOW_POWER)$(FINAL_LAYOUT),--settings $(FLOW_CONFIG))
+FINAL_LAYOUT_FILES = $(if $(FINAL_LAYOUT),flow/config_final.mk flow/global_route_post_final.tcl flow/downsize_lp.tcl)
 LOW_POWER_FILES = $(if $(LOW_POWER),flow/config_lp.mk $(wildcard flow/*_lp.tcl)) \
                   $(if $(filter fast,$(THIS_REVISION)),flow/config_fast.mk $(wildcard flow/*_fast.tcl)) \
                   $(if $(filter wide,$(THIS_REVISION)),flow/config_wide.mk $(wildcard flow/*_wide.tcl))
@@ -81,7 +85,9 @@ FLOORPLAN_FILES = flow/config.mk $(LOW_POWER_FILES) flow/pin_order.csv flow/pins
                   flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(SDC)
 PLACE_FILES = flow/global_place_post.tcl flow/sram_drivers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
               flow/reset_tree.tcl flow/spare_cells.tcl flow/padding.tcl
-ROUTE_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl tools/clock_tree.tcl
+# The final revision's own settings begin after global routing.
+ROUTE_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl flow/global_route_post.tcl tools/clock_tree.tcl \
+              $(FINAL_LAYOUT_FILES)
 
 .PHONY: synth floorplan place route gds views checks signoff signoff-revision check-floorplan band-area picture \
         congestion-picture equivalence ci
