@@ -430,11 +430,12 @@ foreach entry $used {
 # A design net already carries wire to its own loads, so its driver reaches a pin only while the
 # half-perimeter of the net's pins, the new one included, stays within the reach. The nets behind
 # the design's own buffers and inverter pairs carry the same value and serve as copies. Design cells
-# of drive 2 get the drive 2 spares' 150 um, and those of drive 4 and more 250 um.
+# of drive 2 get the drive 2 spares' 150 um, and those of drive 4 and more 250 um. A design net's
+# own loads count against its limit of eight, as a buf_8's do.
 set repeater_pins {buf {A X} a21o {B1 X} mux2 {A0 X}}
 set reach_um {buf 400 nor2 70 nand2 150 inv 150 a21o 150 o21a 150 mux2 150 flop 150 existing 80
     existing_x2 150 existing_x4 250}
-set copy_loads {buf 8 nor2 2 nand2 4 inv 4 a21o 4 o21a 4 mux2 4 flop 4 existing 4 existing_x2 4 existing_x4 4}
+set copy_loads {buf 8 nor2 2 nand2 4 inv 4 a21o 4 o21a 4 mux2 4 flop 4 existing 8 existing_x2 8 existing_x4 8}
 set copies {}
 set chain_count 0
 set design_copy_count 0
@@ -488,13 +489,14 @@ proc buffer_copies {root} {
 proc grow {box point} {
     lassign $point x y
     if {![llength $box]} {
-        return [list $x $y $x $y]
+        return [list $x $y $x $y 1]
     }
-    lassign $box left bottom right top
-    return [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}]]
+    lassign $box left bottom right top pins
+    return [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}] \
+        [expr {$pins + 1}]]
 }
 
-# The box of a design net's pins that stay where they are
+# The box of a design net's pins that stay where they are, and their count
 proc pin_box {net} {
     global pins_to_feed
     set box {}
@@ -541,7 +543,8 @@ proc feed {iterm} {
             set entries {}
             foreach copy_net [buffer_copies $net] {
                 set copy_driver [[net_driver $copy_net] getInst]
-                lappend entries [list $copy_net [center $copy_driver] [driver_kind $copy_driver] 0 [pin_box $copy_net]]
+                set box [pin_box $copy_net]
+                lappend entries [list $copy_net [center $copy_driver] [driver_kind $copy_driver] [expr {[lindex $box 4] - 1}] $box]
             }
             dict set copies $key $entries
         }
@@ -574,14 +577,18 @@ proc feed {iterm} {
         return
     }
 
-    # Otherwise a chain from the copy nearest the pin
+    # Otherwise a chain from the copy nearest the pin, passing over design nets that are full
     set start 0
+    set start_rank 2
     set start_distance Inf
     set index 0
     foreach copy [dict get $copies $key] {
-        set gap [distance [lindex $copy 1] $target]
-        if {$gap < $start_distance} {
+        lassign $copy copy_net point kind loads box
+        set gap [distance $point $target]
+        set rank [expr {[llength $box] && $loads >= [dict get $copy_loads $kind]}]
+        if {$rank < $start_rank || ($rank == $start_rank && $gap < $start_distance)} {
             set start $index
+            set start_rank $rank
             set start_distance $gap
         }
         incr index
