@@ -888,6 +888,132 @@ proc end_global_route {report} {
 set overflow [end_global_route $reports/congestion.rpt]
 puts "ECO: overflow after incremental global route: $overflow gcell edges"
 
+# REPAIR
+# Slew, capacitance and fanout are judged on the changed nets. Repair runs with every cell of the
+# start and every net that the change left alone held by dont_touch, so that only the changed nets
+# are buffered and only new cells sized. The start's cells then keep their places.
+proc limit_misses {} {
+    global block reports
+    set path $reports/limits.txt
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+        # The timer prints names without the database's escapes.
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm $pin_name]
+            }
+        }
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        } else {
+            dict set nets $pin NULL
+        }
+    }
+    return $nets
+}
+
+proc changed_misses {misses} {
+    global touched
+    return [lmap name [dict keys $misses] {expr {[dict exists $touched $name] ? $name : [continue]}}]
+}
+
+set repair_cells {}
+set resized {}
+proc repair_changed {} {
+    global block reports touched forced start_cells start_places added repair_cells resized
+    set held_cells {}
+    set held_nets {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && [dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    # Repair shifts neighbours to make room for its buffers, dont_touch or not: the start's cells
+    # are locked through it, and any that still moved go back before the buffers are legalised.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]] && [$inst isPlaced]} {
+            lappend locked $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    repair_design -slew_margin 10
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    foreach name [moved_cells] {
+        lassign [dict get $start_places $name] x y orient
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    # Every net on a buffer or a resized cell of this repair is routed anew. Their pins are first
+    # seen after the repair, so they are forced past the check for unchanged pins.
+    set buffers {}
+    set sized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend buffers $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend sized $inst
+            lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch $net
+                dict set forced [$net getName] 1
+            }
+        }
+    }
+    lappend repair_cells {*}$buffers
+    lappend added {*}$buffers
+    legalise [concat $buffers $sized]
+    set overflow [end_global_route $reports/congestion.rpt]
+    puts "ECO: repair added [llength $buffers] buffers and resized [llength $sized] cells;\
+        overflow after its incremental global route: $overflow gcell edges"
+    return $overflow
+}
+
+# The changed nets are judged on their global routes and repaired ahead of the detailed route, so
+# that the router runs once. Each detailed route moves unchanged neighbours to make way.
+estimate_parasitics -global_routing
+set misses [limit_misses]
+set changed_misses [changed_misses $misses]
+puts "ECO: limit misses on the global routes: [dict size $misses], [llength $changed_misses] of them on changed nets"
+if {[llength $changed_misses]} {
+    set overflow [repair_changed]
+}
+
 set restored [put_fill_back $fillers]
 puts "ECO: [llength $fillers] fillers, $restored put back, [expr {[llength $fillers] - $restored}] gave way to new cells"
 
@@ -918,125 +1044,20 @@ proc route_changed {} {
 }
 set antennas [route_changed]
 
-# REPAIR
-# Slew, capacitance and fanout are judged on the extracted wires. Where a changed net breaks a
-# limit, repair runs with every cell of the start and every net that the change left alone held by
-# dont_touch, so that only the changed nets are buffered and only new cells sized. The start's cells
-# then keep their places. The nets that repair changed are routed again.
-proc limit_misses {} {
-    global block reports
-    set path $reports/limits.txt
-    sta::redirect_file_begin $path
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    sta::redirect_file_end
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set nets [dict create]
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
-        # The timer prints names without the database's escapes.
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" && [regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm $pin_name]
-            }
-        }
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        } else {
-            dict set nets $pin NULL
-        }
-    }
-    return $nets
-}
-
+# SECOND REPAIR
+# Misses that only the extracted wires show are repaired as before, at the cost of a second route.
 lassign [setup_figures] wns tns
 set misses [limit_misses]
-set changed_misses [lmap name [dict keys $misses] {expr {[dict exists $touched $name] ? $name : [continue]}}]
-puts "ECO: limit misses after the first route: [dict size $misses], [llength $changed_misses] of them on changed nets"
-set repair_cells {}
-set resized {}
+set changed_misses [changed_misses $misses]
+puts "ECO: limit misses after the route: [dict size $misses], [llength $changed_misses] of them on changed nets"
 if {[llength $changed_misses]} {
     set fillers [take_fill]
-    set held_cells {}
-    set held_nets {}
-    foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch] && [dict exists $start_cells [$inst getName]]} {
-            $inst setDoNotTouch 1
-            lappend held_cells $inst
-        }
-    }
-    foreach net [$block getNets] {
-        if {![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    }
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set first_touched $touched
-    set touched [dict create]
-    set start_pins [dict create]
-    global_route -start_incremental
-    # Repair shifts neighbours to make room for its buffers, dont_touch or not: the start's cells
-    # are locked through it, and any that still moved go back before the buffers are legalised.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_places [$inst getName]] && [$inst isPlaced]} {
-            lappend locked $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    repair_design -slew_margin 10
-    foreach {inst status} $locked {
-        $inst setPlacementStatus $status
-    }
-    foreach name [moved_cells] {
-        lassign [dict get $start_places $name] x y orient
-        set inst [$block findInst $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-    }
-    foreach inst $held_cells {
-        $inst setDoNotTouch 0
-    }
-    foreach net $held_nets {
-        $net setDoNotTouch 0
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend repair_cells $inst
-            lappend added $inst
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                    dict set forced [[$iterm getNet] getName] 1
-                }
-            }
-        } else {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                touch [$iterm getNet]
-            }
-        }
-    }
-    legalise [concat $repair_cells [lmap entry $resized {$block findInst [lindex $entry 0]}]]
-    set overflow [end_global_route $reports/congestion.rpt]
-    puts "ECO: repair added [llength $repair_cells] buffers and resized [llength $resized] cells;\
-        overflow after its incremental global route: $overflow gcell edges"
+    set overflow [repair_changed]
     put_fill_back $fillers
     set antennas [route_changed]
-    set touched [dict merge $first_touched $touched]
     lassign [setup_figures] wns tns
     set misses [limit_misses]
-    set changed_misses [lmap name [dict keys $misses] {expr {[dict exists $touched $name] ? $name : [continue]}}]
+    set changed_misses [changed_misses $misses]
 }
 
 # REPORTS
