@@ -223,10 +223,33 @@ $(BUILD)/route/cpa_engine.def: $(RESULTS)/5_route.odb
 # FINAL LAYOUT
 gds: $(BUILD)/final/cpa_engine.def $(BUILD)/final/cpa_engine.gds
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(filter fast,$(THIS_REVISION)),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
+endif
+
+# CLOCK SLEW ECO ON THE 90 MHZ GRADE
+# The tree's balance rounds give branches delay by downsizing their drivers, judged on placement
+# estimates, and left one long gated branch over the slew limit once routed (run 032). The routed
+# database is mended in place of the flow's fill step: every clock driver with a pin over the limit
+# less the flow's slew margin is sized up, legalised with every other cell locked, and its nets
+# alone are routed again. The flow's final report and GDS merge then run on the result.
+ifeq ($(THIS_REVISION),fast)
+CLOCK_ECO = $(BUILD)/clock_eco
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SRAM_LIB) \
+    $(call stamp,clock_slew_eco,flow/clock_slew_eco.tcl flow/extract.tcl tools/eco_route.tcl $(SDC))
+	rm -f $(RESULTS)/6_*
+	rm -rf $(CLOCK_ECO)
+	mkdir -p $(CLOCK_ECO)
+	START_DATABASE=$(abspath $<) DATABASE=$(abspath $(RESULTS))/6_1_fill.odb ECO_REPORTS=$(abspath $(CLOCK_ECO)) \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  NOMINAL_TECH_LEF=$(NOMINAL_TECH_LEF) RC_RULES=$(RC_RULES_ss_100C_1v60) \
+	  SLEW_MARGIN=$(shell sed -n 's/^export SLEW_MARGIN *= *//p' flow/config.mk) \
+	  $(LAYOUT_ENV) $(call layout_script,flow/clock_slew_eco.tcl,$(CLOCK_ECO)/eco.log)
+	grep "^Clock slew ECO:" $(CLOCK_ECO)/eco.log
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endif
 
 $(BUILD)/final/cpa_engine.def: $(RESULTS)/6_final.odb
