@@ -94,3 +94,4 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 032e,2026-12-25,3800c0a,low-power ECO,sign-off,0.261,0.00,0.130,1,0,449734,46.4,20.1,release 1.7 candidate with the five RTL mends: SIGNOFF FAIL on goals; 92.71 mW; band 68.0%
 032f,2026-12-25,3800c0a,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453335,47.4,20.5,release 1.7 candidate with the five RTL mends: SIGNOFF FAIL on electrical; 103.06 mW; band 68.8%
 032g,2026-12-25,3800c0a,wide derivative,sign-off,0.508,0.00,0.126,5,0,464093,36.3,20.2,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 95.08 mW; band 55.6%
+033a,2026-12-25,dd73ad4,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453349,47.4,20.5,clock slew ECO on the routed database: SIGNOFF PASS; 103.07 mW; band 68.8%

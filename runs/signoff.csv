@@ -16,7 +16,7 @@ cpa_engine,wire_length_um,2.02287e+06
 cpa_engine-fast,bench_points_per_kcycle,1000
 cpa_engine-fast,bench_tracking_end_ns,151240
 cpa_engine-fast,bench_tracking_start_ns,62352
-cpa_engine-fast,cell_area_um2,453335
+cpa_engine-fast,cell_area_um2,453349
 cpa_engine-fast,core_area_um2,3.78441e+06
 cpa_engine-fast,die_area_um2,3.86718e+06
 cpa_engine-fast,excepted_endpoints,1848
@@ -24,8 +24,8 @@ cpa_engine-fast,exceptions,25
 cpa_engine-fast,hold_slack_ns,0.100038
 cpa_engine-fast,max_delays_ns,31.111
 cpa_engine-fast,period_ns,11.111
-cpa_engine-fast,power_mw,103.065
-cpa_engine-fast,setup_slack_ns,0.13845
+cpa_engine-fast,power_mw,103.07
+cpa_engine-fast,setup_slack_ns,0.138442
 cpa_engine-fast,synth_cells,32645
 cpa_engine-fast,timed_endpoints,25354
 cpa_engine-fast,wire_length_um,2.31144e+06
