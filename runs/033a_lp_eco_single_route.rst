@@ -1,4 +1,4 @@
-Run 033: the low-power ECO in a single detailed route
+Run 033a: the low-power ECO in a single detailed route
 =====================================================
 
 In run 032 the low-power ECO failed sign-off's ``goals`` with 418 nets
