@@ -360,9 +360,9 @@ What differs for the chip:
 - Spare cells. 59 groups (1,357 cells) against 57, because the groups follow
   the logic's cell count (:doc:`specification`, Spare cells), with each
   group's flops behind a gate held shut as in the low-power revision.
-- Band density. The band holds 67.6% against the floorplan check's 68%
-  (:doc:`specification`, 90 MHz grade), and the layout routes with no
-  violation.
+- Band density. The band holds 68.8% against the floorplan check's 68%
+  (run 034), so the project's check misses, although the layout routes with
+  no violation (:doc:`specification`, 90 MHz grade).
 - Hand-off parasitics. The views' SPEF is sign-off's extraction, and the
   views time the worst path at ss at +0.1406 ns against sign-off's +0.1408 ns.
 

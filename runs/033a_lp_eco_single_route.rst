@@ -1,5 +1,5 @@
 Run 033a: the low-power ECO in a single detailed route
-=====================================================
+======================================================
 
 In run 032 the low-power ECO failed sign-off's ``goals`` with 418 nets
 rerouted against 400. The ECO's own count was 195. This run finds which nets

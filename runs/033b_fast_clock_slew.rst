@@ -1,5 +1,5 @@
 Run 033b: the 90 MHz grade's clock slew
-======================================
+=======================================
 
 Run 032 left the 90 MHz grade with one miss at sign-off, slew at ss on three pins of the tree of
 the gated clock ``_00525_``, which the read data gate of page 0, half 0 drives::
