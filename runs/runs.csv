@@ -96,3 +96,10 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 032g,2026-12-25,3800c0a,wide derivative,sign-off,0.508,0.00,0.126,5,0,464093,36.3,20.2,release 1.7 candidate with the five RTL mends: SIGNOFF PASS; 95.08 mW; band 55.6%
 033a,2026-12-25,8a92c77,low-power ECO,sign-off,0.261,0.00,0.134,1,0,449683,46.4,20.1,repair ahead of a single detailed route: SIGNOFF PASS; 386 nets rerouted of 400; 92.70 mW; band 68.0%
 033b,2026-12-25,dd73ad4,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453349,47.4,20.5,clock slew ECO on the routed database: SIGNOFF PASS; 103.07 mW; band 68.8%
+034a,2026-12-25,9d075f7,base,sign-off,0.702,0.00,0.100,1,0,415794,42.8,18.5,release 1.7 record: SIGNOFF PASS; 127.27 mW; band 62.9%
+034b,2026-12-25,9d075f7,final,sign-off,0.464,0.00,0.132,2,0,443589,45.7,19.8,release 1.7 record: SIGNOFF PASS; 128.62 mW; band 67.4%
+034c,2026-12-25,9d075f7,final ECO,sign-off,0.464,0.00,0.132,,0,443589,45.7,19.8,release 1.7 record: SIGNOFF PASS; 128.63 mW; band 67.4%
+034d,2026-12-25,9d075f7,low-power,sign-off,0.261,0.00,0.139,3,0,447249,46.0,19.9,release 1.7 record: SIGNOFF PASS; 92.68 mW; band 67.9%
+034e,2026-12-25,9d075f7,low-power ECO,sign-off,0.261,0.00,0.134,1,0,449683,46.4,20.1,release 1.7 record: SIGNOFF PASS; 92.70 mW; band 68.0%
+034f,2026-12-25,9d075f7,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453349,47.4,20.5,release 1.7 record: SIGNOFF PASS; 103.07 mW; band 68.8% over the floorplan check
+034g,2026-12-25,9d075f7,wide derivative,sign-off,0.508,0.00,0.126,2,0,464093,36.3,20.2,release 1.7 record: SIGNOFF PASS; 95.08 mW; band 55.6%

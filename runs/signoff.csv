@@ -30,33 +30,33 @@ cpa_engine-fast,synth_cells,32645
 cpa_engine-fast,timed_endpoints,25354
 cpa_engine-fast,wire_length_um,2.31144e+06
 cpa_engine-final,bench_points_per_kcycle,1000
-cpa_engine-final,cell_area_um2,461130
+cpa_engine-final,cell_area_um2,443589
 cpa_engine-final,core_area_um2,3.78441e+06
 cpa_engine-final,die_area_um2,3.86718e+06
 cpa_engine-final,excepted_endpoints,1848
 cpa_engine-final,exceptions,25
-cpa_engine-final,hold_slack_ns,0.134393
+cpa_engine-final,hold_slack_ns,0.131951
 cpa_engine-final,max_delays_ns,33.333
 cpa_engine-final,period_ns,13.333
-cpa_engine-final,power_mw,130.337
-cpa_engine-final,setup_slack_ns,0.731975
+cpa_engine-final,power_mw,128.619
+cpa_engine-final,setup_slack_ns,0.464371
 cpa_engine-final,synth_cells,30287
 cpa_engine-final,timed_endpoints,25012
-cpa_engine-final,wire_length_um,2.11201e+06
+cpa_engine-final,wire_length_um,2.12064e+06
 cpa_engine-final-eco1,bench_points_per_kcycle,1000
-cpa_engine-final-eco1,cell_area_um2,461130
+cpa_engine-final-eco1,cell_area_um2,443589
 cpa_engine-final-eco1,core_area_um2,3.78441e+06
 cpa_engine-final-eco1,die_area_um2,3.86718e+06
 cpa_engine-final-eco1,excepted_endpoints,1848
 cpa_engine-final-eco1,exceptions,25
-cpa_engine-final-eco1,hold_slack_ns,0.13467
+cpa_engine-final-eco1,hold_slack_ns,0.132349
 cpa_engine-final-eco1,max_delays_ns,33.333
 cpa_engine-final-eco1,period_ns,13.333
-cpa_engine-final-eco1,power_mw,130.353
-cpa_engine-final-eco1,setup_slack_ns,0.731975
+cpa_engine-final-eco1,power_mw,128.635
+cpa_engine-final-eco1,setup_slack_ns,0.464371
 cpa_engine-final-eco1,synth_cells,30278
 cpa_engine-final-eco1,timed_endpoints,25210
-cpa_engine-final-eco1,wire_length_um,2.13148e+06
+cpa_engine-final-eco1,wire_length_um,2.14021e+06
 cpa_engine-final-lp,bench_points_per_kcycle,1000
 cpa_engine-final-lp,cell_area_um2,447249
 cpa_engine-final-lp,core_area_um2,3.78441e+06
@@ -74,19 +74,19 @@ cpa_engine-final-lp,wire_length_um,2.22095e+06
 cpa_engine-final-lp-eco1,bench_points_per_kcycle,1000
 cpa_engine-final-lp-eco1,bench_tracking_end_ns,181460
 cpa_engine-final-lp-eco1,bench_tracking_start_ns,74796
-cpa_engine-final-lp-eco1,cell_area_um2,449734
+cpa_engine-final-lp-eco1,cell_area_um2,449683
 cpa_engine-final-lp-eco1,core_area_um2,3.78441e+06
 cpa_engine-final-lp-eco1,die_area_um2,3.86718e+06
 cpa_engine-final-lp-eco1,excepted_endpoints,1850
 cpa_engine-final-lp-eco1,exceptions,25
-cpa_engine-final-lp-eco1,hold_slack_ns,0.130273
+cpa_engine-final-lp-eco1,hold_slack_ns,0.134282
 cpa_engine-final-lp-eco1,max_delays_ns,33.333
 cpa_engine-final-lp-eco1,period_ns,13.333
-cpa_engine-final-lp-eco1,power_mw,92.7071
-cpa_engine-final-lp-eco1,setup_slack_ns,0.261094
+cpa_engine-final-lp-eco1,power_mw,92.7035
+cpa_engine-final-lp-eco1,setup_slack_ns,0.261092
 cpa_engine-final-lp-eco1,synth_cells,30908
 cpa_engine-final-lp-eco1,timed_endpoints,25355
-cpa_engine-final-lp-eco1,wire_length_um,2.25641e+06
+cpa_engine-final-lp-eco1,wire_length_um,2.25513e+06
 cpa_engine-wide,bench_points_per_kcycle,1000
 cpa_engine-wide,bench_tracking_end_ns,181460
 cpa_engine-wide,bench_tracking_start_ns,74796
