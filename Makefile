@@ -634,8 +634,9 @@ signoff-revision: gds checks
 # Sign-off takes at most twelve bench runs, and the base and final benches play one case a run, so the
 # cases added for the loop reset and divide defects run here, on the revision's bench, in CI and in
 # every revision's checks. The benches that play a second case with +then play them in sign-off too.
-ADDED_CASES_BASE = cut_runs loop_reset_take loop_reset_slip
-ADDED_CASES_FINAL = final/cut_runs final/slips_after_close final/loop_reset_take final/loop_reset_slip
+ADDED_CASES_BASE = cut_runs loop_reset_take loop_reset_slip loop_reset_idle
+ADDED_CASES_FINAL = final/cut_runs final/slips_after_close final/loop_reset_take final/loop_reset_slip \
+                    final/loop_reset_idle
 ADDED_CASES = $(if $(filter base,$(THIS_REVISION)),$(ADDED_CASES_BASE),$(ADDED_CASES_FINAL))
 ADDED_CASE_DIR = $(if $(filter final_eco final_lp_eco fast wide,$(THIS_REVISION)),+cases=$(BUILD)/src/tests/cases/)
 

@@ -64,7 +64,7 @@
       "+cases=build/wide/src/tests/cases/ +case=final/host_reset",
       "+cases=build/wide/src/tests/cases/ +case=final/burst_late",
       "+cases=build/wide/src/tests/cases/ +case=final/burst_early +then=final/tracking",
-      "+cases=build/wide/src/tests/cases/ +case=final/min_window",
+      "+cases=build/wide/src/tests/cases/ +case=final/min_window +then=final/loop_reset_idle",
       "+cases=build/wide/src/tests/cases/ +case=final/dark +then=final/loop_reset_slip",
       "+cases=build/wide/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/wide/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",

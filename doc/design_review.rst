@@ -782,8 +782,9 @@ covers it.
      - medium
      - The grid counts the run's interferograms in its own run view and tags
        each take, which travels with its wrap to A0. The run control takes
-       exactly the tagged wraps as boundaries and reports each back, and a
-       boundary that starts no run ends the view.
+       the tagged wraps as boundaries and reports each back, and a boundary
+       that starts no run ends the view unless F4's open fall stands behind
+       it.
      - bench runs ``loop_reset_take`` and ``final/loop_reset_take``, and the
        model tests of a loop reset behind an uncounted wrap and behind a take
    * - F3
@@ -798,3 +799,20 @@ covers it.
        repeat index 1023, which belongs to no run.
      - bench runs ``loop_reset_slip`` and ``final/loop_reset_slip``, and the
        model tests at L = 1,024 with a run and without one
+   * - F4
+     - One point per cycle on an open grid, ``rd_ready`` high. A run of
+       L = 35 and N = 1 ends while the page of the run of L = 42 before it
+       still drains, and N = 2 is written before its end wrap, which the
+       grid's run view takes for the start of a run. That wrap drops its run,
+       and a loop reset follows it by up to 7 edges (9 in the final
+       revision). The loop reset's wrap reached the grid before the report of
+       the drop, so the view counted it as a fall of the run that it assumed,
+       and it reached the idle run control untagged: no run started there, and
+       none was dropped.
+     - medium
+     - A wrap that the view counts as a fall while the take ahead of it is
+       unreported is an open fall. The run control takes the wrap after a
+       boundary that started no run as a boundary, and the report of that
+       boundary turns the open fall into the view's take.
+     - bench runs ``loop_reset_idle`` and ``final/loop_reset_idle``, and the
+       model tests of a loop reset behind a boundary that drops its run

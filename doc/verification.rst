@@ -62,7 +62,7 @@ runs the register port at these relations to ``clk``:
    * - ``registers``, ``final/registers``
      - 20.1 ns, 100 ps
      - slides the other way by 201 ps every two host cycles, in 67 ps steps
-   * - ``loop_reset_take``, ``final/loop_reset_take``
+   * - ``loop_reset_take``, ``loop_reset_idle`` and their ``final/`` runs
      - 13.333 ns, 4,444 ps
      - locked at one ``clk`` period, host edges 4.4 and 11.1 ns after ``clk``
 
@@ -226,9 +226,9 @@ bench check, and in about 1.3 s of wall time in Verilator, one after the
 other, with each run's start included.
 
 Sign-off's design check takes twelve runs at most, and this testbench plays
-one case a run, so the three runs added for the loop reset defects
-(``cut_runs``, ``loop_reset_take`` and ``loop_reset_slip``, 10,900 cycles)
-are played by ``make bench-added`` on the same testbench, in CI and in the
+one case a run, so the four runs added for the loop reset defects
+(``cut_runs``, ``loop_reset_take``, ``loop_reset_slip`` and
+``loop_reset_idle``, 13,700 cycles) are played by ``make bench-added`` on the same testbench, in CI and in the
 revision's checks. They are not simulated on the netlists.
 
 .. list-table::
@@ -383,6 +383,21 @@ revision's checks. They are not simulated on the netlists.
        reset with no run slips back to index 1023, which belongs to no run.
      - F3
      -
+   * - ``+case=loop_reset_idle``
+     - 42 or 35, 35, 1 or 2
+     - One point per cycle on an open grid with no tones, ``rd_ready`` high.
+       Twice a run of L = 42 and one of L = 35 follow at N = 1, and N = 2 is
+       written in the second, so that its end wrap is a take with a run in
+       the grid's view while the first run's page still drains. That wrap
+       drops its run, and a loop reset follows the grid's load of it by 7
+       and, the second time, 2 edges, before its report reaches the grid. The
+       loop reset's wrap is a boundary: the first time its run starts at
+       L = 35 and N = 2, the second time the page is still busy and the run
+       is dropped. A third loop reset follows a wrap that starts a run by 4
+       edges, and its wrap stays a fall of that run. STATUS and
+       DROPPED_COUNT are read at the end.
+     - F4
+     -
 
 R4 and R11 are covered by the floorplan and timing checks, and R9 and R10 by
 the final revision's runs, since the normalizer is not built yet.
@@ -506,7 +521,8 @@ grade's cases therefore run the host clock at 72/41 core periods (19.51 ns,
 41 phases 271 ps apart, each at least 135 ps from a core edge), the
 register, workload and tracking runs at 20.008 ns (488 steps of 41 ps, so
 that its edges take all 271 phases 41 ps apart), the two locked runs at
-1.5 core periods as before, and ``final/loop_reset_take`` at one core period,
+1.5 core periods as before, and ``final/loop_reset_take`` and
+``final/loop_reset_idle`` at one core period,
 as at 13.333 ns. Sign-off's power check needs the host clock at its own
 period in the runs that it prices, which the 20.008 ns clock is. The
 tracking run (``final/burst_early`` then ``final/tracking``) takes it in both
@@ -712,10 +728,10 @@ Runs
 
 The twelve runs of sign-off's bench take 88,800 core cycles together. They
 simulate in 0.8 s in the sign-off bench check, and in about 1.5 s of wall time
-in Verilator, one after the other. The four runs added for the defects
-(``final/cut_runs``, ``final/slips_after_close``, ``final/loop_reset_take``
-and ``final/loop_reset_slip``, 11,100 cycles) are played by ``make
-bench-added``, because sign-off takes twelve runs at most and this testbench
+in Verilator, one after the other. The five runs added for the defects
+(``final/cut_runs``, ``final/slips_after_close``, ``final/loop_reset_take``,
+``final/loop_reset_slip`` and ``final/loop_reset_idle``, 13,900 cycles) are
+played by ``make bench-added``, because sign-off takes twelve runs at most and this testbench
 plays one case a run.
 
 .. list-table::
@@ -907,13 +923,20 @@ plays one case a run.
      - The base run with the normalizer at unity gain.
      - F3
      -
+   * - ``+case=final/loop_reset_idle``
+     - 42 or 35, 35, 1 or 2
+     - The base run with the normalizer at unity gain, whose first loop
+       reset follows the dropping wrap by 9 edges, since the report of a
+       decision reaches the grid two edges later here.
+     - F4
+     -
 
-The four added runs are played by ``make bench-added`` on the final
+The five added runs are played by ``make bench-added`` on the final
 revision, the low-power revision and the final revision's ECO. The benches
 that play ``+then`` (the low-power revision's ECO, the 90 MHz grade and the
 wide derivative) play them in sign-off's bench as well, after
-``final/registers``, ``final/enable_after_off``, ``final/toggle`` and
-``final/dark``.
+``final/registers``, ``final/enable_after_off``, ``final/toggle``,
+``final/dark`` and ``final/min_window``.
 
 A line coverage build of the RTL in Verilator reaches every line of the final
 revision with these fourteen runs, and every branch except the accumulator's

@@ -71,9 +71,9 @@ def _core_reset_values():
         r=0, mu=0, pt_valid=0, pt_index=0, pt_wrap=0, pt_take=0, li=1023, ni=0, slip_hold=0,
         after_reset=0, grid_phase=0,
         active_length=1024, active_step=0x00400000,
-        grid_active=0, grid_remaining=0, takes_pending=0,
+        grid_active=0, grid_remaining=0, takes_pending=0, open_fall=0,
         clearing=1, clr_valid=0, clr_addr=0, busy0=1, busy1=1,
-        active=0, run_page=0, next_page=0, run_l=0, run_boundary=0, run_started=0,
+        active=0, run_page=0, next_page=0, run_l=0, run_boundary=0, run_started=0, idle_last=0,
         seq_active=0, seq_page=0, seq_addr=0, seq_len=0,
         q_valid=0, q_page=0, q_len=0,
         dz_valid=0, dz_page=0, dz_addr=0,
@@ -480,7 +480,7 @@ class Engine:
         length = o["active_length"]
         step = o["active_step"]
         r = o["r"]
-        slip_ahead = slip_back = take = 0
+        slip_ahead = slip_back = take = wrap = 0
         n["grid_phase"] = (o["ni"] * step) & M32
         r_next = ((r + o["period"] - ONE) if r < ONE else (r - ONE)) & M32
         n["r"] = r_next
@@ -534,10 +534,30 @@ class Engine:
         n["pt_take"] = take
 
         # RUN VIEW
+        # A wrap counted as a fall while the newest take is unreported is an open fall. The report that
+        # the newest take started no run turns it into a take, since the run control takes the wrap after
+        # such a boundary as a boundary; without an open fall that report ends the view.
         pending = o["takes_pending"]
-        if o["run_boundary"] and not o["run_started"] and pending == 1 and not take:
-            n["grid_active"] = 0
-        n["takes_pending"] = pending + take - o["run_boundary"]
+        newest_report = o["run_boundary"] and pending == 1 and not take
+        fall_open = wrap and not take and pending != 0
+        if take and o["open_fall"]:
+            raise ModelError(f"cycle {self.cycle}: a take behind an open fall")
+        if fall_open and o["open_fall"]:
+            raise ModelError(f"cycle {self.cycle}: two open falls")
+        open_taken = 0
+        if newest_report and not o["run_started"]:
+            if o["open_fall"] or fall_open:
+                open_taken = 1
+                n["grid_active"] = 1
+                n["grid_remaining"] = o["run_length"]
+                self.taken.append(o["run_length"] + 1)
+            else:
+                n["grid_active"] = 0
+        if take or newest_report:
+            n["open_fall"] = 0
+        elif fall_open:
+            n["open_fall"] = 1
+        n["takes_pending"] = pending + take + open_taken - o["run_boundary"]
         if not 0 <= n["takes_pending"] <= 3:
             raise ModelError(f"cycle {self.cycle}: {n['takes_pending']} takes in flight")
 
@@ -580,7 +600,7 @@ class Engine:
         page = o["run_page"]
         if o["a0_valid"]:
             active = o["active"]
-            if o["a0_wrap"] and o["a0_take"]:
+            if o["a0_wrap"] and (o["a0_take"] or o["idle_last"]):
                 boundary = 1
                 if not self.taken:
                     raise ModelError(f"cycle {self.cycle}: a boundary that the grid never took")
@@ -616,6 +636,8 @@ class Engine:
                 belongs = 1
         n["run_boundary"] = boundary
         n["run_started"] = start
+        if o["a0_valid"] and o["a0_wrap"]:
+            n["idle_last"] = int(boundary and not start)
         n["a1_valid"] = belongs
         n["a1_page"] = page
         n["a1_index"] = o["a0_index"]

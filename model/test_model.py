@@ -412,6 +412,28 @@ def test_loop_reset_behind_a_take_counts_its_wrap_in_the_new_run():
     assert [drain["length"] for drain in engine.drain_log[:1]] == [32]
 
 
+@pytest.mark.parametrize("revision, delay", [("base", 1), ("base", 4), ("base", 7), ("final", 1),
+                                             ("final", 5), ("final", 9)])
+def test_loop_reset_behind_a_boundary_that_starts_no_run_gives_a_boundary(revision, delay):
+    # The readout stalls, so both pages stay busy once two runs of N = 1 have started, and the
+    # boundary that ends the second one drops its run. The loop reset's wrap follows that boundary
+    # before the report of its decision reaches the grid, and must drop a run too.
+    engine = started([("RECORD_LENGTH", 32), ("GRID_STEP", 0), ("RUN_LENGTH", 0), ("CONTROL", 2)],
+                     revision=revision)
+    engine.write_register(ADDRESS["CONTROL"], 1)
+    while sum(event["event"] == "start" for event in engine.run_log) < 2:
+        engine.core_edge(0, 0, 0, 0, 0)
+    engine.write_register(ADDRESS["RUN_LENGTH"], 1)
+    engine.core_edge(0, 0, 0, 0, 0)
+    while not engine.c["pt_take"]:
+        engine.core_edge(0, 0, 0, 0, 0)
+    run(engine, delay - 1, rd_ready=lambda k: 0)
+    engine.write_register(ADDRESS["CONTROL"], 3)
+    run(engine, 20, rd_ready=lambda k: 0)
+    assert engine.read_register(ADDRESS["DROPPED_COUNT"]) == 2
+    assert engine.c["open_fall"] == 0 and engine.c["grid_remaining"] == 1
+
+
 @pytest.mark.parametrize("revision", ["base", "final"])
 def test_loop_reset_during_a_run_at_l_1024_gives_a_wrap(revision):
     engine = started([("RUN_LENGTH", 1), ("PHASE_OFFSET", 0x10000000), ("CONTROL", 2)],

@@ -1305,6 +1305,141 @@ def finish_loop_reset_slip(sc):
     return sc
 
 
+# LOOP RESETS AFTER A BOUNDARY THAT STARTS NO RUN
+# Each episode: (kind, first core cycle). A "busy" boundary ends a run of L = 35 while the page of the
+# run of L = 42 before it still drains, and a "started" one starts a run, after which the loop reset's
+# wrap stays a fall of that run. A boundary with RUN clear cannot be followed so closely, since the
+# write of the loop reset sets RUN before the boundary's decision.
+IDLE_EPISODES = (("busy", 900), ("busy", 1500), ("started", 2100))
+IDLE_DELAYS = (7, 2, 4)       # edges from the grid's load of the boundary to the loop reset
+IDLE_LENGTHS = (42, 35)       # L of the draining run and of the run that ends at the boundary
+
+
+def loop_reset_idle(shift, times=(), delays=IDLE_DELAYS):
+    """Loop resets whose wrap reaches the grid before the run control has decided the boundary ahead.
+
+    One point per cycle on an open grid with no tones. In each episode a boundary is taken with
+    N = 2 written (RUN_LENGTH 1), and the loop reset follows the grid's load of that boundary by
+    `delay` edges, so that its wrap comes before the report of the decision. Where the boundary
+    starts no run, the loop reset's wrap must start the run, at L = 35 and N = 2; where it starts
+    one, that wrap is the run's second interferogram. times holds per episode the core cycles of
+    the writes that each episode aims. The host clock runs at the core clock's period, so that
+    the writes fit in the runs of L = 35.
+    """
+    long, short = IDLE_LENGTHS
+    sc = Scenario("loop_reset_idle", 2800, seed=33)
+    sc.host_clock(2 * PERIOD_PS, PERIOD_PS // 3)
+    sc.samples(lambda t: np.zeros(len(t)), 0.0, noise=2000.0)
+    sc.write(RECORD_LENGTH, short)
+    sc.write(GRID_STEP, 0)
+    sc.write(PERIOD_NOM, ONE)
+    sc.write(RUN_LENGTH, 1)
+    sc.write(CONTROL, LOOP_RESET)
+    sc.calibrate = (600, 700)
+    for episode, (kind, start) in enumerate(IDLE_EPISODES):
+        aimed = times[episode] if episode < len(times) else ()
+        def at(number, default):
+            return aimed[number] if number < len(aimed) else default
+        if kind == "busy":
+            sc.write(RECORD_LENGTH, long, at=start)
+            sc.write(RUN_LENGTH, 0)
+            sc.write(CONTROL, RUN)
+            sc.write(RECORD_LENGTH, short, at=at(0, start + 300))
+            sc.write(RUN_LENGTH, 1, at=at(1, start + 360))
+            reset_at = at(2, start + 420)
+        else:
+            sc.write(CONTROL, RUN, at=start)
+            reset_at = at(0, start + 420)
+        sc.write(CONTROL, RUN | LOOP_RESET, at=reset_at)
+        sc.write(CONTROL, 0, at=reset_at + 60)
+        sc.write(RECORD_LENGTH, short, at=reset_at + 250)
+        sc.write(RUN_LENGTH, 1)
+    sc.read(STATUS, at=2650)
+    sc.read(DROPPED_COUNT)
+    sc.delays = delays
+    return sc
+
+
+def finish_loop_reset_idle(sc):
+    """Aim each episode's writes on the trace, then check what each loop reset's wrap gives.
+
+    A write of L lands 20 edges and one of N ten edges after the take before it, and the loop
+    reset `delay` edges after the grid's load of the boundary.
+    """
+    shift, delays = sc.shift, sc.delays
+    long, short = IDLE_LENGTHS
+    times = []
+
+    def build(episode_times):
+        return loop_reset_idle(shift, times + [episode_times], delays)
+
+    def take_after(columns, edge):
+        return first_edge(columns, "pt_take", edge + 1)
+
+    def started_take(columns, edge):
+        """The take of the first run that starts after `edge`."""
+        rise = first_edge(columns, "active", edge)
+        return max(k for k in range(edge, rise) if columns["pt_take"][k])
+
+    names = ["pt_take", "active"]
+    for (kind, start), delay in zip(IDLE_EPISODES, delays):
+        late = start + 700
+        if kind == "busy":
+            columns = traced(build((late, late, late)), names)["columns"]
+            first = started_take(columns, start)
+            length_at = aim_write(lambda at: build((at, late, late)), first + 12,
+                                  "record_length", short, first + 20)
+            columns = traced(build((length_at, late, late)), names)["columns"]
+            second = take_after(columns, first)
+            runs_at = aim_write(lambda at: build((length_at, at, late)), second + 2,
+                                "run_length", 1, second + 10)
+            columns = traced(build((length_at, runs_at, late)), names)["columns"]
+            boundary = take_after(columns, second)
+            reset_at = aim_write(lambda at: build((length_at, runs_at, at)), boundary - 20,
+                                 "lr", 1, boundary + delay - 1)
+            times.append((length_at, runs_at, reset_at))
+        else:
+            columns = traced(build((late,)), names)["columns"]
+            boundary = take_after(columns, started_take(columns, start))
+            reset_at = aim_write(lambda at: build((at,)), boundary - 20, "lr", 1,
+                                 boundary + delay - 1)
+            times.append((reset_at,))
+    sc = loop_reset_idle(shift, times, delays)
+    sc.shift = shift
+
+    names = ["pt_take", "pt_wrap", "lr", "takes_pending", "grid_remaining", "a0_valid", "a0_wrap",
+             "run_boundary"]
+    result = traced(sc, names)
+    columns = result["columns"]
+
+    def arrival(edge):
+        return first_edge(columns, "a0_wrap", edge)
+
+    for (kind, start), delay in zip(IDLE_EPISODES, delays):
+        reset = first_edge(columns, "lr", start) + 1
+        boundary = reset - delay
+        wrap = first_edge(columns, "pt_wrap", reset)
+        if not columns["pt_take"][boundary] or columns["pt_take"][wrap] \
+                or not columns["takes_pending"][wrap - 1] or columns["grid_remaining"][boundary] != 1:
+            raise RuntimeError(f"loop_reset_idle: the {kind} episode's wrap at edge {wrap} does not "
+                               f"follow the take at edge {boundary} before its report")
+        first, second = arrival(boundary), arrival(arrival(boundary) + 1)
+        if second - first != wrap - boundary:
+            raise RuntimeError(f"loop_reset_idle: the {kind} episode's wraps reach A0 apart")
+        starts = [event for event in result["runs"] if event["event"] == "start"]
+        at_boundary = [event for event in starts if first < event["cycle"] <= second]
+        at_wrap = [event for event in starts if event["cycle"] == second + 1]
+        if kind == "started":
+            if len(at_boundary) != 1 or columns["run_boundary"][second + 1]:
+                raise RuntimeError(f"loop_reset_idle: the run started at edge {boundary} does not go "
+                                   f"on through the wrap at edge {wrap}")
+        elif at_boundary or not columns["run_boundary"][second + 1] \
+                or any((run["length"], run["interferograms"]) != (short, 2) for run in at_wrap):
+            raise RuntimeError(f"loop_reset_idle: the {kind} episode's wrap at edge {wrap} is no "
+                               f"boundary of a run of L = {short}, N = 2")
+    return sc
+
+
 # name: (scenario, step after calibration)
 CASES = dict(workload=(workload, None), slips=(slips, finish_slips),
              slips_half=(slips_half, add_slips), pages=(pages, None),
@@ -1314,7 +1449,8 @@ CASES = dict(workload=(workload, None), slips=(slips, finish_slips),
              fraction=(fraction, finish_fraction), rate_loop=(rate_loop, finish_rate_loop),
              cut_runs=(cut_runs, finish_cut_runs),
              loop_reset_take=(loop_reset_take, finish_loop_reset_take),
-             loop_reset_slip=(loop_reset_slip, finish_loop_reset_slip))
+             loop_reset_slip=(loop_reset_slip, finish_loop_reset_slip),
+             loop_reset_idle=(loop_reset_idle, finish_loop_reset_idle))
 
 
 def build(name, verbose=False):

@@ -1295,6 +1295,21 @@ def finish_loop_reset_slip(sc):
         return base.finish_loop_reset_slip(sc)
 
 
+# LOOP RESETS AFTER A BOUNDARY THAT STARTS NO RUN
+# The report of a boundary's decision reaches the grid's run view two edges later than in the base
+# revision, so the first loop reset's wrap comes nine edges after the boundary's take.
+IDLE_DELAYS = (9, 2, 4)
+
+
+def loop_reset_idle(shift, times=()):
+    return base.loop_reset_idle(shift, times, IDLE_DELAYS)
+
+
+def finish_loop_reset_idle(sc):
+    with final_model():
+        return base.finish_loop_reset_idle(sc)
+
+
 # name: (scenario, step after calibration)
 CASES = dict(
     workload=(base.workload, None), pages=(pages, None), registers=(registers, None),
@@ -1306,7 +1321,8 @@ CASES = dict(
     enable_after_off=(enable_after_off, finish_enable_after_off),
     slips_after_close=(slips_after_close, finish_slips_after_close),
     loop_reset_take=(loop_reset_take, finish_loop_reset_take),
-    loop_reset_slip=(base.loop_reset_slip, finish_loop_reset_slip))
+    loop_reset_slip=(base.loop_reset_slip, finish_loop_reset_slip),
+    loop_reset_idle=(loop_reset_idle, finish_loop_reset_idle))
 
 
 # Base scenarios with the same host operations in both revisions and no core reset, which cuts

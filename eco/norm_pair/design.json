@@ -64,7 +64,7 @@
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/host_reset",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_late",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/burst_early +then=final/tracking",
-      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/min_window",
+      "+cases=build/final_lp_eco/src/tests/cases/ +case=final/min_window +then=final/loop_reset_idle",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/dark +then=final/loop_reset_slip",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/saturation +then=final/pair",
       "+cases=build/final_lp_eco/src/tests/cases/ +case=final/toggle +then=final/loop_reset_take",

@@ -52,6 +52,7 @@ module accumulator (
     logic [1:0]  busy_next;
     logic        wrap;
     logic        boundary;
+    logic        idle_last;   // the last wrap was a boundary that started no run
     logic        start;
     logic        belongs;
     logic        point_page;
@@ -126,9 +127,10 @@ module accumulator (
     assign norm_fits = 12'(window_start) + 12'(window_length) + 12'd16 <= 12'(active_length);
     assign norm_hold = norm_enable_active && (!norm_fits || !norm_measured);
 
-    // The grid tags the wraps at which it took the configuration, and those are the boundaries.
+    // The grid tags the wraps at which it took the configuration, and those are the boundaries, with the wrap
+    // after a boundary that started no run, which the grid's run view then takes too.
     assign wrap     = a0_valid && a0_wrap;
-    assign boundary = wrap && a0_take;
+    assign boundary = wrap && (a0_take || idle_last);
     assign run_end  = boundary && active;
     assign start    = boundary && run && !norm_hold && !busy[next_page];
 
@@ -178,9 +180,13 @@ module accumulator (
         if (!rst_n) begin
             run_boundary <= 1'b0;
             run_started  <= 1'b0;
+            idle_last    <= 1'b0;
         end else begin
             run_boundary <= boundary;
             run_started  <= start;
+            if (wrap) begin
+                idle_last <= boundary && !start;
+            end
         end
     end
 

@@ -214,6 +214,7 @@ module rate_loop (
     logic        grid_active;     // a run as the grid sees it
     logic [15:0] grid_remaining;  // interferograms of that run after the current one
     logic [1:0]  takes_pending;   // takes not yet met by the run control
+    logic        open_fall;       // an open fall of the newest take, see RUN VIEW
     logic        after_reset;     // no point since a loop reset
 
     logic [31:0]        r_next;
@@ -365,18 +366,27 @@ module rate_loop (
     // RUN VIEW
     // The grid takes the configuration before the wraps ahead of it reach the run control, so it counts the
     // run's wraps itself and assumes that a run starts at every take. The run control reports each boundary
-    // that it meets, and one at which no run starts ends the view unless a later take is on its way.
+    // that it meets. A wrap that the view counts as a fall while its newest take is unreported is an open
+    // fall. The run control takes the wrap after a boundary that started no run as a boundary, so the report
+    // that the newest take started no run turns an open fall into a take; without one it ends the view.
+    logic newest_report;
+    logic fall_open;
+    logic open_taken;
     logic view_ends;
 
-    assign view_ends = run_boundary && !run_started && (takes_pending == 2'd1);
+    assign newest_report = run_boundary && (takes_pending == 2'd1) && !take;
+    assign fall_open = point && index_fall && !take && (takes_pending != 2'd0);
+    assign open_taken = newest_report && !run_started && (open_fall || fall_open);
+    assign view_ends = newest_report && !run_started && !(open_fall || fall_open);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grid_active <= 1'b0;
             grid_remaining <= '0;
             takes_pending <= '0;
+            open_fall <= 1'b0;
         end else begin
-            if (take) begin
+            if (take || open_taken) begin
                 grid_active <= 1'b1;
                 grid_remaining <= run_length;
             end else begin
@@ -387,7 +397,12 @@ module rate_loop (
                     grid_remaining <= grid_remaining - 16'd1;
                 end
             end
-            takes_pending <= takes_pending + 2'(take) - 2'(run_boundary);
+            if (take || newest_report) begin
+                open_fall <= 1'b0;
+            end else if (fall_open) begin
+                open_fall <= 1'b1;
+            end
+            takes_pending <= takes_pending + 2'(take) + 2'(open_taken) - 2'(run_boundary);
         end
     end
 
