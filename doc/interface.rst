@@ -69,10 +69,10 @@ A transfer is a four-phase handshake on ``host_clk``:
 4. The block drops ``reg_ack``. The next request may be raised from then on.
 
 A transfer takes about three host cycles and three core cycles in each
-direction of the handshake. The two clocks may stand in any phase or
-frequency relation. Every transfer is then performed once, as described
-here, and only its duration, and so the core edge of its access, moves by a
-cycle of either clock. A request raised while ``reg_ack`` is still high
+direction of the handshake. The two clocks may stand in any phase relation,
+with ``host_clk`` at up to 100 MHz. Every transfer is then performed once, as
+described here, and only its duration, and so the core edge of its access,
+moves by a cycle of either clock. A request raised while ``reg_ack`` is still high
 from an earlier transfer is taken only after ``reg_ack`` has fallen and the
 core has dropped its acknowledge.
 
@@ -194,8 +194,9 @@ loop reset during a run                        the next point is a wrap and coun
                                                fall of the run's index. A run cut to one or
                                                two points in its last interferogram drains
                                                up to two cycles late, so at N = 1 and one
-                                               point per cycle the run after the next one
-                                               is dropped (OVERRUN)
+                                               point per cycle one run is dropped
+                                               (OVERRUN): the next one, or the one after it
+                                               if the other page had drained
 ============================================== ===============================================
 
 In the final revision, the normalizer meets other requests as follows. The
