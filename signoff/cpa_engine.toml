@@ -122,6 +122,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after the floorplan and the chains are stitched after global placement"
 
+# RUNS BEYOND THE BENCH'S TWELVE
+# The bench plays one case a run, and sign-off takes twelve runs of it, the locked cases. The runs
+# added for the loop reset defects play on the same bench here, so that coverage and mutants count them.
+[[extra_bench]]
+top = "cpa_engine_tb"
+files = ["tb/cpa_engine_tb.sv"]
+plusargs = ["+case=cut_runs", "+case=loop_reset_take", "+case=loop_reset_slip", "+case=loop_reset_idle"]
+
 # FAULTS
 # Each fault damages a copy of a built file and runs one of the project's own checks on it.
 [[fault]]

@@ -129,6 +129,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after the floorplan and the chains are stitched after global placement"
 
+# RUNS BEYOND THE BENCH'S TWELVE
+# The bench plays one case a run, and sign-off takes twelve runs of it. The runs added for the loop
+# reset and divide defects play on the same bench here, so that coverage and mutants count them.
+[[extra_bench]]
+top = "cpa_engine_tb"
+files = ["tb/cpa_engine_tb.sv"]
+plusargs = [
+    "+case=final/cut_runs",
+    "+case=final/slips_after_close",
+    "+case=final/loop_reset_take",
+    "+case=final/loop_reset_slip",
+    "+case=final/loop_reset_idle",
+]
+
 # FAULTS
 # Each fault damages a copy of the final revision's abstract, which must then differ from the base's.
 [[fault]]

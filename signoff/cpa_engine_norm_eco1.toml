@@ -150,3 +150,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after the floorplan and the chains are stitched after global placement"
+
+# RUNS BEYOND THE BENCH'S TWELVE
+# The bench plays one case a run, and sign-off takes twelve runs of it. The runs added for the loop
+# reset and divide defects play on the same bench here, so that coverage and mutants count them.
+[[extra_bench]]
+top = "cpa_engine_tb"
+files = ["build/final_eco/src/tb/cpa_engine_tb.sv"]
+plusargs = [
+    "+cases=build/final_eco/src/tests/cases/ +case=final/cut_runs",
+    "+cases=build/final_eco/src/tests/cases/ +case=final/slips_after_close",
+    "+cases=build/final_eco/src/tests/cases/ +case=final/loop_reset_take",
+    "+cases=build/final_eco/src/tests/cases/ +case=final/loop_reset_slip",
+    "+cases=build/final_eco/src/tests/cases/ +case=final/loop_reset_idle",
+]
