@@ -228,8 +228,11 @@ other, with each run's start included.
 Sign-off's design check takes twelve runs at most, and this testbench plays
 one case a run, so the four runs added for the loop reset defects
 (``cut_runs``, ``loop_reset_take``, ``loop_reset_slip`` and
-``loop_reset_idle``, 13,700 cycles) are played by ``make bench-added`` on the same testbench, in CI and in the
-revision's checks. They are not simulated on the netlists.
+``loop_reset_idle``, 13,700 cycles) are played by ``make bench-added`` on the
+same testbench, in CI and in the revision's checks. Sign-off plays them too,
+as an extra bench of the same top, whose runs its coverage and mutation checks
+count beside the twelve, but not at a release. They are not simulated on the
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +734,10 @@ simulate in 0.8 s in the sign-off bench check, and in about 1.5 s of wall time
 in Verilator, one after the other. The five runs added for the defects
 (``final/cut_runs``, ``final/slips_after_close``, ``final/loop_reset_take``,
 ``final/loop_reset_slip`` and ``final/loop_reset_idle``, 13,900 cycles) are
-played by ``make bench-added``, because sign-off takes twelve runs at most and this testbench
-plays one case a run.
+played by ``make bench-added``, because sign-off takes twelve runs at most and
+this testbench plays one case a run. The final revision, the low-power
+revision and the first ECO list them as an extra bench, which sign-off's
+coverage and mutation checks count but a release does not.
 
 .. list-table::
    :header-rows: 1
