@@ -6,12 +6,36 @@ proc register_pin {name pin} {
     return "pin:$name/$pin"
 }
 
+# LOAD OF G_NEXT
+# Synthesis names the net that loads g_next, so the change stops unless the named net comes from a
+# cell that reads divide_busy, as the and3 of divide_busy, the last count and a nonzero peak does.
+proc check_g_next_load {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 986 "No net $name, which the change takes for the load of g_next"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+            set input_net [$input getNet]
+            if {[$input isInputSignal] && $input_net ne "NULL"
+                && [string match "*u_normalizer.divide_busy" [$input_net getName]]} {
+                return
+            }
+        }
+    }
+    utl::error FLW 986 "Net $name does not come from a cell that reads divide_busy, so it is not the load of g_next"
+}
+check_g_next_load _05301_
+
 # G_NEXT_PEAK
-# Loaded with divide_peak where g_next is loaded and ENABLE is set. _05548_ is the load of g_next.
+# Loaded with divide_peak where g_next is loaded and ENABLE is set. _05301_ is the load of g_next.
 eco_net peak_load
 eco_cell peak_load [list \
-    a21o [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] A2 _05548_ X peak_load] \
-    o21a [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] B1 _05548_ X peak_load]]
+    a21o [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] A2 _05301_ X peak_load] \
+    o21a [list A1 [register_pin {u_reg_bank.norm_enable$_DFFE_PP0P_} Q] B1 _05301_ X peak_load]]
 eco_net peak_load_fanout
 eco_cell peak_load_fanout {buf {A peak_load X peak_load_fanout}} [list [register_pin "$normalizer.divide_peak\[8\]\$_DFFE_PP0P_" Q]]
 
