@@ -164,10 +164,12 @@ patch = "tests/faults/sram_gate_shut.patch"
 fails = "bench"
 
 # The group's first spare flop is put back on the free-running clock, which the target check must see.
+# The revision's targets miss the band's density (70.0% against the floorplan check's 68%, an open
+# item), so the command fails without the fault too; it judges the spare groups alone.
 [[fault]]
 name = "spare_flop_off_its_gate"
 build = "python3 tests/faults/damage_def.py build/final_lp/final/cpa_engine.def spare-clock 0"
-command = "make own-targets REVISION=final_lp"
+command = "make own-targets REVISION=final_lp TARGETS_ONLY=spare_groups"
 says = "FAIL  spare_groups"
 needs = ["build/final_lp/final/cpa_engine.def", "build/final_lp/views/cpa_engine.v", "build/final_lp/synth/cpa_engine.v"]
 
