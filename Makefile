@@ -235,13 +235,15 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 endif
 
-# CLOCK SLEW ECO ON THE 90 MHZ GRADE
+# CLOCK SLEW ECO ON THE 90 MHZ GRADE AND THE WIDE DERIVATIVE
 # The tree's balance rounds give branches delay by downsizing their drivers, judged on placement
-# estimates, and left one long gated branch over the slew limit once routed (run 032). The routed
-# database is mended in place of the flow's fill step: every clock driver with a pin over the limit
-# less the flow's slew margin is sized up, legalised with every other cell locked, and its nets
-# alone are routed again. The flow's final report and GDS merge then run on the result.
-ifeq ($(THIS_REVISION),fast)
+# estimates, and left one long gated branch of the grade over the slew limit once routed (run 032).
+# The routed database is mended in place of the flow's fill step: every clock driver with a pin over
+# the limit less the flow's slew margin is sized up, legalised with every other cell locked, and its
+# nets alone are routed again. The flow's final report and GDS merge then run on the result. On the
+# wide derivative the reset tree's nets are mended too, since its root drives a buf_16 1,046 um away
+# across the lower outline (run 035).
+ifneq ($(filter fast wide,$(THIS_REVISION)),)
 CLOCK_ECO = $(BUILD)/clock_eco
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SRAM_LIB) \
@@ -253,6 +255,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SRAM_LIB) \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(abspath $(VIEWS))/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	  NOMINAL_TECH_LEF=$(NOMINAL_TECH_LEF) RC_RULES=$(RC_RULES_ss_100C_1v60) \
 	  SLEW_MARGIN=$(shell sed -n 's/^export SLEW_MARGIN *= *//p' flow/config.mk) \
+	  SLEW_ECO_RESET_TREE=$(if $(filter wide,$(THIS_REVISION)),1,0) \
 	  $(LAYOUT_ENV) $(call layout_script,flow/clock_slew_eco.tcl,$(CLOCK_ECO)/eco.log)
 	grep "^Clock slew ECO:" $(CLOCK_ECO)/eco.log
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

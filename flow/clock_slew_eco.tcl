@@ -37,6 +37,15 @@ if {!($limit > 0)} {
 set aim [expr {$limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 set_max_transition $aim [current_design]
 
+proc net_driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -46,7 +55,17 @@ proc net_driver {net} {
     return NULL
 }
 
-# Pins over the aim on clock nets, as pin, slew, net and database pin; the timer prints names
+# The trees that the stage mends: clock nets, and with SLEW_ECO_RESET_TREE = 1 the reset tree's
+# nets, which the reset tree script names reset_*_net and keeps from repair.
+set ::reset_tree_too [expr {[info exists ::env(SLEW_ECO_RESET_TREE)] && $::env(SLEW_ECO_RESET_TREE)}]
+proc tree_net {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    return [expr {$::reset_tree_too && [regexp {^reset_\w+_net$} [$net getName]]}]
+}
+
+# Pins over the aim on tree nets, as pin, slew, net and database pin; the timer prints names
 # without the database's escapes.
 proc clock_slew_misses {} {
     global block reports
@@ -66,7 +85,7 @@ proc clock_slew_misses {} {
                 set iterm [$inst findITerm $pin_name]
             }
         }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![tree_net [$iterm getNet]]} {
             continue
         }
         # The report rounds to 10 ps.
@@ -102,6 +121,60 @@ proc stronger_master {master} {
         }
     }
     return $best
+}
+
+# REPEATER
+# A reset tree driver that is already the largest of its family gets a copy of itself halfway to
+# its loads' centre, which takes over every load of the net. Both nets keep the tree's dont_touch.
+proc insert_repeater {net driver} {
+    global block
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    set count [llength $loads]
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set x [expr {round(($driver_x + $sum_x / $count) / 2.0)}]
+    set y [expr {round(($driver_y + $sum_y / $count) / 2.0)}]
+    set master [$driver_inst getMaster]
+    set name "[$driver_inst getName]_repeater"
+    set inst [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach load $loads {
+        set load_inst [$load getInst]
+        set load_keep [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $load disconnect
+        $load connect $new_net
+        $load_inst setDoNotTouch $load_keep
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterm [$inst findITerm [$mterm getName]]
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            $iterm connect $new_net
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $net setDoNotTouch $keep
+    $new_net setDoNotTouch $keep
+    $inst setDoNotTouch [$driver_inst isDoNotTouch]
+    return $inst
 }
 
 # FILLERS
@@ -182,13 +255,15 @@ set misses [clock_slew_misses]
 set start_misses $misses
 set start_worst [worst_clock_slew $misses]
 set start_wns [format %.3f [sta::worst_slack -max]]
-puts [format "Clock slew ECO: start: %d clock pins over %.3f ns, worst %.3f ns, setup WNS %s ns" \
+puts [format "Clock slew ECO: start: %d tree pins over %.3f ns, worst %.3f ns, setup WNS %s ns" \
     [llength $misses] $aim $start_worst $start_wns]
 
 # ROUNDS
-# Each round sizes up the driver of every clock net with a pin over the aim, legalises it with
-# every other cell locked, and routes that cell's nets again.
+# Each round sizes up the driver of every tree net with a pin over the aim, or gives a reset tree
+# net whose driver is the largest of its family a repeater, legalises the changed cells with every
+# other cell locked, and routes their nets again.
 set resized {}
+set inserted {}
 set touched [dict create]
 for {set round 1} {$round <= 3 && [llength $misses]} {incr round} {
     set drivers [dict create]
@@ -207,6 +282,22 @@ for {set round 1} {$round <= 3 && [llength $misses]} {incr round} {
     dict for {name inst} $drivers {
         set old [$inst getMaster]
         set new [stronger_master $old]
+        set output [net_driver_of_inst $inst]
+        if {$new eq "NULL" && $::reset_tree_too && [$output getNet] ne "NULL"
+            && [regexp {^reset_\w+_net$} [[$output getNet] getName]]} {
+            set net [$output getNet]
+            set repeater [insert_repeater $net $output]
+            lappend inserted [list $round [$repeater getName] [$old getName] [$net getName]]
+            lappend changed $repeater
+            foreach iterm [$repeater getITerms] {
+                set repeater_net [$iterm getNet]
+                if {$repeater_net ne "NULL" && [$repeater_net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$repeater_net getName] $repeater_net
+                }
+            }
+            puts "Clock slew ECO: round $round: [$repeater getName] ([$old getName]) repeats [$net getName]"
+            continue
+        }
         if {$new eq "NULL"} {
             utl::error FLW 992 "Clock driver $name ([$old getName]) over the slew aim has no stronger size"
         }
@@ -242,12 +333,12 @@ for {set round 1} {$round <= 3 && [llength $misses]} {incr round} {
 
     extract round$round
     set misses [clock_slew_misses]
-    puts [format "Clock slew ECO: round %d: %d clock pins over %.3f ns, worst %.3f ns" \
+    puts [format "Clock slew ECO: round %d: %d tree pins over %.3f ns, worst %.3f ns" \
         $round [llength $misses] $aim [worst_clock_slew $misses]]
 }
 
 # RESULT
-# Only the resized cells may have moved. The stage stops if a clock pin is still over the limit.
+# Only the resized cells may have moved. The stage stops if a tree pin is still over the limit.
 set moved {}
 dict for {name place} $start_places {
     set inst [$block findInst $name]
@@ -277,16 +368,21 @@ foreach entry $resized {
     puts $handle [join $entry " "]
 }
 close $handle
+set handle [open $reports/cells_inserted.txt w]
+foreach entry $inserted {
+    puts $handle [join $entry " "]
+}
+close $handle
 set handle [open $reports/nets_changed.txt w]
 foreach name [lsort [dict keys $touched]] {
     puts $handle $name
 }
 close $handle
-puts [format "Clock slew ECO: end: %d cells resized, %d nets rerouted, %d antenna violations, %d clock pins over the aim" \
-    [llength $resized] [dict size $touched] $antennas [llength $misses]]
+puts [format "Clock slew ECO: end: %d cells resized, %d repeaters inserted, %d nets rerouted, %d antenna violations, %d tree pins over the aim" \
+    [llength $resized] [llength $inserted] [dict size $touched] $antennas [llength $misses]]
 puts "Clock slew ECO: setup WNS at ss $start_wns ns before, $end_wns ns after"
 if {[llength $over]} {
-    utl::error FLW 996 "[llength $over] clock pins over the $limit ns slew limit, such as [lindex $over 0 0]"
+    utl::error FLW 996 "[llength $over] tree pins over the $limit ns slew limit, such as [lindex $over 0 0]"
 }
 
 write_db $::env(DATABASE)
