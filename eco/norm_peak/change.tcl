@@ -51,23 +51,23 @@ for {set bit 0} {$bit < 17} {incr bit} {
 
 # READ SELECT
 # Word 0x15 of a taken read: the held address and write flag, the synchronized request and the
-# acknowledge, as the read data register's own enable. The decode stands west of the read data
-# register, whose neighbours take the read cells.
+# acknowledge, as the read data register's own enable. The first gates of the decode stand between
+# the bits that they read, which the layout spreads over up to 220 um, and the rest west of the read
+# data register, whose neighbours take the read cells.
 proc address {bit} {
     return [register_pin "u_reg_port.addr_hold\[$bit\]\$_DFFE_PP_" Q]
 }
 set write [register_pin {u_reg_port.we_hold$_DFFE_PP_} Q]
 set request [register_pin {u_reg_bank.u_req_sync.sync_q$_DFF_PP0_} Q]
 set acknowledge [register_pin {u_reg_bank.ack_level$_DFF_PP0_} Q]
-set port_side [list [address 4]]
 set select_side at:430,70
 
 eco_net clear_7_5
-eco_cell clear_7_5 [list nor2 [list A [address 7] B [address 5] Y clear_7_5]] $port_side
+eco_cell clear_7_5 [list nor2 [list A [address 7] B [address 5] Y clear_7_5]]
 eco_net clear_3_write
-eco_cell clear_3_write [list nor2 [list A [address 3] B $write Y clear_3_write]] $port_side
+eco_cell clear_3_write [list nor2 [list A [address 3] B $write Y clear_3_write]]
 eco_net set_6_4_n
-eco_cell set_6_4_n [list nand2 [list A [address 6] B [address 4] Y set_6_4_n]] $port_side
+eco_cell set_6_4_n [list nand2 [list A [address 6] B [address 4] Y set_6_4_n]] [list [address 6]]
 eco_net set_2_request_n
 eco_cell set_2_request_n [list nand2 [list A [address 2] B $request Y set_2_request_n]] $select_side
 eco_net ones
