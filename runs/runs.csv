@@ -103,3 +103,10 @@ run,date,commit,revision,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,std_cel
 034e,2026-12-25,9d075f7,low-power ECO,sign-off,0.261,0.00,0.134,1,0,449683,46.4,20.1,release 1.7 record: SIGNOFF PASS; 92.70 mW; band 68.0%
 034f,2026-12-25,9d075f7,90 MHz grade,sign-off,0.138,0.00,0.100,1,0,453349,47.4,20.5,release 1.7 record: SIGNOFF PASS; 103.07 mW; band 68.8% over the floorplan check
 034g,2026-12-25,9d075f7,wide derivative,sign-off,0.508,0.00,0.126,2,0,464093,36.3,20.2,release 1.7 record: SIGNOFF PASS; 95.08 mW; band 55.6%
+035a,2026-12-25,d563158,base,sign-off,0.809,0.00,0.137,1,0,422864,42.6,18.4,release 1.8 record: SIGNOFF PASS; 127.92 mW; band 63.7%
+035b,2026-12-25,d563158,final,sign-off,0.534,0.00,0.134,1,0,433333,45.5,19.7,release 1.8 record: SIGNOFF PASS; 128.45 mW; band 66.0%
+035c,2026-12-25,4affde3,final ECO,sign-off,0.534,0.00,0.135,,0,433333,45.9,19.9,release 1.8 record: SIGNOFF PASS; 128.47 mW; band 66.0%
+035d,2026-12-25,8db4287,low-power,sign-off,0.234,0.00,0.122,6,0,462147,46.3,20.0,release 1.8 record: SIGNOFF PASS; 93.95 mW; band 70.0% over the floorplan check
+035e,2026-12-25,d563158,low-power ECO,sign-off,0.234,0.00,0.127,1,0,464534,46.5,20.1,release 1.8 record: SIGNOFF PASS; 93.98 mW; band 70.1% over the floorplan check
+035f,2026-12-25,d563158,90 MHz grade,sign-off,0.108,0.00,0.121,1,0,446359,47.4,20.5,release 1.8 record: SIGNOFF PASS; 102.29 mW; band 67.7%
+035g,2026-12-25,8db4287,wide derivative,sign-off,0.416,0.00,0.141,2,0,461431,36.4,20.3,release 1.8 record: SIGNOFF PASS; 95.71 mW; band 55.5%
