@@ -357,12 +357,12 @@ What differs for the chip:
   unchanged, but a register write takes about a fifth more core cycles to
   take effect, which the bench's cases allow for (:doc:`verification`,
   90 MHz grade).
-- Spare cells. 59 groups (1,357 cells) against 57, because the groups follow
+- Spare cells. 60 groups (1,380 cells) against 57, because the groups follow
   the logic's cell count (:doc:`specification`, Spare cells), with each
   group's flops behind a gate held shut as in the low-power revision.
-- Band density. The band holds 68.8% against the floorplan check's 68%
-  (run 034), so the project's check misses, although the layout routes with
-  no violation (:doc:`specification`, 90 MHz grade).
+- Band density. The band holds 67.7% against the floorplan check's 68%
+  (run 035), and the layout routes with no violation (:doc:`specification`,
+  90 MHz grade).
 - Hand-off parasitics. The views' SPEF is sign-off's extraction, and the
   views time the worst path at ss at +0.1406 ns against sign-off's +0.1408 ns.
 
