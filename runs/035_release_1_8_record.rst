@@ -142,7 +142,7 @@ and ``make compare-views`` passed again for the first ECO (0.0011 ns) and the
 wide derivative (0.0053 ns) on their final layouts.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on d563158 in
-25 minutes.
+25 minutes, on c32a48e in 26 minutes and on c40fdc5 in 24 minutes.
 
 Misses and what was not run
 ---------------------------
